@@ -1,0 +1,80 @@
+..
+   ===========================================================================
+   design_review.rst  Review findings, fixes and their tests
+   ===========================================================================
+
+Rubythroat-BSC Design Review
+############################
+
+1. Findings
+***********
+
+The plan was reviewed against the requirements before design work began.
+Each finding below was worked through a concrete case, and the plan was
+fixed without easing a requirement. The test or run in the last column
+must exist and pass before the finding is closed. Bench runs are named by
+their plusargs (``test=NAME``).
+
+The findings of the first review are listed below.
+
+=====  =====================================================  ========  ======================================================  ===========================================
+Item   Failing case                                           Severity  Fix                                                     Test or run
+=====  =====================================================  ========  ======================================================  ===========================================
+R1     clk_pb 50 ppm slow gives 55.9972 MBd against a         high      Two interpolants in a cycle, elastic buffer of eight,   bench ``ppm_plus`` and ``ppm_minus``;
+       payload at exactly 56 MBd, so the elastic buffer                 a symbol in one cycle above half full, full-rate        own 100,000-symbol run
+       overflows within about 1 ms                                      multiply capacity (demodulator specification, 3)        (``make ppm-long``)
+R2     A reset of one domain alone changes a Gray pointer     high      Crossing state cleared only with both domains in        bench ``reset_core``, ``reset_pb``,
+       or held data that the partner samples                            reset, one side frozen, the partner flushes            ``reset_axi``, ``reset_min``; unit tests of
+                                                                                                                                the FIFO and handshake
+R3     FEC back-pressure takes alignment range and never      high      Buffers never stalled by fec_ready, output FIFO of     bench ``fec_stall``
+       gives it back                                                    32, fec_ready low at most 48 of 128 cycles,
+                                                                        overflow counted
+R4     A frame's own metric is complete too late for its      medium    Frame k taken on the metrics of frame k-1, ties keep   bench ``fade`` against the model
+       own selection                                                    the carrying branch, FRAME_LEN above twice the delay
+R5     ``set_max_delay -datapath_only`` is rejected by the    high      ``-ignore_clock_latency 8.928`` with                   early sign-off run of every mode in CI
+       timer                                                            ``set_false_path -hold`` on named points
+R6     In capture, scan_clk and the 112 MHz pulses have no    medium    Bounded as capture-only crossings, scan_clk capture    full sign-off run in capture mode
+       valid relation                                                   edge after the last pulse
+R7     A switch can seed from an empty bank, and a seed      medium    Valid bit per channel, refusal, records wait under a   bench ``switch``; shadow manager unit test
+       read can meet a record write on one macro                        seed read
+R8     A second switch finds the selector qualified on       high      The accepting cycle clears protection lock, rotation   bench ``switch``
+       stale state                                                      and alignment
+R9     clk_axi strobes are taken twice and clk_core          medium    Phase enable in clk_core, strobes once, events held    bench ``phase``; unit test of the transfer
+       events are lost
+R10    The working branch had no metric, and the branches    medium    One soft-symbol format, a slicer per stream in         bench ``fade``
+       no common scale                                                  clk_core
+R11    The clk_core insertion delay was planned at 1.5 ns    high      met3 trunk with paired clkbuf_16 every 1.25 to 1.7     trunk timing after the floorplan; insertion
+       for the trunk and is about 2.9 ns                                mm, about 3.9 ns in all                                 and skew script on every routed run
+R12    At 55% the die exceeds 7 mm2 with 1.0 mm2 of cells    high      Cells at most 0.93 mm2 with a 10 um margin, EQ_TAPS    first synthesis record in runs/
+                                                                        set from the first synthesis
+R13    The stage budget used optimistic flop figures         medium    Stages planned at 5.8 ns, cross-strip paths register   placed timing at the slow corner; carrier
+                                                                        to register                                             loop stages reported from it
+R14    SRAM control pins lie on the macros' sides and the    medium    60 um gaps with soft blockages and ties, east rows    floorplan check in CI; global route without
+       east rows had no room for gaps                                   from about 2,000 um, row lengths checked               overflow at the gaps
+=====  =====================================================  ========  ======================================================  ===========================================
+
+2. Second review
+****************
+
+A second reading of the plan found the cases below. Each held for the plan
+as written, and each was fixed in the specification.
+
+=====  =====================================================  ========  ======================================================  ===========================================
+Item   Failing case                                           Severity  Fix                                                     Test or run
+=====  =====================================================  ========  ======================================================  ===========================================
+S1     rst_axi_n falls just before the clk_core edge that     high      Both reset edges synchronized; the domain first        bench ``reset_min`` (each cycle offset),
+       takes a switch strobe, and strobe and channel clear              freezes its crossings and transfers, then resets two   ``reset_axi``; reset synchronizer unit test
+       at different times, so a wrong channel is seeded                 cycles later; test mode drives the pins directly
+S2     wk_* carries no channel identity, so after a switch    high      The source of wk_* moves before the command; a         bench ``switch``
+       frames of two channels can be paired                             switch to another channel flushes both branches
+S3     A delay of 1,500 symbols left in the working buffer    high      Macros interleaved by the low address bits; extra      bench ``switch`` (lead reversed after the
+       plus a new lead of 1,000 needs 2,500 words                       reads without a bank conflict drain surplus delay       protection branch returns)
+                                                                        before a new alignment
+S4     A clk_pb reset alone loses the demodulator settings    high      Settings resent when clk_axi sees the clk_pb reset     bench ``reset_pb``
+       while the registers still show them                              end; the demodulator idles until they arrive
+S5     Seed words left in the FIFO by a reset of its reader   high      The reader takes the synchronized write pointer after  bench ``reset_pb`` (mid-seed)
+       shift every later seed                                           its own reset; the writer aborts the seed and waits
+                                                                        for the FIFO to read empty
+S6     Loop state has one copy, so a seed can mix an old      medium    Two loop-state copies in the 256-word macro, flipped   bench ``switch``; shadow manager unit test
+       and a new record                                                 with the taps on the last word of a good record
+=====  =====================================================  ========  ======================================================  ===========================================

@@ -1,0 +1,139 @@
+..
+   ===========================================================================
+   floorplan.rst  Floorplan, power grid and clocking plan
+   ===========================================================================
+
+Rubythroat-BSC Floorplan and Clocking
+#####################################
+
+1. Outline
+**********
+
+The block is a 4:1 strip between the working demodulators (north) and the
+protection front end (south). The core holds the eleven macros and the
+standard cells at 55% starting utilization, and a die margin of 10 um is
+added on every side. The die, not the core, must stay within 7.0 mm2.
+
+The macro areas are listed below.
+
+=============================================  =====  ================  ===========
+Macro                                          Count  Size (um)         Area (mm2)
+=============================================  =====  ================  ===========
+sky130_sram_2kbyte_1rw1r_32x512_8              8      683.10 x 416.54   2.2763
+sky130_sram_1kbyte_1rw1r_32x256_8              3      479.78 x 397.50   0.5721
+Total                                                                   2.8483
+=============================================  =====  ================  ===========
+
+The core area is (macros + cells) / 0.55, and with a 4:1 aspect the core
+height is the square root of a quarter of that. The outline that follows
+from the cell area is listed below.
+
+=================  ===========  ===========  ============  ===========
+Cell area (mm2)    Core (mm2)   Core W (um)  Core H (um)   Die (mm2)
+=================  ===========  ===========  ============  ===========
+0.90               6.815        5,221        1,305         6.946
+0.93               6.870        5,242        1,310         7.001
+1.00               6.997        5,290        1,323         7.129
+=================  ===========  ===========  ============  ===========
+
+The synthesized cells, taps included, must therefore stay within about
+0.93 mm2, and EQ_TAPS is set at the first full synthesis to come nearest
+90,000 cells within that area. The floorplan script derives the outline from
+the netlist's cell area and stops if the die exceeds 7.0 mm2.
+
+2. Macro rows
+*************
+
+The macros form two rows along the north and south core edges, with the
+logic in the channel between them. Each macro's data pins (din0, dout0 and
+wmask0) face the channel, so the north row is mirrored. The control pins
+(clk0, csb0, web0 and most of addr0) lie on each macro's west side within
+184 um of the data edge, and port 1's tied pins on its east side and outer
+edge. Every macro therefore has a 60 um gap on its west side, and the last
+of each row one on its east side, with a soft placement blockage over each
+gap, in which the tie cells of port 1 are placed.
+
+The row lengths are listed below.
+
+=========  ==============================================================  ===========
+Row        Contents from the west edge                                     Length (um)
+=========  ==============================================================  ===========
+North      control region 300, gap 60, bank A 479.8, gap 60, bank B         4,412
+           479.8, gap 60, four 512x32 with gaps 3,032.4
+South      control region 300, front end about 1,000, gap 60, loop state    about 4,873
+           479.8, four 512x32 with gaps 3,032.4
+=========  ==============================================================  ===========
+
+Both fit within the 5,242 um core of section 1. The channel is the core
+height less one 512x32 macro in each row, about 477 um.
+
+The regions along the strip are listed below.
+
+===================  ================================  ===================================  =================================
+x from west (um)     North row                         Channel                              South row
+===================  ================================  ===================================  =================================
+0 to 300             none                              clock controllers, resets, clk_axi   none
+                                                       mux, register file
+300 to 2,000         snapshot banks A and B            shadow manager, equalizer (taps      front end under the sample ports,
+                                                       lengthwise), carrier recovery        loop-state macro (mirrored)
+2,000 to east edge   four working alignment macros     FIFOs, correlators, slicers,         four protection alignment macros
+                                                       selector, output FIFO
+===================  ================================  ===================================  =================================
+
+3. Pins
+*******
+
+The pin sides follow the neighbours of the block. The protection samples
+lie on the south edge above the front end, the working symbols and
+snapshots on the north edge in the gap west of their macros, the FEC output
+on the east edge, and the control port, clocks, resets and test ports on
+the west edge. Signal pins use met2 and met3, and signals route on met1 to
+met4.
+
+4. Power grid
+*************
+
+The grid uses met1 rails, met4 straps and a few met5 straps, which are the
+block's supply pins. The rest of met5 belongs to the chip. Every SRAM's met4
+ring is reached by met5 straps that cross it. The static drop limit is 3% of
+each rail, with 8 mW for each 512x32 macro and 5 mW for each 256x32 macro.
+
+5. Clocking
+***********
+
+Each clock has a trunk from its west pin through its controller. The
+clk_core trunk runs east along the channel on met3, on a wide rule, driven
+by paired clkbuf_16 every 1.25 to 1.7 mm, to the macros at both ends, with at
+most one buffer level below each functional clock gate. The clk_axi tree is
+delayed at its root to match the mean insertion delay of clk_core, because
+the two must be within 0.7 ns of each other.
+
+The insertion delay budget at the slow corner is listed below.
+
+=====================================================  ==========
+Stage                                                  Delay (ns)
+=====================================================  ==========
+Pin buffer                                             0.2
+Controller mux and gate                                0.9 to 1.0
+5 mm of met3 trunk with paired clkbuf_16               1.8
+Local tree, one level below the gate                   1.0
+Total                                                  3.9
+Total with the 5% late derate                          4.1
+Limit                                                  4.5
+=====================================================  ==========
+
+6. Timing budget
+****************
+
+A clk_core stage at the slow corner has 8.928 ns less 0.25 ns of
+uncertainty, 0.15 ns of OCV on a shared clock path (0.4 ns where launch and
+capture share little), 0.8 ns of clock-to-output and 0.68 ns of setup of a
+reset scan flop, and 0.3 ns of skew. That leaves about 6.75 ns, or 6.4 ns
+before the 5% derate. RTL stages are planned at 5.8 ns, which is four
+full-adder delays (1.2 ns each) and 1 ns of wire. Every multiplier has at
+least two stages, and paths across the strip and from clk_axi to clk_core go
+register to register.
+
+An SRAM read has its data after the falling edge at 4.46 ns plus about
+0.6 ns of access (typical view, 10% derate), which leaves about 3.4 ns to
+the register beside the macro.
