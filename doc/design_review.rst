@@ -67,9 +67,9 @@ S1     rst_axi_n falls just before the clk_core edge that     high      Both res
        at different times, so a wrong channel is seeded                 cycles later; test mode drives the pins directly
 S2     wk_* carries no channel identity, so after a switch    high      The source of wk_* moves before the command; a         bench ``switch``
        frames of two channels can be paired                             switch to another channel flushes both branches
-S3     A delay of 1,500 symbols left in the working buffer    high      Macros interleaved by the low address bits; extra      bench ``switch`` (lead reversed after the
-       plus a new lead of 1,000 needs 2,500 words                       reads without a bank conflict drain surplus delay       protection branch returns)
-                                                                        before a new alignment
+S3     A delay of 1,500 symbols left in the working buffer    high      Macros interleaved by the low address bits; a read     bench ``switch`` (lead reversed after the
+       plus a new lead of 1,000 needs 2,500 words                       takes a macro ahead of the write, so extra reads        protection branch returns); selector unit
+                                                                        drain surplus delay before a new alignment              test
 S4     A clk_pb reset alone loses the demodulator settings    high      Settings resent when clk_axi sees the clk_pb reset     bench ``reset_pb``
        while the registers still show them                              end; the demodulator idles until they arrive
 S5     Seed words left in the FIFO by a reset of its reader   high      The reader takes the synchronized write pointer after  bench ``reset_pb`` (mid-seed)

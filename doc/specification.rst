@@ -368,17 +368,20 @@ Each branch has an alignment buffer of four 512x32 macros, 2,048 words. Word
 address ``a`` lies in macro ``a[1:0]`` at row ``a[10:2]``, so consecutive
 words lie in different macros. A branch writes each arriving symbol. In one
 cycle a buffer serves one write and one read when they fall in different
-macros. A read that meets the write in the same macro waits one cycle. Read
-data leaves the macro after the falling edge and is registered beside it on
-the next rising edge.
+macros. A read that meets the write in the same macro takes the macro, and
+the write is held for one cycle in a register beside the buffer. A read that
+waited instead would never drain surplus delay, because with the unread
+count a multiple of four every write meets the read. Read data leaves the
+macro after the falling edge and is registered beside it on the next rising
+edge.
 
 7.3 Reading
 ===========
 
 The buffers are read at the symbol rate of the later branch and are never
 stalled by fec_ready. With one branch in service, that branch's buffer is
-read as soon as it holds an unread word, and also in cycles without a bank
-conflict, while the output FIFO holds fewer than eight words. Surplus delay
+read as soon as it holds an unread word, and also in every other cycle while
+the output FIFO holds fewer than eight words. Surplus delay
 left from an earlier alignment therefore drains at up to one word a cycle
 before a new alignment is made. The other branch's read pointer follows its
 write pointer.
