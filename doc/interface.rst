@@ -10,7 +10,10 @@ Rubythroat-BSC Interface
 ********
 
 Every input port goes straight to a register and every output comes
-straight from one, except the scan ports, which the scan chains use. The
+straight from one, with two exceptions. The scan ports belong to the scan
+chains. fec_ready drives the load enable of the output register directly,
+through one multiplexer level, because a registered fec_ready would send a
+word twice. The
 valid and ready ports follow the usual rule: a transfer happens in each
 rising edge of the port's clock at which valid and ready are both high.
 Ready outputs come from skid buffers. The ports are listed below.
@@ -100,10 +103,13 @@ high and fec_ready is low.
 ================
 
 The slave accepts one write and one read at a time. A write is taken when
-both the address and the data have arrived. awready and wready rise together
-in the cycle after both awvalid and wvalid are high, and bvalid follows in
-the next cycle. A read is taken with arvalid, arready is high for one cycle,
-and rvalid follows in the next cycle. Address bits 1:0 are ignored, and an
+both the address and the data have arrived. awready and wready are high
+together for one cycle, in the second cycle after awvalid and wvalid are
+both high, and bvalid follows in the next cycle. A read is taken in the same
+way, with arready high for one cycle in the second cycle after arvalid, and
+rvalid in the next cycle. The extra cycle comes from registering the inputs
+before any logic. bready and rready end their response in the cycle that
+they are seen, so they pass one gate before their register. Address bits 1:0 are ignored, and an
 address without a register reads zero and ignores writes, with an OKAY
 response. Byte strobes select the bytes written in read-write registers.
 A write to a command or count register acts whatever its strobes are.
