@@ -1,0 +1,143 @@
+// ============================================================================
+// elastic_buffer.sv  Symbol pair buffer between interpolator and equalizer
+// ============================================================================
+
+module elastic_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        flush,
+  input  logic        interp0_valid,
+  input  logic        interp0_on_time,
+  input  logic [23:0] interp0_data,
+  input  logic        interp1_valid,
+  input  logic        interp1_on_time,
+  input  logic [23:0] interp1_data,
+  input  logic        count_clear,
+  output logic        take,
+  output logic [23:0] take_midpoint,
+  output logic [23:0] take_on_time,
+  output logic [15:0] overflow_count
+);
+
+  // ==========================================================================
+  // Pair assembly
+  // ==========================================================================
+
+  logic        held_valid;
+  logic [23:0] held_midpoint;
+  logic        pair_valid;
+  logic [23:0] pair_midpoint;
+  logic [23:0] pair_on_time;
+
+  // A cycle brings a midpoint, an on-time interpolant, or one of each in
+  // either order, so it completes at most one pair.
+  always_comb begin
+    pair_valid    = 1'b0;
+    pair_midpoint = held_midpoint;
+    pair_on_time  = interp0_data;
+    if (interp0_valid & interp0_on_time) begin
+      pair_valid = held_valid;
+    end else if (interp0_valid & interp1_valid & interp1_on_time) begin
+      pair_valid    = 1'b1;
+      pair_midpoint = interp0_data;
+      pair_on_time  = interp1_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (flush) begin
+      held_valid <= 1'b0;
+    end else if (interp0_valid) begin
+      held_valid <= interp1_valid ? ~interp1_on_time : ~interp0_on_time;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (interp1_valid & ~interp1_on_time) begin
+      held_midpoint <= interp1_data;
+    end else if (interp0_valid & ~interp0_on_time & ~interp1_valid) begin
+      held_midpoint <= interp0_data;
+    end
+  end
+
+  // ==========================================================================
+  // Four pair entries
+  // ==========================================================================
+
+  logic [2:0]  count;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic        took_last;
+  logic        write;
+  logic        overflow;
+  logic [47:0] entry [4];
+
+  assign write    = pair_valid & ~flush & (count != 3'd4);
+  assign overflow = pair_valid & ~flush & (count == 3'd4);
+
+  // Two cycles per symbol unless the buffer is above half full
+  assign take = ~flush & (count != 3'd0) & (~took_last | (count > 3'd2));
+
+  assign take_midpoint = entry[read_pointer][47:24];
+  assign take_on_time  = entry[read_pointer][23:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count         <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      took_last     <= 1'b0;
+    end else if (flush) begin
+      count         <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      took_last     <= 1'b0;
+    end else begin
+      count     <= count + 3'(write) - 3'(take);
+      took_last <= take;
+      if (write) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (take) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write & (write_pointer == 2'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [47:0] stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {pair_midpoint, pair_on_time};
+    end
+
+    assign entry[index] = stored;
+  end
+
+  // ==========================================================================
+  // Overflow count
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_count <= 16'd0;
+    end else if (count_clear) begin
+      overflow_count <= {15'd0, overflow};
+    end else if (overflow & (overflow_count != 16'hFFFF)) begin
+      overflow_count <= overflow_count + 16'd1;
+    end
+  end
+
+endmodule

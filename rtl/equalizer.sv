@@ -1,0 +1,358 @@
+// ============================================================================
+// equalizer.sv  T/2-spaced complex FIR with delayed LMS update
+// ============================================================================
+
+module equalizer #(
+  parameter int EQ_TAPS = 16
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  flush,
+  input  logic                  restart,
+  input  logic                  load,
+  input  logic [EQ_TAPS*32-1:0] seed_taps,
+  input  logic                  take,
+  input  logic [23:0]           take_midpoint,
+  input  logic [23:0]           take_on_time,
+  input  logic                  track_en,
+  input  logic [3:0]            lms_mu,
+  input  logic                  error_valid,
+  input  logic [7:0]            error_word,
+  output logic                  out_valid,
+  output logic [23:0]           out_data
+);
+
+  // The update of symbol n is made when symbol n + UPDATE_DELAY is taken.
+  // The error path needs 10 cycles, and symbols are at least a cycle apart.
+  localparam int UPDATE_DELAY = 12;
+  localparam int RAW_ENTRIES  = 2 * (UPDATE_DELAY - 1);
+  localparam int GROUPS       = (EQ_TAPS + 3) / 4;
+  localparam int CENTER       = EQ_TAPS / 2;
+
+  // ==========================================================================
+  // Line of interpolants
+  // ==========================================================================
+
+  // Entries 0 to RAW_ENTRIES-1 feed the filter. The update section that
+  // follows holds each entry scaled by LMS_MU, taken when it enters.
+  logic        line_clk;
+  logic [23:0] raw [RAW_ENTRIES];
+  logic [39:0] scaled [EQ_TAPS];
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (take | restart),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (restart) begin
+      for (int index = 0; index < RAW_ENTRIES; index++) begin
+        raw[index] <= '0;
+      end
+      for (int index = 0; index < EQ_TAPS; index++) begin
+        scaled[index] <= '0;
+      end
+    end else begin
+      raw[0] <= take_on_time;
+      raw[1] <= take_midpoint;
+      for (int index = 2; index < RAW_ENTRIES; index++) begin
+        raw[index] <= raw[index-2];
+      end
+      scaled[0] <= {scale(raw[RAW_ENTRIES-2][23:12]), scale(raw[RAW_ENTRIES-2][11:0])};
+      scaled[1] <= {scale(raw[RAW_ENTRIES-1][23:12]), scale(raw[RAW_ENTRIES-1][11:0])};
+      for (int index = 2; index < EQ_TAPS; index++) begin
+        scaled[index] <= scaled[index-2];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Error FIFO
+  // ==========================================================================
+
+  // A shift-register FIFO, so that the head is read straight from a
+  // register. It never holds more than UPDATE_DELAY errors.
+  logic [UPDATE_DELAY*8-1:0] fifo_bits;
+  logic [UPDATE_DELAY*8-1:0] fifo_next;
+  logic [7:0]                fifo_head;
+  logic [4:0]                fifo_count;
+  logic [4:0]                fifo_slot;
+  logic [3:0]                symbol_count;
+  logic                      update_ready;
+  logic                      pop;
+  logic                      update;
+
+  assign fifo_head    = fifo_bits[7:0];
+  assign update_ready = (symbol_count == 4'(UPDATE_DELAY)) & (fifo_count != 5'd0);
+  assign pop          = take & update_ready;
+  assign update       = pop & track_en & (lms_mu != 4'd15);
+  assign fifo_slot    = pop ? fifo_count - 5'd1 : fifo_count;
+
+  always_comb begin
+    fifo_next = pop ? fifo_bits >> 8 : fifo_bits;
+    if (error_valid) begin
+      fifo_next[fifo_slot*8 +: 8] = error_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fifo_bits <= fifo_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_count   <= 5'd0;
+      symbol_count <= 4'd0;
+    end else if (flush) begin
+      fifo_count   <= 5'd0;
+      symbol_count <= 4'd0;
+    end else begin
+      fifo_count <= fifo_count + 5'(error_valid) - 5'(pop);
+      if (take & (symbol_count != 4'(UPDATE_DELAY))) begin
+        symbol_count <= symbol_count + 4'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Taps and their update
+  // ==========================================================================
+
+  // The update takes two cycles: the products of the quantized error with
+  // the stored vector, then the sum into the accumulators. A symbol taken in
+  // the cycle after an update is filtered with the taps from before it.
+  logic               step_clk;
+  logic               step_valid;
+  logic signed [23:0] step_i [EQ_TAPS];
+  logic signed [23:0] step_q [EQ_TAPS];
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (update),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  // Each term is a shifted entry, inverted for a negative error, and the
+  // ones that complete the negations enter the same sum.
+  logic [1:0] negate_i;
+  logic [1:0] negate_q;
+
+  assign negate_i = 2'(negative(fifo_head[7:6])) + 2'(negative(fifo_head[3:2]));
+  assign negate_q = 2'(negative(fifo_head[3:2])) + 2'(negative(fifo_head[7:6] ^ 2'b01));
+
+  always_ff @(posedge step_clk) begin
+    for (int tap = 0; tap < EQ_TAPS; tap++) begin
+      step_i[tap] <= term(fifo_head[7:4], scaled[tap][39:20]) + term(fifo_head[3:0], scaled[tap][19:0])
+                     + 24'(negate_i);
+      step_q[tap] <= term(fifo_head[3:0], scaled[tap][39:20]) + term(fifo_head[7:4] ^ 4'b0100, scaled[tap][19:0])
+                     + 24'(negate_q);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= update & ~flush;
+    end
+  end
+
+  logic               tap_clk;
+  logic signed [23:0] accumulator_i [EQ_TAPS];
+  logic signed [23:0] accumulator_q [EQ_TAPS];
+
+  clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (step_valid | load),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  // Taps reset to the unity filter
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int tap = 0; tap < EQ_TAPS; tap++) begin
+        accumulator_i[tap] <= (tap == CENTER) ? 24'sh40_0000 : 24'sh00_0000;
+        accumulator_q[tap] <= 24'sh00_0000;
+      end
+    end else if (load) begin
+      for (int tap = 0; tap < EQ_TAPS; tap++) begin
+        accumulator_i[tap] <= {seed_taps[tap*32+16 +: 16], 8'h00};
+        accumulator_q[tap] <= {seed_taps[tap*32 +: 16], 8'h00};
+      end
+    end else begin
+      for (int tap = 0; tap < EQ_TAPS; tap++) begin
+        accumulator_i[tap] <= saturate_24(25'(accumulator_i[tap]) + 25'(step_i[tap]));
+        accumulator_q[tap] <= saturate_24(25'(accumulator_q[tap]) + 25'(step_q[tap]));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Filter products, as two 12 x 6 halves of each 12 x 12 product
+  // ==========================================================================
+
+  logic               line_valid;
+  logic               product_valid;
+  logic               group_valid;
+  logic               product_clk;
+  logic signed [18:0] high_i [EQ_TAPS];
+  logic signed [19:0] low_i  [EQ_TAPS];
+  logic signed [18:0] high_q [EQ_TAPS];
+  logic signed [19:0] low_q  [EQ_TAPS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_valid    <= 1'b0;
+      product_valid <= 1'b0;
+      group_valid   <= 1'b0;
+      out_valid     <= 1'b0;
+    end else begin
+      line_valid    <= take & ~flush;
+      product_valid <= line_valid & ~flush;
+      group_valid   <= product_valid & ~flush;
+      out_valid     <= group_valid & ~flush;
+    end
+  end
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (line_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  for (genvar tap = 0; tap < EQ_TAPS; tap++) begin : g_product
+    logic signed [11:0] weight_i;
+    logic signed [11:0] weight_q;
+    logic signed [5:0]  sample_high_i;
+    logic signed [5:0]  sample_high_q;
+    logic signed [6:0]  sample_low_i;
+    logic signed [6:0]  sample_low_q;
+
+    // The product takes the top 12 bits of the tap, 1.0 at 0x400
+    assign weight_i      = accumulator_i[tap][23:12];
+    assign weight_q      = accumulator_q[tap][23:12];
+    assign sample_high_i = raw[tap][23:18];
+    assign sample_high_q = raw[tap][11:6];
+    assign sample_low_i  = $signed({1'b0, raw[tap][17:12]});
+    assign sample_low_q  = $signed({1'b0, raw[tap][5:0]});
+
+    always_ff @(posedge product_clk) begin
+      high_i[tap] <= 19'(weight_i * sample_high_i) - 19'(weight_q * sample_high_q);
+      low_i[tap]  <= 20'(weight_i * sample_low_i) - 20'(weight_q * sample_low_q);
+      high_q[tap] <= 19'(weight_i * sample_high_q) + 19'(weight_q * sample_high_i);
+      low_q[tap]  <= 20'(weight_i * sample_low_q) + 20'(weight_q * sample_low_i);
+    end
+  end
+
+  // ==========================================================================
+  // Group sums of four taps
+  // ==========================================================================
+
+  logic               group_clk;
+  logic signed [28:0] group_sum_i [GROUPS];
+  logic signed [28:0] group_sum_q [GROUPS];
+  logic signed [28:0] group_next_i [GROUPS];
+  logic signed [28:0] group_next_q [GROUPS];
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_next_i[group] = '0;
+      group_next_q[group] = '0;
+      for (int tap = 4 * group; tap < 4 * group + 4; tap++) begin
+        if (tap < EQ_TAPS) begin
+          group_next_i[group] = group_next_i[group] + (29'(high_i[tap]) <<< 6) + 29'(low_i[tap]);
+          group_next_q[group] = group_next_q[group] + (29'(high_q[tap]) <<< 6) + 29'(low_q[tap]);
+        end
+      end
+    end
+  end
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_sum_i <= group_next_i;
+    group_sum_q <= group_next_q;
+  end
+
+  // ==========================================================================
+  // Output: sum, rounding and saturation
+  // ==========================================================================
+
+  logic signed [31:0] total_i;
+  logic signed [31:0] total_q;
+
+  always_comb begin
+    total_i = 32'sd512;
+    total_q = 32'sd512;
+    for (int group = 0; group < GROUPS; group++) begin
+      total_i = total_i + 32'(group_sum_i[group]);
+      total_q = total_q + 32'(group_sum_q[group]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_valid) begin
+      out_data <= {saturate_12(total_i), saturate_12(total_q)};
+    end
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [19:0] scale(input logic [11:0] value);
+    return (20'($signed(value)) <<< 8) >>> lms_mu;
+  endfunction
+
+  // A quantized error axis: bit 3 nonzero, bit 2 sign, bits 1:0 exponent.
+  // The term is the one's complement for a negative error.
+  function automatic logic signed [23:0] term(input logic [3:0] code, input logic [19:0] value);
+    logic signed [23:0] shifted;
+    shifted = 24'($signed(value)) <<< code[1:0];
+    if (!code[3]) begin
+      return 24'sd0;
+    end else if (code[2]) begin
+      return ~shifted;
+    end else begin
+      return shifted;
+    end
+  endfunction
+
+  function automatic logic negative(input logic [1:0] nonzero_sign);
+    return nonzero_sign[1] & nonzero_sign[0];
+  endfunction
+
+  function automatic logic signed [23:0] saturate_24(input logic signed [24:0] value);
+    if (value > 25'sh7F_FFFF) begin
+      return 24'sh7F_FFFF;
+    end else if (value < -25'sh80_0000) begin
+      return 24'sh80_0000;
+    end else begin
+      return value[23:0];
+    end
+  endfunction
+
+  function automatic logic [11:0] saturate_12(input logic signed [31:0] value);
+    logic signed [21:0] shifted;
+    shifted = 22'(value >>> 10);
+    if (shifted > 22'sd2047) begin
+      return 12'h7FF;
+    end else if (shifted < -22'sd2048) begin
+      return 12'h800;
+    end else begin
+      return shifted[11:0];
+    end
+  endfunction
+
+endmodule
