@@ -1,0 +1,113 @@
+# ============================================================================
+# settings.tcl  Layout settings and floorplan targets
+# ============================================================================
+
+set design      rubythroat_bsc
+set flow_dir    $::env(FLOW_DIR)
+set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+set cell_dir    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef    $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef    $cell_dir/lef/sky130_fd_sc_hd.lef
+set slow_lib    $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set track_file  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
+set macro_lefs  $::env(MACRO_LEFS)
+set macro_libs  $::env(MACRO_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site             unithd
+set utilization      0.55
+set aspect_ratio     4.0
+set die_margin       10.0
+set max_die_area     7.0e6
+
+# SRAM rows whose top edge stood 2.5 um or more off this grid overflowed in
+# global routing, so every top edge is held about 0.8 um above a multiple
+# of 6.9 um.
+set sram_grid        6.9
+set sram_grid_offset 0.8
+set sram_grid_window {0.5 1.5}
+
+set macro_gap        60.0
+set macro_halo_x     2.0
+set macro_halo_y     3.0
+set west_region      300.0
+set alignment_start  2000.0
+set loop_state_start 960.0
+
+# Group, master, instance pattern, count, row, start (x from the core edge)
+set macro_groups {
+    snapshot   sky130_sram_1kbyte_1rw1r_32x256_8 {bank_[ab]}      2 north west_region
+    working    sky130_sram_2kbyte_1rw1r_32x512_8 {_wk\.|working}  4 north alignment_start
+    loop_state sky130_sram_1kbyte_1rw1r_32x256_8 {loop_state}     1 south loop_state_start
+    protection sky130_sram_2kbyte_1rw1r_32x512_8 {_pb\.|protect}  4 south alignment_start
+}
+set data_pins    {din0 dout0 wmask0}
+
+set tap_cell     sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+set tie_cell     sky130_fd_sc_hd__conb_1
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_horizontal met3
+set pin_layer_vertical   met2
+set signal_layers        {met1 met4}
+set clock_layers         {met3 met4}
+set clock_pins           {clk_core clk_pb clk_axi scan_clk}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set power_net        vccd1
+set ground_net       vssd1
+set rail_width       0.48
+set met4_width       1.6
+set met4_pitch       27.6
+set met5_width       1.6
+set met5_pitch       103.5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains per clock domain, named by the functional clock port.
+set scan_chains      {clk_pb 5 clk_core 2 clk_axi 1}
+set scan_port_in     scan_in
+set scan_port_out    scan_out
+set scan_enable_port scan_en
+set scan_clock_port  scan_clk
+
+# First stages of the synchronizer module stay out of the chains
+set sync_first_stage {\.first_stage(\\?\[\d+\\?\])?(\$\S*)?$}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.50
+set max_fanout       24
+set max_placed_util  68.0
+set signal_rc_layer  met2
+set clock_rc_layer   met3
+
+set control_pattern  {^(u_core_clock|u_pb_clock|u_axi_clock|u_core_reset|u_pb_reset|u_axi_reset|u_axi_regs)\.}
+
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_8
+    sky130_fd_sc_hd__probec_p_8
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dlclkp_*
+}
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+set trunk_spacing    1600.0
