@@ -29,7 +29,9 @@ endef
 # ----------------------------------------------------------------------------
 
 # The router takes OpenROAD's commands; each stage script is run to its end
-ROUTER := laypnr -no_splash -threads $(THREADS) -exit
+# Layout stages run at a fixed thread count, so that runs repeat exactly
+LAYOUT_THREADS := 8
+ROUTER := laypnr -no_splash -threads $(LAYOUT_THREADS) -exit
 
 # ----------------------------------------------------------------------------
 # Simulation
