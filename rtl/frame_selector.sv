@@ -474,6 +474,7 @@ module frame_selector (
   logic        clk_select;
   logic        clk_sums;
   logic        clk_metrics;
+  logic        clk_choice;
 
   assign pair_data     = wk_read_valid && pb_read_valid;
   assign wk_word_start = wk_read_word[7];
@@ -481,18 +482,79 @@ module frame_selector (
   assign mismatch_now  = pair_data && wk_word_start != pb_word_start;
   assign boundary      = pair_data && wk_word_start && pb_word_start;
 
+  // Choice stage
+  // The read words wait one cycle here while the sums of frame k-1 are
+  // compared into registers, so that the 24-bit compare and the symbol
+  // multiplexer never share a cycle.
+  logic        choice_wk_valid;
+  logic        choice_pb_valid;
+  logic        choice_pair;
+  logic        choice_boundary;
+  logic        choice_mismatch;
+  logic        choice_start_allowed;
+  logic        choice_sums_valid;
+  logic        choice_carrier_pb;
+  logic        choice_pb_in_service;
+  logic        choice_wk_in_service;
+  logic        pb_sum_lower;
+  logic        wk_sum_lower;
+  logic [24:0] choice_wk_word;
+  logic [24:0] choice_pb_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choice_wk_valid      <= 1'b0;
+      choice_pb_valid      <= 1'b0;
+      choice_pair          <= 1'b0;
+      choice_boundary      <= 1'b0;
+      choice_mismatch      <= 1'b0;
+      choice_start_allowed <= 1'b0;
+      choice_sums_valid    <= 1'b0;
+      choice_carrier_pb    <= 1'b0;
+      choice_pb_in_service <= 1'b0;
+      choice_wk_in_service <= 1'b0;
+      pb_sum_lower         <= 1'b0;
+      wk_sum_lower         <= 1'b0;
+    end else begin
+      choice_wk_valid      <= wk_read_valid;
+      choice_pb_valid      <= pb_read_valid;
+      choice_pair          <= pair_data;
+      choice_boundary      <= boundary;
+      choice_mismatch      <= mismatch_now;
+      choice_start_allowed <= pair_data || carrying;
+      choice_sums_valid    <= sums_valid;
+      choice_carrier_pb    <= carrier_pb;
+      choice_pb_in_service <= pb_in_service;
+      choice_wk_in_service <= wk_in_service;
+      pb_sum_lower         <= sum_pb < sum_wk;
+      wk_sum_lower         <= sum_wk < sum_pb;
+    end
+  end
+
+  clock_gate u_gate_choice (
+    .clk         (clk),
+    .enable      (wk_read_valid || pb_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_choice)
+  );
+
+  always_ff @(posedge clk_choice) begin
+    choice_wk_word <= wk_read_word[31:7];
+    choice_pb_word <= pb_read_word[31:7];
+  end
+
   // Frame k goes to the lower sum over frame k-1, a tie keeps the branch
   // that carried frame k-1, and the first paired frame stays where it was
-  assign forced = force_en_q && (force_pb_q ? pb_in_service : wk_in_service);
+  assign forced = force_en_q && (force_pb_q ? choice_pb_in_service : choice_wk_in_service);
 
   always_comb begin
     if (forced) begin
       choice_pb = force_pb_q;
-    end else if (!sums_valid) begin
-      choice_pb = carrier_pb;
-    end else if (sum_pb < sum_wk) begin
+    end else if (!choice_sums_valid) begin
+      choice_pb = choice_carrier_pb;
+    end else if (pb_sum_lower) begin
       choice_pb = 1'b1;
-    end else if (sum_wk < sum_pb) begin
+    end else if (wk_sum_lower) begin
       choice_pb = 1'b0;
     end else begin
       choice_pb = frame_choice_pb;
@@ -500,22 +562,22 @@ module frame_selector (
   end
 
   always_comb begin
-    if (pair_data) begin
-      use_pb_word = (boundary ? choice_pb : frame_choice_pb) && pb_in_service && !mismatch_now;
+    if (choice_pair) begin
+      use_pb_word = (choice_boundary ? choice_pb : frame_choice_pb) && choice_pb_in_service && !choice_mismatch;
     end else begin
-      use_pb_word = !wk_read_valid;
+      use_pb_word = !choice_wk_valid;
     end
   end
 
   clock_gate u_gate_select (
     .clk         (clk),
-    .enable      (wk_read_valid || pb_read_valid),
+    .enable      (choice_wk_valid || choice_pb_valid),
     .test_enable (scan_en),
     .gated_clk   (clk_select)
   );
 
   always_ff @(posedge clk_select) begin
-    select_symbol <= use_pb_word ? pb_read_word[31:8] : wk_read_word[31:8];
+    select_symbol <= use_pb_word ? choice_pb_word[24:1] : choice_wk_word[24:1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -528,15 +590,17 @@ module frame_selector (
       frame_choice_pb <= 1'b0;
       selected_pb     <= 1'b0;
     end else begin
-      select_valid   <= wk_read_valid || pb_read_valid;
-      select_start   <= (use_pb_word ? pb_word_start : wk_word_start) && (pair_data || carrying);
+      select_valid   <= choice_wk_valid || choice_pb_valid;
+      select_start   <= (use_pb_word ? choice_pb_word[0] : choice_wk_word[0]) && choice_start_allowed;
       select_from_pb <= use_pb_word;
       start_mismatch <= mismatch_now;
       if (boundary) begin
-        sums_valid      <= 1'b1;
-        frame_choice_pb <= choice_pb;
+        sums_valid <= 1'b1;
       end else if (!paired && !pair_data) begin
         sums_valid <= 1'b0;
+      end
+      if (choice_boundary) begin
+        frame_choice_pb <= choice_pb;
       end
       if (select_valid && select_start) begin
         selected_pb <= select_from_pb;
