@@ -305,7 +305,7 @@ symbols on consecutive cycles.
 
 The equalizer finishes a symbol in every cycle because no multiplier is
 shared. The filter has 4N real 12 x 12 products (64 at 16 taps), each split
-over two pipeline stages as two 12 x 6 products that the next stage adds.
+over two pipeline stages as three 12 x 4 products that the next stage adds.
 The update multiplies by a signed power of two, so its 4N products are
 shifts, and its two stages accept a new error in every cycle. A structure
 that shared each multiplier between two taps would give exactly one symbol
@@ -315,7 +315,7 @@ The update delay ``D`` is counted in symbols, not cycles. The error of each
 symbol enters an error FIFO of ``D`` entries when carrier recovery has
 formed it, and the equalizer pops one error each time it takes a symbol,
 from the ``D``-th symbol after a restart or a hold onwards. The error of
-symbol ``n`` can be used 11 cycles after the equalizer took it (section 6),
+symbol ``n`` can be used 12 cycles after the equalizer took it (section 6),
 and symbol ``n + D`` is taken at least ``D`` cycles after symbol ``n``, so
 the error is always there when it is needed. The line keeps
 ``2(D - 1) + N`` entries so that the vector of symbol ``n`` is still held
@@ -429,29 +429,30 @@ Cycle  Stage                 Work
 9, 10  Horner step 3         ``h1 * M``, ``+ c0``, rounding and saturation
 11     pair                  midpoint held, pair written into the buffer
 12     equalizer take        pair taken, line shifted, update products
-13     filter product        ``v * r`` as two 12 x 6 half products; taps
+13     filter product        ``v * r`` as three 12 x 4 part products; taps
                              updated
 14     filter group sums     the products of each group of four taps summed
-15     filter output         group sums added, rounded, saturated: ``y``
-16     derotator product     half products of ``y * (C, S)``
-17     derotator sum         sums, rounding, saturation: ``z``
-18     slicer                decision, error, half products of the detector
-19     phase detector        ``ep``, ``err`` and ``e8``; ``symbol_word``
-20     loop filter and NCO   ``F`` and ``P``; error rotation products
-21     sine table            ``(C, S)``; rotated error quantized
-22     error FIFO            error written
+15     filter pair sums      group sums added in pairs
+16     filter output         pair sums added, rounded, saturated: ``y``
+17     derotator product     half products of ``y * (C, S)``
+18     derotator sum         sums, rounding, saturation: ``z``
+19     slicer                decision, error, half products of the detector
+20     phase detector        ``ep``, ``err`` and ``e8``; ``symbol_word``
+21     loop filter and NCO   ``F`` and ``P``; error rotation products
+22     sine table            ``(C, S)``; rotated error quantized
+23     error FIFO            error written
 =====  ====================  ===================================================
 
 The interpolant at a sample is made when the sample two places later has
 been taken, because the window needs it. A symbol's ``symbol_word`` is
-therefore loaded 21 cycles after its on-time sample was taken, plus the
+therefore loaded 22 cycles after its on-time sample was taken, plus the
 ``N/4`` symbols of the centre tap (8 cycles at 16 taps and the nominal
 rate), plus any wait in the elastic buffer. The Gardner detector forms its
 differences, products and ``et`` in cycles 11 to 13, and its correction and
 ``W`` in cycle 14, so the correction reaches the NCO five cycles after the
 interpolant. The NCO uses a new ``W`` from the cycle after it is written.
 The error of a symbol taken in cycle 12 is in the FIFO for a take in cycle
-23.
+24.
 
 6.2 Carrier loop
 ================

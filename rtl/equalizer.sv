@@ -77,7 +77,6 @@ module equalizer #(
   // register. It never holds more than UPDATE_DELAY errors.
   logic [UPDATE_DELAY*8-1:0] fifo_bits;
   logic [UPDATE_DELAY*8-1:0] fifo_next;
-  logic [7:0]                fifo_head;
   logic [4:0]                fifo_count;
   logic [4:0]                fifo_slot;
   logic [3:0]                symbol_count;
@@ -85,7 +84,6 @@ module equalizer #(
   logic                      pop;
   logic                      update;
 
-  assign fifo_head    = fifo_bits[7:0];
   assign update_ready = (symbol_count == 4'(UPDATE_DELAY)) & (fifo_count != 5'd0);
   assign pop          = take & update_ready;
   assign update       = pop & track_en & (lms_mu != 4'd15);
@@ -136,20 +134,25 @@ module equalizer #(
     .gated_clk   (step_clk)
   );
 
+  // Each group of four taps reads its own copy of the FIFO head, loaded from
+  // the same next value, because one head register would drive about 770
+  // loads. The copies are equal by construction and must not be merged.
+  logic [7:0] head_copy [GROUPS];
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      head_copy[group] <= fifo_next[7:0];
+    end
+  end
+
   // Each term is a shifted entry, inverted for a negative error, and the
   // ones that complete the negations enter the same sum.
-  logic [1:0] negate_i;
-  logic [1:0] negate_q;
-
-  assign negate_i = 2'(negative(fifo_head[7:6])) + 2'(negative(fifo_head[3:2]));
-  assign negate_q = 2'(negative(fifo_head[3:2])) + 2'(negative(fifo_head[7:6] ^ 2'b01));
-
   always_ff @(posedge step_clk) begin
     for (int tap = 0; tap < EQ_TAPS; tap++) begin
-      step_i[tap] <= term(fifo_head[7:4], scaled[tap][39:20]) + term(fifo_head[3:0], scaled[tap][19:0])
-                     + 24'(negate_i);
-      step_q[tap] <= term(fifo_head[3:0], scaled[tap][39:20]) + term(fifo_head[7:4] ^ 4'b0100, scaled[tap][19:0])
-                     + 24'(negate_q);
+      step_i[tap] <= term(head_copy[tap / 4][7:4], scaled[tap][39:20]) + term(head_copy[tap / 4][3:0], scaled[tap][19:0])
+                     + 24'(2'(negative(head_copy[tap / 4][7:6])) + 2'(negative(head_copy[tap / 4][3:2])));
+      step_q[tap] <= term(head_copy[tap / 4][3:0], scaled[tap][39:20]) + term(head_copy[tap / 4][7:4] ^ 4'b0100, scaled[tap][19:0])
+                     + 24'(2'(negative(head_copy[tap / 4][3:2])) + 2'(negative(head_copy[tap / 4][7:6] ^ 2'b01)));
     end
   end
 
@@ -193,29 +196,34 @@ module equalizer #(
   end
 
   // ==========================================================================
-  // Filter products, as two 12 x 6 halves of each 12 x 12 product
+  // Filter products, as three 12 x 4 parts of each 12 x 12 product
   // ==========================================================================
 
   logic               line_valid;
   logic               product_valid;
   logic               group_valid;
+  logic               half_valid;
   logic               product_clk;
-  logic signed [18:0] high_i [EQ_TAPS];
-  logic signed [19:0] low_i  [EQ_TAPS];
-  logic signed [18:0] high_q [EQ_TAPS];
-  logic signed [19:0] low_q  [EQ_TAPS];
+  logic signed [17:0] high_i [EQ_TAPS];
+  logic signed [17:0] middle_i [EQ_TAPS];
+  logic signed [17:0] low_i  [EQ_TAPS];
+  logic signed [17:0] high_q [EQ_TAPS];
+  logic signed [17:0] middle_q [EQ_TAPS];
+  logic signed [17:0] low_q  [EQ_TAPS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_valid    <= 1'b0;
       product_valid <= 1'b0;
       group_valid   <= 1'b0;
+      half_valid    <= 1'b0;
       out_valid     <= 1'b0;
     end else begin
       line_valid    <= take & ~flush;
       product_valid <= line_valid & ~flush;
       group_valid   <= product_valid & ~flush;
-      out_valid     <= group_valid & ~flush;
+      half_valid    <= group_valid & ~flush;
+      out_valid     <= half_valid & ~flush;
     end
   end
 
@@ -229,24 +237,30 @@ module equalizer #(
   for (genvar tap = 0; tap < EQ_TAPS; tap++) begin : g_product
     logic signed [11:0] weight_i;
     logic signed [11:0] weight_q;
-    logic signed [5:0]  sample_high_i;
-    logic signed [5:0]  sample_high_q;
-    logic signed [6:0]  sample_low_i;
-    logic signed [6:0]  sample_low_q;
+    logic signed [3:0]  sample_high_i;
+    logic signed [3:0]  sample_high_q;
+    logic signed [4:0]  sample_middle_i;
+    logic signed [4:0]  sample_middle_q;
+    logic signed [4:0]  sample_low_i;
+    logic signed [4:0]  sample_low_q;
 
     // The product takes the top 12 bits of the tap, 1.0 at 0x400
-    assign weight_i      = accumulator_i[tap][23:12];
-    assign weight_q      = accumulator_q[tap][23:12];
-    assign sample_high_i = raw[tap][23:18];
-    assign sample_high_q = raw[tap][11:6];
-    assign sample_low_i  = $signed({1'b0, raw[tap][17:12]});
-    assign sample_low_q  = $signed({1'b0, raw[tap][5:0]});
+    assign weight_i        = accumulator_i[tap][23:12];
+    assign weight_q        = accumulator_q[tap][23:12];
+    assign sample_high_i   = raw[tap][23:20];
+    assign sample_high_q   = raw[tap][11:8];
+    assign sample_middle_i = $signed({1'b0, raw[tap][19:16]});
+    assign sample_middle_q = $signed({1'b0, raw[tap][7:4]});
+    assign sample_low_i    = $signed({1'b0, raw[tap][15:12]});
+    assign sample_low_q    = $signed({1'b0, raw[tap][3:0]});
 
     always_ff @(posedge product_clk) begin
-      high_i[tap] <= 19'(weight_i * sample_high_i) - 19'(weight_q * sample_high_q);
-      low_i[tap]  <= 20'(weight_i * sample_low_i) - 20'(weight_q * sample_low_q);
-      high_q[tap] <= 19'(weight_i * sample_high_q) + 19'(weight_q * sample_high_i);
-      low_q[tap]  <= 20'(weight_i * sample_low_q) + 20'(weight_q * sample_low_i);
+      high_i[tap]   <= 18'(weight_i * sample_high_i) - 18'(weight_q * sample_high_q);
+      middle_i[tap] <= 18'(weight_i * sample_middle_i) - 18'(weight_q * sample_middle_q);
+      low_i[tap]    <= 18'(weight_i * sample_low_i) - 18'(weight_q * sample_low_q);
+      high_q[tap]   <= 18'(weight_i * sample_high_q) + 18'(weight_q * sample_high_i);
+      middle_q[tap] <= 18'(weight_i * sample_middle_q) + 18'(weight_q * sample_middle_i);
+      low_q[tap]    <= 18'(weight_i * sample_low_q) + 18'(weight_q * sample_low_i);
     end
   end
 
@@ -266,8 +280,8 @@ module equalizer #(
       group_next_q[group] = '0;
       for (int tap = 4 * group; tap < 4 * group + 4; tap++) begin
         if (tap < EQ_TAPS) begin
-          group_next_i[group] = group_next_i[group] + (29'(high_i[tap]) <<< 6) + 29'(low_i[tap]);
-          group_next_q[group] = group_next_q[group] + (29'(high_q[tap]) <<< 6) + 29'(low_q[tap]);
+          group_next_i[group] = group_next_i[group] + (29'(high_i[tap]) <<< 8) + (29'(middle_i[tap]) <<< 4) + 29'(low_i[tap]);
+          group_next_q[group] = group_next_q[group] + (29'(high_q[tap]) <<< 8) + (29'(middle_q[tap]) <<< 4) + 29'(low_q[tap]);
         end
       end
     end
@@ -286,6 +300,37 @@ module equalizer #(
   end
 
   // ==========================================================================
+  // Sums of two groups
+  // ==========================================================================
+
+  localparam int HALVES = (GROUPS + 1) / 2;
+
+  logic               half_clk;
+  logic signed [29:0] half_sum_i [HALVES];
+  logic signed [29:0] half_sum_q [HALVES];
+
+  clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (group_valid),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  for (genvar half = 0; half < HALVES; half++) begin : g_half
+    if (2 * half + 1 < GROUPS) begin : g_pair
+      always_ff @(posedge half_clk) begin
+        half_sum_i[half] <= 30'(group_sum_i[2 * half]) + 30'(group_sum_i[2 * half + 1]);
+        half_sum_q[half] <= 30'(group_sum_q[2 * half]) + 30'(group_sum_q[2 * half + 1]);
+      end
+    end else begin : g_single
+      always_ff @(posedge half_clk) begin
+        half_sum_i[half] <= 30'(group_sum_i[2 * half]);
+        half_sum_q[half] <= 30'(group_sum_q[2 * half]);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Output: sum, rounding and saturation
   // ==========================================================================
 
@@ -295,14 +340,14 @@ module equalizer #(
   always_comb begin
     total_i = 32'sd512;
     total_q = 32'sd512;
-    for (int group = 0; group < GROUPS; group++) begin
-      total_i = total_i + 32'(group_sum_i[group]);
-      total_q = total_q + 32'(group_sum_q[group]);
+    for (int half = 0; half < HALVES; half++) begin
+      total_i = total_i + 32'(half_sum_i[half]);
+      total_q = total_q + 32'(half_sum_q[half]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group_valid) begin
+    if (half_valid) begin
       out_data <= {saturate_12(total_i), saturate_12(total_q)};
     end
   end

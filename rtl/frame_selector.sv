@@ -87,6 +87,21 @@ module frame_selector (
     force_pb_q  <= force_pb;
   end
 
+  // Offset limits
+  // An offset fits below min(2048, FRAME_LEN/2). The limits are registered
+  // from the frame length, so the offset count compares against a register
+  // and no adder sits in front of the compare.
+  logic [15:0] half_frame;
+  logic [11:0] fit_limit;
+  logic [11:0] fit_limit_less;
+
+  assign half_frame = 16'((17'(frame_len_q) + 17'd1) >> 1);
+
+  always_ff @(posedge clk) begin
+    fit_limit      <= half_frame > 16'd2048 ? 12'd2048 : half_frame[11:0];
+    fit_limit_less <= half_frame > 16'd2048 ? 12'd2047 : (half_frame == 16'd0 ? 12'd0 : 12'(half_frame - 16'd1));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_fec_overflow_q <= 1'b0;
@@ -259,8 +274,8 @@ module frame_selector (
   assign follower_start         = candidate_pb ? wk_write_start : pb_write_start;
   assign follower_write_address = candidate_pb ? wk_write_address : pb_write_address;
   assign offset_plus_one        = offset + 12'd1;
-  assign offset_fits            = !offset[11] && {4'd0, offset[10:0], 1'b0} < frame_len_q;
-  assign offset_plus_one_fits   = !offset_plus_one[11] && {4'd0, offset_plus_one[10:0], 1'b0} < frame_len_q;
+  assign offset_fits            = offset < fit_limit;
+  assign offset_plus_one_fits   = offset < fit_limit_less;
 
   // Single reads: one for each word written, and surplus words while the
   // output FIFO, counting the reads still in flight, holds fewer than eight

@@ -452,11 +452,11 @@ module protection_demod_tb;
         check(best_offset == EQ_TAPS / 4 - 1 && best_rotation == 0, "output order as specified");
         errors = errors_at(EQ_TAPS / 4 - 1, 0, EQ_TAPS / 4, received_count);
         check(errors == 0, $sformatf("every symbol from the line fill on slices right (%0d errors)", errors));
-        // 21 cycles of pipeline, EQ_TAPS/4 symbols of the centre tap, one of sampling here
+        // 22 cycles of pipeline, EQ_TAPS/4 symbols of the centre tap, one of sampling here
         $display("  latency from the on-time sample to symbol_valid: %0d cycles",
                  received_cycle[100] - 2 * (100 - (EQ_TAPS / 4 - 1)));
-        check(received_cycle[100] - 2 * (100 - (EQ_TAPS / 4 - 1)) <= 22 + EQ_TAPS / 2,
-              "latency within 22 cycles and the centre tap");
+        check(received_cycle[100] - 2 * (100 - (EQ_TAPS / 4 - 1)) <= 23 + EQ_TAPS / 2,
+              "latency within 23 cycles and the centre tap");
         check(received_count >= symbols - EQ_TAPS, "symbol count");
       end
       "carrier": begin
