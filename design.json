@@ -88,6 +88,7 @@
       "+test=workload",
       "+test=ppm_plus",
       "+test=ppm_minus",
+      "+test=qam",
       "+test=reset_core",
       "+test=reset_pb",
       "+test=reset_axi",
@@ -96,7 +97,8 @@
       "+test=fade",
       "+test=switch",
       "+test=phase"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rubythroat_model.py",

@@ -1,0 +1,2054 @@
+// ============================================================================
+// rubythroat_bsc_tb.sv  Self-checking top-level testbench
+// ============================================================================
+
+module rubythroat_bsc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        clk_core;
+  logic        clk_pb;
+  logic        clk_axi;
+  logic        scan_clk;
+  logic        rst_core_n;
+  logic        rst_pb_n;
+  logic        rst_axi_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic        scan_pulses;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  logic [23:0] pb_data;
+  logic        pb_valid;
+
+  logic [23:0] wk_data;
+  logic        wk_frame;
+  logic        wk_valid;
+  logic        wk_ready;
+
+  logic [31:0] snap_data;
+  logic [2:0]  snap_channel;
+  logic        snap_last;
+  logic        snap_valid;
+  logic        snap_ready;
+
+  logic [23:0] fec_data;
+  logic        fec_start;
+  logic        fec_valid;
+  logic        fec_ready;
+
+  logic [11:0] s_axi_awaddr;
+  logic [2:0]  s_axi_awprot;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic [2:0]  s_axi_arprot;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic        irq;
+
+  rubythroat_bsc dut (.*);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [11:0] REG_ID                      = 12'h000;
+  localparam logic [11:0] REG_CONFIG                  = 12'h004;
+  localparam logic [11:0] REG_CONTROL                 = 12'h008;
+  localparam logic [11:0] REG_FRAME_LEN               = 12'h00C;
+  localparam logic [11:0] REG_UW_PATTERN              = 12'h010;
+  localparam logic [11:0] REG_UW_THRESHOLD            = 12'h014;
+  localparam logic [11:0] REG_LOOP_GAINS              = 12'h018;
+  localparam logic [11:0] REG_AGC_TARGET              = 12'h01C;
+  localparam logic [11:0] REG_SWITCH                  = 12'h020;
+  localparam logic [11:0] REG_SWITCH_RESULT           = 12'h024;
+  localparam logic [11:0] REG_STATUS                  = 12'h028;
+  localparam logic [11:0] REG_IRQ_STATUS              = 12'h02C;
+  localparam logic [11:0] REG_IRQ_ENABLE              = 12'h030;
+  localparam logic [11:0] REG_ALIGN                   = 12'h034;
+  localparam logic [11:0] REG_METRIC_WK               = 12'h038;
+  localparam logic [11:0] REG_METRIC_PB               = 12'h03C;
+  localparam logic [11:0] REG_COUNT_SNAP_DISCARD      = 12'h040;
+  localparam logic [11:0] REG_COUNT_FEC_OVERFLOW      = 12'h044;
+  localparam logic [11:0] REG_COUNT_EB_OVERFLOW       = 12'h048;
+  localparam logic [11:0] REG_COUNT_WK_FRAME_MISMATCH = 12'h04C;
+  localparam logic [11:0] REG_PB_AGC_GAIN             = 12'h050;
+  localparam logic [11:0] REG_PB_CARRIER_FREQ         = 12'h054;
+  localparam logic [11:0] REG_PB_TIMING_FREQ          = 12'h058;
+
+  localparam int ST_WK_FRAME_LOCK   = 0;
+  localparam int ST_PB_FRAME_LOCK   = 1;
+  localparam int ST_PB_CARRIER_LOCK = 2;
+  localparam int ST_PB_SEEDED       = 3;
+  localparam int ST_PB_IN_SERVICE   = 4;
+  localparam int ST_WK_IN_SERVICE   = 5;
+  localparam int ST_PAIRED          = 6;
+  localparam int ST_SELECTED_PB     = 7;
+
+  localparam int IRQ_SWITCH_DONE    = 0;
+  localparam int IRQ_SWITCH_REFUSED = 1;
+  localparam int IRQ_SNAP_DISCARD   = 2;
+  localparam int IRQ_FEC_OVERFLOW   = 3;
+  localparam int IRQ_EB_OVERFLOW    = 4;
+  localparam int IRQ_PB_LOCK_LOST   = 5;
+  localparam int IRQ_WK_LOCK_LOST   = 6;
+  localparam int IRQ_PB_IN_SERVICE  = 7;
+  localparam int IRQ_PB_RESET       = 8;
+
+  localparam logic [31:0] RESULT_ACCEPTED = 32'h1;
+  localparam logic [31:0] RESULT_BUSY     = 32'h2;
+  localparam logic [31:0] RESULT_EMPTY    = 32'h4;
+  localparam logic [31:0] RESULT_CHANNEL  = 32'h8;
+
+  localparam logic [31:0] ID_VALUE         = 32'h52425343;
+  localparam logic [31:0] CONTROL_RESET    = 32'h00000020;
+  localparam logic [31:0] LOOP_GAINS_RESET = 32'h008AA4C6;
+  localparam logic [31:0] CONTROL_TRACK    = 32'h00000020;
+  localparam logic [31:0] CONTROL_ENABLE   = 32'h00000001;
+
+  localparam int SYMBOL_DEPTH = 1 << 17;
+  localparam int SAMPLE_DEPTH = 1 << 18;
+  localparam int FRAME_DEPTH  = 4096;
+  localparam int CFG_WORDS    = 96;
+  localparam int RECORD_WORDS = 2048;
+  localparam int WINDOW       = 24;
+  localparam int MAX_ERRORS   = 25;
+
+  localparam real DRIVE        = 1.0;
+  localparam real RESET_MIN_NS = 250.0;
+
+  // ==========================================================================
+  // Run settings and reporting
+  // ==========================================================================
+
+  string       test_name;
+  string       case_dir;
+  string       case_name;
+  int unsigned seed = 0;
+  int unsigned random_state = 0;
+  real         period_ns = 0.0;
+  int          symbols_override = 0;
+  int          errors = 0;
+  int          trace_count = 0;
+  bit          trace_resets = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("NOTE  %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  bit  clocks_on = 0;
+  real pb_ppm = 0.0;
+  real pb_phase_ns = 0.0;
+  longint core_cycle = 0;
+  longint axi_cycle = 0;
+
+  initial begin : core_clock
+    clk_core = 0;
+    clk_axi  = 0;
+    wait (clocks_on);
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1;
+      clk_axi  = ~clk_axi;
+      #(period_ns / 2.0);
+      clk_core = 0;
+    end
+  end
+
+  // The edges are placed from an accumulated real time so that the offset in
+  // ppm survives rounding of every half period to the picosecond.
+  initial begin : pb_clock
+    real edge_time;
+    real half;
+    clk_pb = 0;
+    wait (clocks_on);
+    half = period_ns / (1.0 + pb_ppm * 1.0e-6) / 2.0;
+    #(pb_phase_ns);
+    edge_time = $realtime;
+    forever begin
+      edge_time += half;
+      #(edge_time - $realtime);
+      clk_pb = ~clk_pb;
+    end
+  end
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_axi)  axi_cycle  <= axi_cycle + 1;
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [24:0] wk_mem  [SYMBOL_DEPTH];
+  logic [71:0] exp_mem [SYMBOL_DEPTH];
+  logic [24:0] tx_mem  [SYMBOL_DEPTH];
+  logic [23:0] pb_mem  [SAMPLE_DEPTH];
+  logic [31:0] sel_mem [FRAME_DEPTH];
+  logic [31:0] cfg     [CFG_WORDS];
+  logic [31:0] rec_mem [RECORD_WORDS];
+  longint      wk_accept_cycle [SYMBOL_DEPTH];
+
+  int eq_taps = 0;
+
+  task automatic load_case(input string name);
+    string prefix;
+    case_name = name;
+    prefix = {case_dir, "/", name};
+    for (int k = 0; k < CFG_WORDS; k++) cfg[k] = '0;
+    for (int k = 0; k < FRAME_DEPTH; k++) sel_mem[k] = 32'hFFFFFF03;
+    for (int k = 0; k < RECORD_WORDS; k++) rec_mem[k] = '0;
+    $readmemh({prefix, "_cfg.hex"}, cfg);
+    if (cfg[0] != ID_VALUE) begin
+      fail($sformatf("case %s not found in %s (run make cases)", name, case_dir));
+      finish_run();
+    end
+    $readmemh({prefix, "_wk.hex"}, wk_mem);
+    $readmemh({prefix, "_exp.hex"}, exp_mem);
+    $readmemh({prefix, "_tx.hex"}, tx_mem);
+    $readmemh({prefix, "_pb.hex"}, pb_mem);
+    $readmemh({prefix, "_sel.hex"}, sel_mem);
+    $readmemh({prefix, "_rec.hex"}, rec_mem);
+    pb_ppm = $itor($signed(cfg[6]));
+  endtask
+
+  function automatic int seg(input int segment, input int field);
+    return int'(cfg[16 + 16 * segment + field]);
+  endfunction
+
+  function automatic int seg_wk_base(input int s);    return seg(s, 0);  endfunction
+  function automatic int seg_wk_count(input int s);   return seg(s, 1);  endfunction
+  function automatic int seg_pb_base(input int s);    return seg(s, 2);  endfunction
+  function automatic int seg_pb_count(input int s);   return seg(s, 3);  endfunction
+  function automatic int seg_frame_len(input int s);  return seg(s, 4);  endfunction
+  function automatic int seg_mod_order(input int s);  return seg(s, 5);  endfunction
+  function automatic int seg_frame_base(input int s); return seg(s, 7);  endfunction
+  function automatic int seg_pb_event(input int s);   return seg(s, 8);  endfunction
+  function automatic int seg_channel(input int s);    return seg(s, 9);  endfunction
+  function automatic int seg_paired_by(input int s);  return seg(s, 10); endfunction
+  function automatic int seg_delay(input int s);      return seg(s, 11); endfunction
+  function automatic int seg_length(input int s);     return seg(s, 12); endfunction
+  function automatic int seg_mismatches(input int s); return seg(s, 13); endfunction
+  function automatic int seg_first_start(input int s); return seg(s, 15); endfunction
+
+  function automatic int frame_first_index(input int s, input int frame);
+    return seg_wk_base(s) + seg_first_start(s) + (frame - 1) * seg_frame_len(s);
+  endfunction
+
+  // ==========================================================================
+  // Soft-symbol arithmetic
+  // ==========================================================================
+
+  function automatic logic [11:0] slice_axis(input logic [11:0] value, input int bits);
+    logic [11:0] mask;
+    mask = 12'hFFF << (12 - bits);
+    return (value & mask) | (12'h1 << (11 - bits));
+  endfunction
+
+  function automatic logic [23:0] slice_symbol(input logic [23:0] word, input int mod_order);
+    return {slice_axis(word[23:12], mod_order + 1), slice_axis(word[11:0], mod_order + 1)};
+  endfunction
+
+  function automatic bit protection_matches(input logic [23:0] data, input logic [24:0] point,
+                                            input int mod_order);
+    if (point[24])
+      return data[23] == point[23] && data[11] == point[11];
+    return slice_symbol(data, mod_order) == point[23:0];
+  endfunction
+
+  // ==========================================================================
+  // Reset monitors
+  // ==========================================================================
+
+  // Edges of each clock since its reset pin last fell or rose. A port must be
+  // quiet from the sixth edge after the fall until the fifth after the rise.
+  int core_since_fall        = 0;
+  int core_since_rise        = 0;
+  int axi_since_fall         = 0;
+  int axi_since_rise         = 0;
+  int first_wk_accept_edge   = 0;
+  int first_snap_accept_edge = 0;
+  int first_aw_accept_edge   = 0;
+  int first_ar_accept_edge   = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_since_fall <= core_since_fall + 1;
+      core_since_rise <= 0;
+      if (core_since_fall >= 5 && clocks_on) begin
+        if (wk_ready   !== 1'b0) fail("wk_ready not low in clk_core reset");
+        if (snap_ready !== 1'b0) fail("snap_ready not low in clk_core reset");
+        if (fec_valid  !== 1'b0) fail("fec_valid not low in clk_core reset");
+      end
+    end else begin
+      core_since_fall <= 0;
+      if (core_since_rise < 1000000) core_since_rise <= core_since_rise + 1;
+      if (core_since_rise < 5) begin
+        if (wk_valid && wk_ready)
+          fail($sformatf("wk transfer at edge %0d after the clk_core reset", core_since_rise + 1));
+        if (snap_valid && snap_ready)
+          fail($sformatf("snap transfer at edge %0d after the clk_core reset", core_since_rise + 1));
+      end
+      if (first_wk_accept_edge == 0 && wk_valid && wk_ready && core_since_rise < 100)
+        first_wk_accept_edge <= core_since_rise + 1;
+      if (first_snap_accept_edge == 0 && snap_valid && snap_ready && core_since_rise < 100)
+        first_snap_accept_edge <= core_since_rise + 1;
+    end
+  end
+
+  always @(posedge clk_axi) begin
+    if (!rst_axi_n) begin
+      axi_since_fall <= axi_since_fall + 1;
+      axi_since_rise <= 0;
+      if (axi_since_fall >= 5 && clocks_on) begin
+        if (s_axi_awready !== 1'b0) fail("awready not low in clk_axi reset");
+        if (s_axi_wready  !== 1'b0) fail("wready not low in clk_axi reset");
+        if (s_axi_arready !== 1'b0) fail("arready not low in clk_axi reset");
+      end
+    end else begin
+      axi_since_fall <= 0;
+      if (axi_since_rise < 1000000) axi_since_rise <= axi_since_rise + 1;
+      if (axi_since_rise < 5) begin
+        if (s_axi_awvalid && s_axi_awready)
+          fail($sformatf("aw transfer at edge %0d after the clk_axi reset", axi_since_rise + 1));
+        if (s_axi_arvalid && s_axi_arready)
+          fail($sformatf("ar transfer at edge %0d after the clk_axi reset", axi_since_rise + 1));
+      end
+      if (first_aw_accept_edge == 0 && s_axi_awvalid && s_axi_awready && axi_since_rise < 100)
+        first_aw_accept_edge <= axi_since_rise + 1;
+      if (first_ar_accept_edge == 0 && s_axi_arvalid && s_axi_arready && axi_since_rise < 100)
+        first_ar_accept_edge <= axi_since_rise + 1;
+    end
+  end
+
+  // Pulse a reset pin, low for the given time from a random point in the cycle
+  task automatic pulse_reset(input int which, input real low_ns);
+    #(DRIVE + (period_ns - 2.0 * DRIVE) * $itor(random_below(1000)) / 1000.0);
+    case (which)
+      0: rst_core_n = 0;
+      1: rst_pb_n   = 0;
+      2: rst_axi_n  = 0;
+      default: begin
+        rst_core_n = 0;
+        rst_pb_n   = 0;
+        rst_axi_n  = 0;
+      end
+    endcase
+    if (trace_resets)
+      note($sformatf("reset %0d low at clk_core cycle %0d for %0.1f ns", which, core_cycle, low_ns));
+    #(low_ns);
+    case (which)
+      0: rst_core_n = 1;
+      1: rst_pb_n   = 1;
+      2: rst_axi_n  = 1;
+      default: begin
+        rst_core_n = 1;
+        rst_pb_n   = 1;
+        rst_axi_n  = 1;
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite driver
+  // ==========================================================================
+
+  int     axi_ticket_next = 0;
+  int     axi_ticket_serving = 0;
+  longint last_write_edge = 0;
+
+  task automatic axi_lock();
+    int ticket;
+    ticket = axi_ticket_next;
+    axi_ticket_next++;
+    while (axi_ticket_serving != ticket) @(posedge clk_axi);
+  endtask
+
+  task automatic axi_unlock();
+    axi_ticket_serving++;
+  endtask
+
+  task automatic axi_write_raw(input logic [11:0] address, input logic [31:0] data,
+                               input logic [3:0] strobe, input bit immediate = 0);
+    bit     address_done;
+    bit     data_done;
+    int     wait_cycles;
+    if (!immediate) begin
+      @(posedge clk_axi);
+      #(DRIVE);
+    end
+    s_axi_awaddr  = address;
+    s_axi_awvalid = 1;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = strobe;
+    s_axi_wvalid  = 1;
+    address_done  = 0;
+    data_done     = 0;
+    wait_cycles   = 0;
+    while (!(address_done && data_done)) begin
+      @(posedge clk_axi);
+      if (s_axi_awvalid && s_axi_awready) address_done = 1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1;
+      if (address_done && data_done) last_write_edge = axi_cycle;
+      #(DRIVE);
+      if (address_done) s_axi_awvalid = 0;
+      if (data_done) s_axi_wvalid = 0;
+      if (++wait_cycles > 2000) begin
+        fail($sformatf("AXI write to 0x%03h not accepted", address));
+        s_axi_awvalid = 0;
+        s_axi_wvalid  = 0;
+        return;
+      end
+    end
+    s_axi_bready = 1;
+    wait_cycles  = 0;
+    do begin
+      @(posedge clk_axi);
+      if (++wait_cycles > 2000) begin
+        fail($sformatf("AXI write to 0x%03h has no response", address));
+        break;
+      end
+    end while (!s_axi_bvalid);
+    if (s_axi_bvalid && s_axi_bresp != 2'b00)
+      fail($sformatf("AXI write to 0x%03h answered %0d", address, s_axi_bresp));
+    #(DRIVE);
+    s_axi_bready = 0;
+  endtask
+
+  task automatic axi_read_raw(input logic [11:0] address, output logic [31:0] data);
+    int wait_cycles;
+    @(posedge clk_axi);
+    #(DRIVE);
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1;
+    wait_cycles   = 0;
+    do begin
+      @(posedge clk_axi);
+      if (++wait_cycles > 2000) begin
+        fail($sformatf("AXI read of 0x%03h not accepted", address));
+        s_axi_arvalid = 0;
+        data = 'x;
+        return;
+      end
+    end while (!s_axi_arready);
+    #(DRIVE);
+    s_axi_arvalid = 0;
+    s_axi_rready  = 1;
+    wait_cycles   = 0;
+    do begin
+      @(posedge clk_axi);
+      if (++wait_cycles > 2000) begin
+        fail($sformatf("AXI read of 0x%03h has no data", address));
+        break;
+      end
+    end while (!s_axi_rvalid);
+    data = s_axi_rdata;
+    if (s_axi_rvalid && s_axi_rresp != 2'b00)
+      fail($sformatf("AXI read of 0x%03h answered %0d", address, s_axi_rresp));
+    #(DRIVE);
+    s_axi_rready = 0;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hF);
+    axi_lock();
+    axi_write_raw(address, data, strobe);
+    axi_unlock();
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    axi_lock();
+    axi_read_raw(address, data);
+    axi_unlock();
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] value;
+    axi_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     address, value, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // Working-stream driver
+  // ==========================================================================
+
+  bit wk_run = 0;
+  int wk_base = 0;
+  int wk_count = 0;
+  int wk_next = 0;
+  bit wk_resync_armed = 0;
+  bit wk_just_sent = 0;
+  int wk_fall_index = 0;
+
+  // Symbols taken before the domain reset acts may come out after it
+  always @(negedge rst_core_n) wk_fall_index = wk_base + wk_next;
+
+  initial begin : working_driver
+    wk_valid = 0;
+    wk_data  = '0;
+    wk_frame = 0;
+    forever begin
+      @(posedge clk_core);
+      wk_just_sent = 0;
+      if (wk_valid && wk_ready) begin
+        if (trace_count > 0)
+          $display("TRACE cycle %0d in  %06h symbol %0d", core_cycle, wk_data, wk_base + wk_next);
+        wk_accept_cycle[wk_base + wk_next] = core_cycle;
+        if (wk_resync_armed) begin
+          wk_resync_armed = 0;
+          if (trace_resets)
+            note($sformatf("first symbol after the reset: %0d at cycle %0d", wk_base + wk_next, core_cycle));
+          scoreboard_jump(wk_fall_index, wk_base + wk_next, 1);
+        end
+        wk_next++;
+        wk_just_sent = 1;
+      end
+      #(DRIVE);
+      if (wk_run && wk_next < wk_count && !wk_just_sent) begin
+        wk_data  = wk_mem[wk_base + wk_next][23:0];
+        wk_frame = wk_mem[wk_base + wk_next][24];
+        wk_valid = 1;
+      end else begin
+        wk_valid = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Protection sample driver
+  // ==========================================================================
+
+  bit pb_run = 0;
+  int pb_base = 0;
+  int pb_count = 0;
+  int pb_next = 0;
+
+  initial begin : protection_driver
+    pb_valid = 0;
+    pb_data  = '0;
+    forever begin
+      @(posedge clk_pb);
+      #(DRIVE);
+      if (pb_run && pb_next < pb_count) begin
+        pb_data  = pb_mem[pb_base + pb_next];
+        pb_valid = 1;
+        pb_next++;
+      end else begin
+        pb_valid = 0;
+      end
+    end
+  end
+
+  task automatic start_segment(input int s, input int symbols = 0);
+    int limit;
+    limit = seg_wk_count(s);
+    if (symbols > 0) begin
+      if (symbols > seg_length(s) - 64) begin
+        fail($sformatf("case %s holds %0d symbols, %0d asked", case_name, seg_length(s) - 64, symbols));
+        finish_run();
+      end
+      limit = symbols;
+    end
+    @(posedge clk_core);
+    #(DRIVE / 2.0);
+    wk_base  = seg_wk_base(s);
+    wk_count = limit;
+    wk_next  = 0;
+    pb_base  = seg_pb_base(s);
+    pb_count = seg_pb_count(s);
+    if (symbols > 0) pb_count = 2 * limit + 2 * (seg_delay(s) & 32'hFFFF) + 192;
+    pb_next  = 0;
+    wk_run   = 1;
+    pb_run   = 1;
+  endtask
+
+  task automatic stop_working();
+    wk_run = 0;
+    while (wk_valid) @(posedge clk_core);
+  endtask
+
+  task automatic wait_working_done(input int timeout_cycles);
+    longint limit;
+    limit = core_cycle + timeout_cycles;
+    while (wk_next < wk_count && core_cycle < limit) @(posedge clk_core);
+    if (wk_next < wk_count)
+      fail($sformatf("working stream stalled at %0d of %0d symbols", wk_next, wk_count));
+  endtask
+
+  // ==========================================================================
+  // Snapshot driver
+  // ==========================================================================
+
+  int snap_waits = 0;
+
+  function automatic logic [31:0] record_word(input int slot, input int word);
+    int variant;
+    variant = (eq_taps - 8) / 2;
+    if (word >= 32 || variant < 0 || variant > 6) return 32'h0;
+    return rec_mem[slot * 256 + variant * 32 + word];
+  endfunction
+
+  // Words first..last-1 of a record of the given length, with gap idle cycles
+  // between words. A word at other_at carries another channel.
+  task automatic send_words(input int slot, input int channel, input int length,
+                            input int first, input int last, input int gap,
+                            input int other_at = -1);
+    int wait_cycles;
+    @(posedge clk_core);
+    #(DRIVE);
+    for (int word = first; word < last; word++) begin
+      snap_data    = record_word(slot, word);
+      snap_channel = 3'(word == other_at ? channel ^ 1 : channel);
+      snap_last    = word == length - 1;
+      snap_valid   = 1;
+      wait_cycles  = 0;
+      forever begin
+        @(posedge clk_core);
+        if (snap_ready) break;
+        snap_waits++;
+        if (++wait_cycles > 5000) begin
+          fail("snapshot word not accepted");
+          break;
+        end
+      end
+      #(DRIVE);
+      snap_valid = 0;
+      snap_last  = 0;
+      if (gap > 0) begin
+        repeat (gap) @(posedge clk_core);
+        #(DRIVE);
+      end
+    end
+  endtask
+
+  task automatic send_record(input int slot, input int channel, input int gap = 0);
+    send_words(slot, channel, eq_taps + 4, 0, eq_taps + 4, gap);
+  endtask
+
+  // ==========================================================================
+  // FEC sink
+  // ==========================================================================
+
+  // Mode 0 is always ready, 1 is low for 48 of every 128 cycles and 2 is low
+  // for stall_length cycles
+  int fec_mode = 0;
+  int fec_phase = 0;
+  int stall_length = 0;
+  bit fec_rule_waived = 0;
+  bit ready_history [128];
+  int ready_low_count = 0;
+  int ready_low_run = 0;
+
+  initial begin : fec_sink
+    fec_ready = 1;
+    forever begin
+      @(posedge clk_core);
+      #(DRIVE);
+      case (fec_mode)
+        1: begin
+          fec_ready = fec_phase >= 48;
+          fec_phase = (fec_phase + 1) % 128;
+        end
+        2: begin
+          fec_ready = 0;
+          if (--stall_length <= 0) fec_mode = 0;
+        end
+        default: fec_ready = 1;
+      endcase
+    end
+  end
+
+  // Hold the sink itself to the longest-stall rule
+  always @(posedge clk_core) begin
+    ready_low_count = ready_low_count - int'(ready_history[core_cycle % 128]) + int'(!fec_ready);
+    ready_history[core_cycle % 128] = !fec_ready;
+    ready_low_run = fec_ready ? 0 : ready_low_run + 1;
+    if (!fec_rule_waived && (ready_low_count > 48 || ready_low_run > 48))
+      fail("testbench broke the fec_ready rule");
+  end
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  typedef struct {
+    logic [23:0] data;
+    logic        start;
+    longint      cycle;
+  } observed_t;
+
+  observed_t window[$];
+
+  bit     sb_on = 0;
+  int     sb_index = 0;
+  int     sb_mod_order = 0;
+  bit     sb_relaxed = 0;
+  bit     sb_starts_free = 0;
+  bit     sb_jump_armed = 0;
+  int     sb_jump_low = 0;
+  int     sb_jump_high = 0;
+  bit     sb_jump_relaxed = 0;
+  int     sb_gap_total = 0;
+  bit     sb_in_frame = 0;
+  int     sb_frame = 0;
+  bit     sb_frame_w = 0;
+  bit     sb_frame_p = 0;
+  bit     sb_frame_whole = 0;
+  int     sb_w_miss = 0;
+  int     sb_p_miss = 0;
+  bit     sb_mixed_ok = 0;
+  bit     choice_check = 0;
+  int     paired_frame = 0;
+  int     frames_w = 0;
+  int     frames_p = 0;
+  int     symbols_checked = 0;
+  longint last_latency = 0;
+  int     current_frame = 0;
+  longint measure_first_cycle = 0;
+  longint measure_last_cycle = 0;
+  int     measure_count = 0;
+  int     measure_low = 0;
+  longint measure_gap = 0;
+  int     measure_gap_index = 0;
+  int     measure_high = 0;
+
+  task automatic scoreboard_start(input int s);
+    window.delete();
+    sb_on          = 1;
+    sb_index       = seg_wk_base(s);
+    sb_mod_order   = seg_mod_order(s);
+    sb_relaxed     = 0;
+    sb_jump_armed  = 0;
+    sb_in_frame    = 0;
+    paired_frame   = 1 << 30;
+  endtask
+
+  // Allow the next symbols to continue at any index from low to high
+  function automatic void scoreboard_jump(input int low, input int high, input bit relaxed);
+    sb_jump_armed   = 1;
+    sb_jump_low     = low;
+    sb_jump_high    = high;
+    sb_jump_relaxed = relaxed;
+  endfunction
+
+  function automatic bit working_matches(input int index, input logic [23:0] data, input bit relaxed);
+    logic [71:0] expected;
+    expected = exp_mem[index];
+    if (data == expected[23:0] || data == expected[47:24]) return 1;
+    return relaxed && data == wk_mem[index][23:0];
+  endfunction
+
+  function automatic bit symbol_matches(input int index, input logic [23:0] data, input bit relaxed);
+    return working_matches(index, data, relaxed)
+        || protection_matches(data, tx_mem[index], sb_mod_order);
+  endfunction
+
+  // A window matches where all of it is the working branch's or all of it
+  // slices to the transmitted points, so that QPSK cannot match by chance.
+  function automatic bit window_matches(input int index, input bit relaxed);
+    bit all_working;
+    bit all_protection;
+    all_working    = 1;
+    all_protection = 1;
+    for (int k = 0; k < window.size() && (all_working || all_protection); k++) begin
+      all_working    &= working_matches(index + k, window[k].data, relaxed);
+      all_protection &= protection_matches(window[k].data, tx_mem[index + k], sb_mod_order);
+    end
+    return all_working || all_protection;
+  endfunction
+
+  function automatic void open_partial_frame();
+    sb_in_frame    = 1;
+    sb_frame       = -1;
+    sb_frame_w     = 1;
+    sb_frame_p     = 1;
+    sb_frame_whole = 0;
+  endfunction
+
+  function automatic void close_frame();
+    int source;
+    int choice;
+    if (!sb_in_frame) return;
+    sb_in_frame = 0;
+    if (!sb_frame_w && !sb_frame_p) begin
+      if (!sb_mixed_ok)
+        fail($sformatf("frame %0d mixes the branches (symbol %0d not from working, %0d not from protection)",
+                       sb_frame, sb_w_miss, sb_p_miss));
+      return;
+    end
+    source = sb_frame_w ? 0 : 1;
+    if (sb_frame < 0) return;
+    if (source == 0) frames_w++;
+    else frames_p++;
+    choice = int'(sel_mem[sb_frame % FRAME_DEPTH][1:0]);
+    if (!sb_frame_whole || !choice_check || sb_mixed_ok || choice == 3) return;
+    if (choice == 1 && sb_frame < paired_frame + 2) return;
+    if (source != choice)
+      fail($sformatf("frame %0d came from the %s branch, the model chose the %s branch",
+                     sb_frame, source ? "protection" : "working",
+                     choice ? "protection" : "working"));
+  endfunction
+
+  function automatic void check_symbol(input observed_t item, input bit relaxed);
+    logic [71:0] expected;
+    bit          w_ok;
+    bit          p_ok;
+    bit          mark;
+    bit          boundary;
+    int          frame;
+    expected = exp_mem[sb_index];
+    mark     = expected[48];
+    boundary = expected[50];
+    frame    = int'(expected[71:56]);
+    w_ok     = working_matches(sb_index, item.data, relaxed);
+    p_ok     = protection_matches(item.data, tx_mem[sb_index], sb_mod_order);
+    if (!w_ok && !p_ok)
+      fail($sformatf("symbol %0d is %06h, expected %06h from the working branch or the point %06h",
+                     sb_index, item.data, expected[23:0], tx_mem[sb_index][23:0]));
+    if (relaxed && !sb_starts_free) begin
+      if (item.start && !boundary)
+        fail($sformatf("frame start on symbol %0d, which is not a frame boundary", sb_index));
+    end else if (!relaxed && !sb_starts_free && item.start != mark) begin
+      fail($sformatf("symbol %0d has fec_start %0d, the model marks %0d", sb_index, item.start, mark));
+    end
+    if (item.start) begin
+      close_frame();
+      sb_in_frame    = 1;
+      sb_frame       = frame;
+      sb_frame_w     = 1;
+      sb_frame_p     = 1;
+      sb_frame_whole = 1;
+      current_frame  = frame;
+    end
+    if (sb_in_frame) begin
+      if (sb_frame_w && !w_ok) sb_w_miss = sb_index;
+      if (sb_frame_p && !p_ok) sb_p_miss = sb_index;
+      sb_frame_w &= w_ok;
+      sb_frame_p &= p_ok;
+    end else if (!w_ok && !sb_mixed_ok) begin
+      fail($sformatf("symbol %0d outside a frame did not come from the working branch", sb_index));
+    end
+    if (wk_accept_cycle[sb_index] > 0) last_latency = item.cycle - wk_accept_cycle[sb_index];
+    if (sb_index >= measure_low && sb_index <= measure_high) begin
+      if (measure_count == 0) measure_first_cycle = item.cycle;
+      if (measure_count > 0 && item.cycle - measure_last_cycle > measure_gap) begin
+        measure_gap       = item.cycle - measure_last_cycle;
+        measure_gap_index = sb_index;
+      end
+      measure_last_cycle = item.cycle;
+      measure_count++;
+    end
+    symbols_checked++;
+    sb_index++;
+  endfunction
+
+  // Symbols are checked with a window of lookahead, so that a resumption
+  // after a reset, a flush or an overflow is found without a guess.
+  function automatic void scoreboard_step();
+    observed_t item;
+    int        found;
+    if (window_matches(sb_index, sb_relaxed)) begin
+      item = window.pop_front();
+      check_symbol(item, sb_relaxed);
+      return;
+    end
+    if (sb_jump_armed) begin
+      found = -1;
+      for (int index = sb_jump_low; index <= sb_jump_high; index++)
+        if (index != sb_index && window_matches(index, 1)) begin
+          found = index;
+          break;
+        end
+      if (found >= 0) begin
+        if (found > sb_index && found - sb_index < 4096) sb_gap_total += found - sb_index;
+        sb_frame_whole = 0;
+        close_frame();
+        open_partial_frame();
+        sb_index      = found;
+        sb_relaxed    = sb_jump_relaxed;
+        sb_jump_armed = 0;
+        item = window.pop_front();
+        check_symbol(item, sb_relaxed);
+        return;
+      end
+    end
+    // Report a loss or repeat once, then follow the stream where it went
+    found = -1;
+    for (int index = sb_index - 64; index <= sb_index + 512; index++)
+      if (index >= 0 && index != sb_index && window_matches(index, 1)) begin
+        found = index;
+        break;
+      end
+    if (found >= 0) begin
+      fail($sformatf("output at cycle %0d goes from symbol %0d to symbol %0d",
+                     window[0].cycle, sb_index - 1, found));
+      sb_frame_whole = 0;
+      close_frame();
+      open_partial_frame();
+      sb_index = found;
+      return;
+    end
+
+    item = window.pop_front();
+    if (symbol_matches(sb_index, item.data, sb_relaxed)) begin
+      check_symbol(item, sb_relaxed);
+      return;
+    end
+    fail($sformatf("output %06h (start %0d) at cycle %0d does not continue symbol %0d",
+                   item.data, item.start, item.cycle, sb_index));
+    if (errors > MAX_ERRORS) sb_on = 0;
+  endfunction
+
+  function automatic void scoreboard_flush();
+    while (sb_on && window.size() > 0) begin
+      if (sb_jump_armed && window.size() < WINDOW) begin
+        observed_t item;
+        item = window.pop_front();
+        if (symbol_matches(sb_index, item.data, sb_relaxed)) check_symbol(item, sb_relaxed);
+        else fail($sformatf("trailing output %06h does not continue symbol %0d", item.data, sb_index));
+      end else begin
+        scoreboard_step();
+      end
+    end
+  endfunction
+
+  // Output monitor, with the hold rule of a stalled output
+  logic [23:0] held_data = '0;
+  logic        held_start = '0;
+  bit          held_pending = 0;
+
+  always @(posedge clk_core) begin
+    observed_t item;
+    if (held_pending && rst_core_n && core_since_fall == 0) begin
+      if (!fec_valid)
+        fail("fec_valid fell while fec_ready was low");
+      else if (fec_data != held_data || fec_start != held_start)
+        fail("fec_data changed while fec_ready was low");
+    end
+    held_pending = fec_valid && !fec_ready;
+    held_data    = fec_data;
+    held_start   = fec_start;
+    if (fec_valid && fec_ready && clocks_on) begin
+      if (trace_count > 0) begin
+        trace_count--;
+        $display("TRACE cycle %0d out %06h start %0d expected %0d: %06h", core_cycle, fec_data,
+                 fec_start, sb_index + window.size(), exp_mem[sb_index + window.size()][23:0]);
+      end
+      if (sb_on) begin
+        item.data  = fec_data;
+        item.start = fec_start;
+        item.cycle = core_cycle;
+        window.push_back(item);
+        if (window.size() >= WINDOW) scoreboard_step();
+      end
+    end
+  end
+
+  task automatic wait_output(input int index, input int timeout_cycles, input string what);
+    longint limit;
+    limit = core_cycle + timeout_cycles;
+    while (sb_index < index && core_cycle < limit) @(posedge clk_core);
+    if (sb_index < index)
+      fail($sformatf("output stopped at symbol %0d waiting for %0d (%s)", sb_index, index, what));
+  endtask
+
+  // ==========================================================================
+  // Status poller
+  // ==========================================================================
+
+  bit          poll_on = 0;
+  logic [31:0] status_seen = '0;
+  bit          watch_service = 0;
+  bit          poll_metrics = 0;
+  int          metric_frames = 0;
+  longint      metric_wk_sum = 0;
+  longint      metric_pb_sum = 0;
+  bit          metric_equal_window = 0;
+  logic [31:0] last_metric_wk = '0;
+
+  // Interrupt bits seen while the case still feeds protection samples
+  logic [31:0] irq_flowing = '0;
+
+  initial begin : status_poller
+    logic [31:0] value;
+    logic [31:0] irq_value;
+    logic [31:0] metric_wk;
+    logic [31:0] metric_pb;
+    forever begin
+      repeat (48) @(posedge clk_axi);
+      if (!poll_on || !rst_axi_n) continue;
+      axi_read(REG_STATUS, value);
+      if (value[ST_PAIRED] && !status_seen[ST_PAIRED] && paired_frame >= (1 << 30))
+        paired_frame = current_frame;
+      if (!value[ST_PAIRED] && status_seen[ST_PAIRED])
+        paired_frame = 1 << 30;
+      // Silence ends the protection branch's service, so the check stops
+      // with the case's last protection sample
+      if (watch_service && pb_next < pb_count && status_seen[ST_PB_IN_SERVICE] && !value[ST_PB_IN_SERVICE])
+        fail("protection branch left service");
+      status_seen = value;
+      if (pb_run && pb_next < pb_count) begin
+        axi_read(REG_IRQ_STATUS, irq_value);
+        irq_flowing |= irq_value;
+      end
+      if (poll_metrics && value[ST_PAIRED]) begin
+        axi_lock();
+        axi_read_raw(REG_METRIC_WK, metric_wk);
+        axi_read_raw(REG_METRIC_PB, metric_pb);
+        axi_unlock();
+        if (metric_wk != last_metric_wk) begin
+          last_metric_wk = metric_wk;
+          check_metric(metric_wk, metric_pb);
+        end
+      end
+    end
+  end
+
+  // METRIC_WK must be the model's sum of a frame near the output
+  function automatic void check_metric(input logic [31:0] metric_wk, input logic [31:0] metric_pb);
+    bit found;
+    int frame;
+    found = 0;
+    frame = -1;
+    for (int f = current_frame - 4; f <= current_frame + 2; f++) begin
+      if (f < 0) continue;
+      if (sel_mem[f % FRAME_DEPTH][31:8] == metric_wk[23:0] && sel_mem[f % FRAME_DEPTH][31:8] != 24'hFFFFFF) begin
+        found = 1;
+        frame = f;
+      end
+    end
+    if (!found && metric_wk != 0)
+      fail($sformatf("METRIC_WK %0d is no frame sum of the model near frame %0d", metric_wk, current_frame));
+    if (metric_equal_window && found && frame >= int'(cfg[10]) && frame < int'(cfg[11])) begin
+      metric_frames++;
+      metric_wk_sum += metric_wk;
+      metric_pb_sum += metric_pb;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic power_on(input real low_ns = 300.0);
+    rst_core_n   = 0;
+    rst_pb_n     = 0;
+    rst_axi_n    = 0;
+    test_mode    = 0;
+    scan_en      = 0;
+    scan_pulses  = 0;
+    scan_in      = '0;
+    scan_clk     = 0;
+    s_axi_awaddr = '0;
+    s_axi_awprot = '0;
+    s_axi_awvalid = 0;
+    s_axi_wdata  = '0;
+    s_axi_wstrb  = '0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_araddr = '0;
+    s_axi_arprot = '0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    snap_data    = '0;
+    snap_channel = '0;
+    snap_last    = 0;
+    snap_valid   = 0;
+    pb_phase_ns  = period_ns * $itor(random_below(1000)) / 1000.0;
+    clocks_on    = 1;
+    #(low_ns);
+    rst_core_n = 1;
+    #($itor(random_below(7)));
+    rst_axi_n  = 1;
+    #($itor(random_below(7)));
+    rst_pb_n   = 1;
+    repeat (12) @(posedge clk_axi);
+  endtask
+
+  task automatic read_build();
+    logic [31:0] value;
+    axi_read(REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h", value));
+    axi_read(REG_CONFIG, value);
+    eq_taps = int'(value[7:0]);
+    if (eq_taps < 8 || eq_taps > 20 || eq_taps % 2 != 0)
+      fail($sformatf("CONFIG gives %0d taps", eq_taps));
+    if (value[11:8] != 4'd7) fail("CONFIG does not give seven channels");
+    if (value[15:12] != 4'd4) fail("CONFIG does not give four loop words");
+  endtask
+
+  function automatic logic [31:0] control_value(input int s, input bit enable = 1,
+                                                input bit force_en = 0, input bit force_pb = 0,
+                                                input bit track = 1);
+    return 32'(enable) | (32'(seg_mod_order(s)) << 1) | (32'(force_en) << 3)
+         | (32'(force_pb) << 4) | (32'(track) << 5);
+  endfunction
+
+  task automatic program_registers(input int s);
+    axi_write(REG_FRAME_LEN, 32'(seg_frame_len(s)));
+    axi_write(REG_UW_PATTERN, cfg[2]);
+    axi_write(REG_UW_THRESHOLD, cfg[3]);
+    axi_write(REG_IRQ_ENABLE, 32'h1FF);
+    axi_write(REG_CONTROL, control_value(s));
+  endtask
+
+  task automatic command_switch(input int channel, output logic [31:0] result);
+    axi_write(REG_SWITCH, 32'(channel));
+    repeat (24) @(posedge clk_axi);
+    axi_read(REG_SWITCH_RESULT, result);
+  endtask
+
+  task automatic expect_switch(input int channel, input logic [31:0] outcome,
+                               input logic [31:0] mask = 32'hF, input string what = "");
+    logic [31:0] result;
+    command_switch(channel, result);
+    if (result[10:8] != 3'(channel))
+      fail($sformatf("SWITCH_RESULT 0x%08h names channel %0d, not %0d (%s)", result, result[10:8], channel, what));
+    if ((result & mask) != (outcome & mask))
+      fail($sformatf("switch to channel %0d gave 0x%08h, expected 0x%08h under 0x%08h (%s)",
+                     channel, result, outcome, mask, what));
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit level, input int timeout_cycles,
+                             input string what);
+    logic [31:0] value;
+    longint      limit;
+    limit = core_cycle + timeout_cycles;
+    do begin
+      axi_read(REG_STATUS, value);
+      if (value[bit_index] == level) return;
+      repeat (32) @(posedge clk_axi);
+    end while (core_cycle < limit);
+    fail($sformatf("STATUS bit %0d did not reach %0d (%s), STATUS 0x%08h", bit_index, level, what, value));
+    report_demodulator();
+  endtask
+
+  task automatic report_demodulator();
+    logic [31:0] gain;
+    logic [31:0] carrier;
+    logic [31:0] timing;
+    logic [31:0] overflows;
+    axi_read(REG_PB_AGC_GAIN, gain);
+    axi_read(REG_PB_CARRIER_FREQ, carrier);
+    axi_read(REG_PB_TIMING_FREQ, timing);
+    axi_read(REG_COUNT_EB_OVERFLOW, overflows);
+    note($sformatf("demodulator AGC gain 0x%04h, carrier 0x%08h, timing 0x%08h, elastic buffer overflows %0d",
+                   gain, carrier, timing, overflows));
+  endtask
+
+  task automatic clear_irq();
+    axi_write(REG_IRQ_STATUS, 32'hFFFFFFFF);
+    irq_flowing = '0;
+  endtask
+
+  // Bring the protection branch of segment s into service on its channel
+  task automatic protection_up(input int s, input int slot, input int timeout_cycles);
+    send_record(slot, seg_channel(s));
+    expect_switch(seg_channel(s), RESULT_ACCEPTED, 32'hF, "protection up");
+    wait_status(ST_PB_IN_SERVICE, 1, timeout_cycles, "protection into service");
+    wait_status(ST_PAIRED, 1, timeout_cycles, "branches paired");
+  endtask
+
+  // Let the working stream end, the output drain, and check the counters
+  task automatic end_traffic(input int s);
+    logic [31:0] value;
+    wait_working_done(4 * seg_wk_count(s) + 20000);
+    wait_output(wk_base + wk_count - 1, 12000, "end of the working stream");
+    repeat (200) @(posedge clk_core);
+    pb_run = 0;
+    repeat (400) @(posedge clk_core);
+    scoreboard_flush();
+    sb_on = 0;
+  endtask
+
+  task automatic check_quiet_counters();
+    expect_register(REG_COUNT_FEC_OVERFLOW, 32'h0);
+    expect_register(REG_COUNT_EB_OVERFLOW, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Workload run
+  // ==========================================================================
+
+  task automatic run_workload();
+    int   first;
+    real  figure;
+    logic [31:0] value;
+    load_case("workload");
+    power_on();
+    read_build();
+    program_registers(0);
+    scoreboard_start(0);
+    start_segment(0);
+    poll_on = 1;
+    protection_up(0, 0, 40000);
+    choice_check = 1;
+    first = frame_first_index(0, int'(cfg[7]));
+    measure_low  = first;
+    measure_high = seg_wk_base(0) + seg_wk_count(0) - 1;
+    wait_output(frame_first_index(0, seg_paired_by(0)), 40000, "paired frame");
+    if (paired_frame > seg_paired_by(0))
+      fail($sformatf("branches paired at frame %0d, the case needs frame %0d", paired_frame, seg_paired_by(0)));
+    watch_service = 1;
+    end_traffic(0);
+    watch_service = 0;
+    poll_on = 0;
+    if (measure_count < 2) begin
+      fail("no sustained window measured");
+    end else begin
+      figure = $itor(measure_last_cycle - measure_first_cycle) / $itor(measure_count - 1);
+      $display("FIGURE cycles_per_symbol %0.3f", figure);
+      note($sformatf("window of %0d symbols from %0d, longest gap %0d cycles before symbol %0d",
+                     measure_count, measure_low, measure_gap, measure_gap_index));
+      if (figure > 2.0005) fail($sformatf("%0.4f cycles per symbol", figure));
+    end
+    if (frames_p == 0 || frames_w == 0)
+      fail($sformatf("frames from working %0d and protection %0d", frames_w, frames_p));
+    check_quiet_counters();
+    axi_read(REG_IRQ_STATUS, value);
+    if (irq_flowing[IRQ_PB_LOCK_LOST] || value[IRQ_WK_LOCK_LOST])
+      fail($sformatf("lock lost in the workload, IRQ_STATUS 0x%08h", value));
+    note($sformatf("%0d symbols, %0d frames from working, %0d from protection",
+                   symbols_checked, frames_w, frames_p));
+  endtask
+
+  // ==========================================================================
+  // Clock offset runs
+  // ==========================================================================
+
+  task automatic run_ppm(input string name);
+    logic [31:0] value;
+    real         nominal;
+    real         offset_ppm;
+    load_case(name);
+    power_on();
+    read_build();
+    program_registers(0);
+    scoreboard_start(0);
+    start_segment(0, symbols_override);
+    poll_on = 1;
+    protection_up(0, 0, 40000);
+    choice_check = 1;
+    wait_output(frame_first_index(0, seg_paired_by(0)), 40000, "paired frame");
+    if (paired_frame > seg_paired_by(0))
+      fail($sformatf("branches paired at frame %0d, the case needs frame %0d", paired_frame, seg_paired_by(0)));
+    watch_service = 1;
+    wait_working_done(4 * wk_count + 20000);
+    axi_read(REG_PB_TIMING_FREQ, value);
+    end_traffic(0);
+    watch_service = 0;
+    poll_on = 0;
+    check_quiet_counters();
+    nominal    = 1073741824.0;
+    offset_ppm = ($itor(value) - nominal) / nominal * 1.0e6;
+    note($sformatf("timing frequency %0.1f ppm against clk_pb at %0.1f ppm", offset_ppm, pb_ppm));
+    axi_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_EB_OVERFLOW] || irq_flowing[IRQ_PB_LOCK_LOST])
+      fail($sformatf("IRQ_STATUS 0x%08h shows an overflow or a lock loss", value));
+    if (frames_p == 0) fail("no frame came from the protection branch");
+    note($sformatf("%0d symbols, %0d frames from protection", symbols_checked, frames_p));
+  endtask
+
+  // ==========================================================================
+  // Single reset runs
+  // ==========================================================================
+
+  task automatic traffic_up();
+    load_case("traffic");
+    power_on();
+    read_build();
+    program_registers(0);
+    scoreboard_start(0);
+    start_segment(0);
+    poll_on = 1;
+    protection_up(0, 0, 40000);
+    repeat (1200) @(posedge clk_core);
+    choice_check = 1;
+  endtask
+
+  task automatic check_recovered(input string what);
+    choice_check = 0;
+    send_record(0, seg_channel(0));
+    expect_switch(seg_channel(0), RESULT_ACCEPTED, 32'hF, what);
+    wait_status(ST_PB_IN_SERVICE, 1, 40000, what);
+    wait_status(ST_PAIRED, 1, 20000, what);
+    repeat (1500) @(posedge clk_core);
+    choice_check = 1;
+    repeat (1500) @(posedge clk_core);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    traffic_up();
+
+    // counters and a record to be lost
+    send_words(0, 1, 3, 0, 3, 0);
+    send_words(0, 3, eq_taps + 4, 0, eq_taps + 4, 0);
+    expect_register(REG_COUNT_SNAP_DISCARD, 32'h1, 32'hFFFF);
+
+    // Repeated switch, seed words in flight
+    choice_check = 0;
+    sb_mixed_ok  = 1;
+    axi_write(REG_SWITCH, 32'(seg_channel(0)));
+    repeat (3 + random_below(6)) @(posedge clk_core);
+    wk_resync_armed = 0;
+    pulse_reset(0, 300.0);
+    wk_resync_armed = 1;
+
+    // a record offered in the first cycle after the release
+    first_snap_accept_edge = 0;
+    first_wk_accept_edge   = 0;
+    send_words(0, 6, eq_taps + 4, 0, eq_taps + 4, 0);
+    if (first_snap_accept_edge < 6 || first_snap_accept_edge > 8)
+      fail($sformatf("first snapshot word accepted at edge %0d after the reset", first_snap_accept_edge));
+    if (first_wk_accept_edge < 6 || first_wk_accept_edge > 8)
+      fail($sformatf("first working symbol accepted at edge %0d after the reset", first_wk_accept_edge));
+    sb_mixed_ok = 0;
+
+    axi_read(REG_STATUS, value);
+    if (value[22:16] != 7'h40) fail($sformatf("CHANNEL_VALID 0x%02h after the clk_core reset", value[22:16]));
+    if (value[ST_PB_IN_SERVICE]) fail("protection in service after the clk_core reset");
+    expect_register(REG_SWITCH, 32'h0, 32'h20);
+    expect_register(REG_COUNT_SNAP_DISCARD, 32'h0, 32'hFFFF);
+    expect_register(REG_COUNT_FEC_OVERFLOW, 32'h0, 32'hFFFF);
+    expect_register(REG_CONTROL, control_value(0));
+    expect_register(REG_FRAME_LEN, 32'(seg_frame_len(0)));
+    expect_switch(seg_channel(0), RESULT_EMPTY, 32'hF, "records lost");
+    repeat (3000) @(posedge clk_core);
+    axi_read(REG_STATUS, value);
+    if (value[ST_PB_IN_SERVICE]) fail("protection returned without a switch");
+
+    check_recovered("after the clk_core reset");
+    end_traffic(0);
+    poll_on = 0;
+  endtask
+
+  task automatic run_reset_pb();
+    logic [31:0] value;
+    traffic_up();
+    clear_irq();
+
+    // Mid-seed, with the protection branch selected
+    choice_check = 0;
+    sb_mixed_ok  = 1;
+    axi_write(REG_SWITCH, 32'(seg_channel(0)));
+    repeat (2 + random_below(8)) @(posedge clk_pb);
+    pulse_reset(1, 300.0);
+    repeat (200) @(posedge clk_core);
+
+    axi_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_PB_RESET]) fail("IRQ_STATUS.PB_RESET not set after the clk_pb reset");
+    axi_read(REG_STATUS, value);
+    if (value[ST_PB_IN_SERVICE]) fail("protection in service after the clk_pb reset");
+    expect_register(REG_CONTROL, control_value(0));
+    repeat (3000) @(posedge clk_core);
+    axi_read(REG_STATUS, value);
+    if (value[ST_PB_IN_SERVICE]) fail("protection returned without a switch");
+    sb_mixed_ok = 0;
+
+    check_recovered("after the clk_pb reset");
+    end_traffic(0);
+    poll_on = 0;
+  endtask
+
+  task automatic run_reset_axi();
+    logic [31:0] value;
+    traffic_up();
+
+    // Settings write crossing to clk_pb
+    poll_on      = 0;
+    choice_check = 0;
+    sb_mixed_ok  = 1;
+    sb_relaxed   = 1;
+    while (exp_mem[wk_base + wk_next][50] != 1'b1) @(posedge clk_core);
+    axi_write(REG_LOOP_GAINS, LOOP_GAINS_RESET ^ 32'h00100000);
+    repeat (random_below(6)) @(posedge clk_axi);
+    pulse_reset(2, 300.0);
+
+    // an access in the first cycle after the release
+    first_aw_accept_edge = 0;
+    axi_lock();
+    axi_write_raw(REG_IRQ_ENABLE, 32'h1FF, 4'hF, 1);
+    axi_unlock();
+    if (first_aw_accept_edge < 6 || first_aw_accept_edge > 10)
+      fail($sformatf("first AXI write accepted at edge %0d after the reset", first_aw_accept_edge));
+
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CONTROL, CONTROL_RESET);
+    expect_register(REG_FRAME_LEN, 32'h1000);
+    expect_register(REG_UW_PATTERN, 32'h1ACFFC1D);
+    expect_register(REG_UW_THRESHOLD, 32'h3C);
+    expect_register(REG_LOOP_GAINS, LOOP_GAINS_RESET);
+    expect_register(REG_AGC_TARGET, 32'h400);
+    expect_register(REG_IRQ_ENABLE, 32'h1FF);
+
+    // software restores the settings
+    program_registers(0);
+    clear_irq();
+    repeat (4000) @(posedge clk_core);
+    sb_mixed_ok = 0;
+    poll_on     = 1;
+
+    check_recovered("after the clk_axi reset");
+    end_traffic(0);
+    poll_on = 0;
+  endtask
+
+  // ==========================================================================
+  // Minimum reset run
+  // ==========================================================================
+
+  // Each reset at its minimum length, alone and together, at each cycle
+  // offset of a transfer between clocks
+  task automatic run_reset_min();
+    logic [31:0] value;
+    load_case("traffic");
+    power_on(RESET_MIN_NS);
+    read_build();
+    program_registers(0);
+    scoreboard_start(0);
+    start_segment(0);
+    sb_relaxed = 1;
+
+    // random start state
+    repeat (200 + random_below(2000)) @(posedge clk_core);
+    send_record(0, seg_channel(0));
+    axi_write(REG_SWITCH, 32'(seg_channel(0)));
+    repeat (random_below(400)) @(posedge clk_core);
+
+    sb_starts_free = 1;
+    for (int which = 0; which < 4; which++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        sb_mixed_ok = 1;
+        case (which)
+          0, 3: begin
+            // switch strobe from clk_axi into clk_core
+            axi_write(REG_SWITCH, 32'(seg_channel(0)));
+            repeat (offset) @(posedge clk_core);
+          end
+          1: begin
+            // settings from clk_axi to clk_pb
+            axi_write(REG_CONTROL, control_value(0, 1, offset[0], 0));
+            repeat (offset) @(posedge clk_pb);
+          end
+          default: begin
+            // settings and a switch leaving clk_axi
+            axi_write(REG_AGC_TARGET, 32'h400);
+            repeat (offset) @(posedge clk_axi);
+          end
+        endcase
+        pulse_reset(which, RESET_MIN_NS);
+        if (which == 0 || which == 3) wk_resync_armed = 1;
+        repeat (120) @(posedge clk_core);
+        expect_register(REG_ID, ID_VALUE);
+        if (which >= 2) program_registers(0);
+        axi_read(REG_CONTROL, value);
+        if (value != control_value(0) && value != control_value(0, 1, 1, 0))
+          fail($sformatf("CONTROL 0x%08h after reset %0d at offset %0d", value, which, offset));
+        if (which == 1) axi_write(REG_CONTROL, control_value(0));
+        repeat (200) @(posedge clk_core);
+        sb_mixed_ok = 0;
+      end
+    end
+
+    // everything still works
+    axi_write(REG_CONTROL, control_value(0));
+    repeat (12000) @(posedge clk_core);
+    sb_starts_free = 0;
+    clear_irq();
+    poll_on = 1;
+    check_recovered("after the minimum resets");
+    end_traffic(0);
+    poll_on = 0;
+  endtask
+
+  // ==========================================================================
+  // FEC stall run
+  // ==========================================================================
+
+  task automatic run_fec_stall();
+    logic [31:0] value;
+    int          paired_at;
+    load_case("fec_stall");
+    power_on();
+    read_build();
+    program_registers(0);
+    scoreboard_start(0);
+    start_segment(0);
+    poll_on = 1;
+    protection_up(0, 0, 60000);
+    axi_read(REG_ALIGN, value);
+    note($sformatf("ALIGN 0x%08h", value));
+    if (value[16] || value[10:0] < 11'd1900)
+      fail($sformatf("ALIGN 0x%08h is not the largest delay of the case", value));
+    paired_at = sb_index;
+    wait_output(paired_at + 600, 20000, "paired output");
+
+    // longest stalls allowed, repeatedly
+    fec_phase = 0;
+    fec_mode  = 1;
+    repeat (40 * 128) @(posedge clk_core);
+    fec_mode = 0;
+    repeat (400) @(posedge clk_core);
+    expect_register(REG_COUNT_FEC_OVERFLOW, 32'h0);
+    if (sb_gap_total != 0) fail("symbols lost within the fec_ready rule");
+
+    // once beyond the rule
+    clear_irq();
+    scoreboard_jump(sb_index + 1, sb_index + 1200, 0);
+    fec_rule_waived = 1;
+    stall_length    = 400;
+    fec_mode        = 2;
+    wait (fec_mode == 0);
+    repeat (600) @(posedge clk_core);
+    fec_rule_waived = 0;
+    axi_read(REG_COUNT_FEC_OVERFLOW, value);
+    note($sformatf("%0d symbols lost in the long stall, COUNT_FEC_OVERFLOW %0d", sb_gap_total, value));
+    if (sb_gap_total == 0) fail("no symbol lost in a stall beyond the rule");
+    if (value != 32'(sb_gap_total))
+      fail($sformatf("COUNT_FEC_OVERFLOW %0d for %0d lost symbols", value, sb_gap_total));
+    axi_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_FEC_OVERFLOW]) fail("IRQ_STATUS.FEC_OVERFLOW not set");
+    sb_jump_armed = 0;
+
+    end_traffic(0);
+    poll_on = 0;
+  endtask
+
+  // ==========================================================================
+  // Fade run
+  // ==========================================================================
+
+  task automatic run_fade();
+    real ratio;
+    logic [31:0] value;
+    load_case("fade");
+    power_on();
+    read_build();
+    program_registers(0);
+    scoreboard_start(0);
+    start_segment(0);
+    poll_on = 1;
+    protection_up(0, 0, 40000);
+    choice_check = 1;
+    poll_metrics = 1;
+    wait_output(frame_first_index(0, seg_paired_by(0)), 40000, "paired frame");
+    if (paired_frame > seg_paired_by(0))
+      fail($sformatf("branches paired at frame %0d, the case needs frame %0d", paired_frame, seg_paired_by(0)));
+    watch_service = 1;
+
+    // equal SNR in both branches
+    wait_output(frame_first_index(0, int'(cfg[10]) + 1), 40000, "equal SNR frames");
+    metric_equal_window = 1;
+    wait_output(frame_first_index(0, int'(cfg[11])), 40000, "end of equal SNR");
+    metric_equal_window = 0;
+    if (metric_frames < 2) begin
+      fail($sformatf("%0d metric readings at equal SNR", metric_frames));
+    end else begin
+      ratio = $itor(metric_pb_sum) / $itor(metric_wk_sum);
+      note($sformatf("equal SNR: protection over working metric %0.3f over %0d frames", ratio, metric_frames));
+      if (ratio < 0.75 || ratio > 1.33)
+        fail($sformatf("metrics differ at equal SNR, ratio %0.3f", ratio));
+    end
+
+    end_traffic(0);
+    watch_service = 0;
+    poll_on = 0;
+    axi_read(REG_IRQ_STATUS, value);
+    if (irq_flowing[IRQ_PB_LOCK_LOST]) fail("protection lost lock in the fades");
+    note($sformatf("%0d frames from working, %0d from protection", frames_w, frames_p));
+  endtask
+
+  // ==========================================================================
+  // Switch run
+  // ==========================================================================
+
+  task automatic move_sources(input int s);
+    stop_working();
+    pb_run = 0;
+    scoreboard_jump(seg_wk_base(s), seg_wk_base(s) + 800, 1);
+    sb_mod_order = seg_mod_order(s);
+    start_segment(s);
+  endtask
+
+  task automatic run_switch();
+    logic [31:0] value;
+    logic [31:0] good_carrier;
+    logic [31:0] bad_carrier;
+    longint      base_latency;
+    int          channel_a;
+    int          channel_b;
+    load_case("switch");
+    channel_a = seg_channel(0);
+    channel_b = seg_channel(1);
+    power_on();
+    read_build();
+    program_registers(0);
+    scoreboard_start(0);
+    start_segment(0);
+    clear_irq();
+
+    // empty channel and channel 7
+    expect_switch(3, RESULT_EMPTY, 32'h5, "empty channel");
+    axi_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_SWITCH_REFUSED]) fail("IRQ_STATUS.SWITCH_REFUSED not set by a refusal");
+    expect_switch(7, RESULT_CHANNEL, 32'h9, "channel 7");
+    expect_register(REG_SWITCH, 32'h0, 32'h20);
+
+    // good and discarded records
+    send_record(0, channel_a);
+    send_words(0, 1, eq_taps, 0, eq_taps, 0);
+    send_words(0, 7, eq_taps + 4, 0, eq_taps + 4, 0);
+    send_words(0, 3, eq_taps + 4, 0, eq_taps + 4, 0, 5);
+    send_words(0, 2, eq_taps + 5, 0, eq_taps + 5, 0);
+    send_record(1, channel_b);
+    expect_register(REG_COUNT_SNAP_DISCARD, 32'h4, 32'hFFFF);
+    axi_read(REG_STATUS, value);
+    if (value[22:16] != 7'((1 << channel_a) | (1 << channel_b)))
+      fail($sformatf("CHANNEL_VALID 0x%02h after the records", value[22:16]));
+
+    // a record for another channel into the macro under the seed read
+    snap_waits = 0;
+    fork
+      send_record(0, 4, 3);
+      begin
+        repeat (2) @(posedge clk_core);
+        axi_write(REG_SWITCH, 32'(channel_a));
+      end
+    join
+    if (snap_waits == 0) fail("no record word waited for the seed read");
+    axi_read(REG_SWITCH_RESULT, value);
+    if (value[3:0] != 4'h1) fail($sformatf("switch under a record gave 0x%08h", value));
+    axi_read(REG_STATUS, value);
+    if (!value[16 + 4]) fail("record written under the seed read was lost");
+
+    // protection in service and selected on channel A
+    poll_on = 1;
+    wait_status(ST_PB_IN_SERVICE, 1, 40000, "channel A in service");
+    wait_status(ST_PAIRED, 1, 20000, "channel A paired");
+    choice_check = 1;
+    repeat (2000) @(posedge clk_core);
+    axi_read(REG_STATUS, value);
+    if (!value[ST_SELECTED_PB]) fail("protection not selected on channel A");
+
+    // switch to channel B while protection is in service and selected
+    choice_check = 0;
+    sb_mixed_ok  = 1;
+    move_sources(1);
+    expect_switch(channel_b, RESULT_ACCEPTED, 32'hF, "channel B");
+    axi_read(REG_STATUS, value);
+    if (value[ST_PB_IN_SERVICE] || value[ST_PAIRED])
+      fail($sformatf("protection still in service after the switch, STATUS 0x%08h", value));
+    repeat (400) @(posedge clk_core);
+    sb_mixed_ok = 0;
+    wait_status(ST_PB_IN_SERVICE, 1, 40000, "channel B in service");
+    wait_status(ST_PAIRED, 1, 20000, "channel B paired");
+    axi_read(REG_ALIGN, value);
+    note($sformatf("ALIGN 0x%08h on channel B", value));
+    if (!value[16]) fail("ALIGN does not show the protection branch leading on channel B");
+    choice_check = 1;
+    repeat (2000) @(posedge clk_core);
+
+    // a switch while a record of its channel is being written
+    choice_check = 0;
+    sb_mixed_ok  = 1;
+    good_carrier = record_word(1, eq_taps + 2);
+    bad_carrier  = record_word(6, eq_taps + 2);
+    axi_write(REG_CONTROL, control_value(1, 1, 0, 0, 0));
+    send_words(6, channel_b, eq_taps + 4, 0, eq_taps / 2, 1);
+    clear_irq();
+    expect_switch(channel_b, RESULT_ACCEPTED, 32'hF, "switch during a record");
+    send_words(6, channel_b, eq_taps + 4, eq_taps / 2, eq_taps + 4, 1);
+    repeat (200) @(posedge clk_core);
+    axi_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_SWITCH_DONE]) fail("IRQ_STATUS.SWITCH_DONE not set after the seed");
+    axi_read(REG_PB_CARRIER_FREQ, value);
+    if (value != good_carrier)
+      fail($sformatf("PB_CARRIER_FREQ 0x%08h after the seed, the older record holds 0x%08h (newer 0x%08h)",
+                     value, good_carrier, bad_carrier));
+    axi_write(REG_CONTROL, control_value(1));
+    sb_mixed_ok = 0;
+    wait_status(ST_PB_IN_SERVICE, 1, 40000, "older record seeded");
+
+    // a switch after a reset of clk_core alone
+    choice_check = 0;
+    sb_mixed_ok  = 1;
+    pulse_reset(0, 300.0);
+    wk_resync_armed = 1;
+    repeat (100) @(posedge clk_core);
+    expect_switch(channel_b, RESULT_EMPTY, 32'h5, "after the clk_core reset");
+    axi_read(REG_STATUS, value);
+    if (value[22:16] != 7'h0) fail($sformatf("CHANNEL_VALID 0x%02h after the clk_core reset", value[22:16]));
+    sb_mixed_ok = 0;
+
+    // Lead reversal drains the surplus
+    move_sources(2);
+    repeat (600) @(posedge clk_core);
+    base_latency = last_latency;
+    note($sformatf("working latency alone %0d cycles", base_latency));
+    send_record(2, channel_b);
+    expect_switch(channel_b, RESULT_ACCEPTED, 32'hF, "lagging protection");
+    wait_status(ST_PB_IN_SERVICE, 1, 40000, "lagging protection in service");
+    wait_status(ST_PAIRED, 1, 20000, "lagging protection paired");
+    repeat (800) @(posedge clk_core);
+    axi_read(REG_ALIGN, value);
+    note($sformatf("ALIGN 0x%08h with the protection lagging, latency %0d cycles", value, last_latency));
+    if (value[16]) fail("ALIGN shows the protection leading where it lags");
+    if (last_latency < base_latency + 100) fail("output not delayed by the lagging protection");
+    while (pb_next < seg_pb_event(2)) @(posedge clk_core);
+    sb_gap_total = 0;
+    sb_mixed_ok  = 1;
+    expect_switch(channel_b, RESULT_ACCEPTED, 32'hF, "lead reversed");
+    repeat (400) @(posedge clk_core);
+    sb_mixed_ok = 0;
+    wait_status(ST_PB_IN_SERVICE, 1, 40000, "leading protection in service");
+    wait_status(ST_PAIRED, 1, 20000, "leading protection paired");
+    repeat (800) @(posedge clk_core);
+    axi_read(REG_ALIGN, value);
+    note($sformatf("ALIGN 0x%08h with the protection leading, latency %0d cycles", value, last_latency));
+    if (!value[16]) fail("ALIGN does not show the protection leading");
+    if (last_latency > base_latency + 24)
+      fail($sformatf("surplus delay not drained: latency %0d cycles against %0d", last_latency, base_latency));
+    if (sb_gap_total != 0) fail("symbols lost while the lead reversed");
+
+    end_traffic(2);
+    poll_on = 0;
+  endtask
+
+  // ==========================================================================
+  // Phase run
+  // ==========================================================================
+
+  // One-word record (too short), its last word on a clk_core edge of the
+  // given phase (1: the edge that is also a clk_axi edge)
+  task automatic short_record_at(input int phase_wanted, input int count);
+    do @(posedge clk_core); while (clk_axi != phase_wanted[0]);
+    #(DRIVE);
+    for (int k = 0; k < count; k++) begin
+      snap_data    = 32'h0;
+      snap_channel = 3'd1;
+      snap_last    = 1;
+      snap_valid   = 1;
+      do @(posedge clk_core); while (!snap_ready);
+      #(DRIVE);
+    end
+    snap_valid = 0;
+    snap_last  = 0;
+  endtask
+
+  task automatic run_phase();
+    logic [31:0] value;
+    int          expected_count;
+    int          delay_edges;
+    int          transitions;
+    int          previous;
+    bit          irq_seen;
+    bit          switch_done;
+    int          clear_edges[$];
+    longint      write_edge;
+    load_case("phase");
+    power_on();
+    read_build();
+    program_registers(0);
+    scoreboard_start(0);
+    start_segment(0);
+    clear_irq();
+
+    // one command is taken once, two are two commands in order
+    send_record(0, seg_channel(0));
+    expect_switch(seg_channel(0), RESULT_ACCEPTED, 32'hF, "single command");
+    axi_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_SWITCH_REFUSED]) fail("one SWITCH write was taken twice");
+    repeat (400) @(posedge clk_core);
+    clear_irq();
+    axi_write(REG_SWITCH, 32'(seg_channel(0)));
+    axi_write(REG_SWITCH, 32'(seg_channel(0)));
+    repeat (24) @(posedge clk_axi);
+    expect_register(REG_SWITCH_RESULT, 32'(seg_channel(0) << 8) | RESULT_BUSY, 32'h70F);
+    axi_write(REG_SWITCH, 32'd7);
+    axi_write(REG_SWITCH, 32'd3);
+    repeat (24) @(posedge clk_axi);
+    expect_register(REG_SWITCH_RESULT, 32'h304, 32'h705);
+
+    // status events in both phases, alone and in consecutive cycles
+    axi_write(REG_COUNT_SNAP_DISCARD, 32'h0);
+    repeat (8) @(posedge clk_axi);
+    expected_count = 0;
+    for (int phase_wanted = 0; phase_wanted < 2; phase_wanted++) begin
+      for (int count = 1; count <= 3; count++) begin
+        clear_irq();
+        short_record_at(phase_wanted, count);
+        expected_count += count;
+        repeat (16) @(posedge clk_axi);
+        expect_register(REG_COUNT_SNAP_DISCARD, 32'(expected_count), 32'hFFFF);
+        axi_read(REG_IRQ_STATUS, value);
+        if (!value[IRQ_SNAP_DISCARD])
+          fail($sformatf("SNAP_DISCARD not set by an event in phase %0d", phase_wanted));
+      end
+    end
+
+    // write and read of one register in one cycle
+    axi_write(REG_IRQ_ENABLE, 32'h1FF);
+    axi_lock();
+    @(posedge clk_axi);
+    #(DRIVE);
+    s_axi_awaddr  = REG_IRQ_ENABLE;
+    s_axi_wdata   = 32'h0F0;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid  = 1;
+    s_axi_araddr  = REG_IRQ_ENABLE;
+    s_axi_arvalid = 1;
+    s_axi_bready  = 1;
+    s_axi_rready  = 1;
+    begin
+      longint write_at;
+      longint read_at;
+      bit     write_done;
+      bit     read_done;
+      bit     response_done;
+      bit     data_done;
+      write_at = -1;
+      read_at  = -1;
+      write_done = 0;
+      read_done  = 0;
+      response_done = 0;
+      data_done  = 0;
+      for (int k = 0; k < 40 && !(response_done && data_done); k++) begin
+        @(posedge clk_axi);
+        if (s_axi_awvalid && s_axi_awready && s_axi_wready) begin
+          write_at   = axi_cycle;
+          write_done = 1;
+        end
+        if (s_axi_arvalid && s_axi_arready) begin
+          read_at   = axi_cycle;
+          read_done = 1;
+        end
+        if (s_axi_bvalid) response_done = 1;
+        if (s_axi_rvalid) begin
+          value     = s_axi_rdata;
+          data_done = 1;
+        end
+        #(DRIVE);
+        if (write_done) begin
+          s_axi_awvalid = 0;
+          s_axi_wvalid  = 0;
+        end
+        if (read_done) s_axi_arvalid = 0;
+        if (response_done) s_axi_bready = 0;
+        if (data_done) s_axi_rready = 0;
+      end
+      s_axi_bready = 0;
+      s_axi_rready = 0;
+      if (!response_done || !data_done) fail("concurrent write and read did not complete");
+      else if (write_at == read_at) begin
+        if (value != 32'h1FF)
+          fail($sformatf("read in the cycle of the write returned 0x%08h, not the old value", value));
+      end else begin
+        note($sformatf("write taken at clk_axi edge %0d and read at %0d", write_at, read_at));
+        if ((read_at < write_at && value != 32'h1FF) || (read_at > write_at && value != 32'h0F0))
+          fail($sformatf("read returned 0x%08h", value));
+      end
+    end
+    axi_unlock();
+    expect_register(REG_IRQ_ENABLE, 32'h0F0);
+
+    // W1C against the event it clears
+    axi_write(REG_IRQ_ENABLE, 32'h002);
+    clear_irq();
+    repeat (8) @(posedge clk_axi);
+    axi_write(REG_SWITCH, 32'd7);
+    write_edge  = last_write_edge;
+    delay_edges = -1;
+    for (int k = 0; k < 64 && delay_edges < 0; k++) begin
+      @(posedge clk_axi);
+      if (irq) delay_edges = int'(axi_cycle - write_edge);
+    end
+    if (delay_edges < 0) fail("irq never rose for a refused switch");
+    note($sformatf("refusal reaches irq %0d clk_axi edges after the command", delay_edges));
+    for (int offset = 2; offset <= delay_edges + 3 && delay_edges > 0; offset++) begin
+      clear_irq();
+      repeat (8) @(posedge clk_axi);
+      irq_seen    = 0;
+      switch_done = 0;
+      fork
+        begin
+          axi_write(REG_SWITCH, 32'd7);
+          write_edge  = last_write_edge;
+          switch_done = 1;
+        end
+        begin
+          wait (switch_done);
+          while (axi_cycle < write_edge + offset - 2) @(posedge clk_axi);
+          axi_write(REG_IRQ_STATUS, 32'h2);
+          clear_edges.push_back(int'(last_write_edge - write_edge));
+        end
+        begin
+          repeat (delay_edges + 24) begin
+            @(posedge clk_axi);
+            if (irq) irq_seen = 1;
+          end
+        end
+      join
+      if (!irq_seen)
+        fail($sformatf("refusal event lost to a W1C write %0d edges after the command", clear_edges[$]));
+    end
+    note($sformatf("W1C writes taken %0d to %0d edges after the command", clear_edges[0], clear_edges[$]));
+    if (clear_edges[0] > delay_edges - 1 || clear_edges[$] < delay_edges)
+      fail("W1C writes do not reach the cycle of the event");
+
+    // WC against a counted event
+    axi_write(REG_IRQ_ENABLE, 32'h004);
+    transitions = 0;
+    previous    = -1;
+    for (int offset = -12; offset <= 12; offset++) begin
+      axi_write(REG_COUNT_SNAP_DISCARD, 32'h0);
+      repeat (4) @(posedge clk_core);
+      short_record_at(0, 1);
+      repeat (16) @(posedge clk_axi);
+      clear_irq();
+      repeat (4) @(posedge clk_axi);
+      irq_seen = 0;
+      fork
+        begin
+          axi_write(REG_COUNT_SNAP_DISCARD, 32'h0);
+        end
+        begin
+          repeat (12 + offset) @(posedge clk_core);
+          short_record_at(0, 1);
+        end
+        begin
+          repeat (120) begin
+            @(posedge clk_core);
+            if (irq) irq_seen = 1;
+          end
+        end
+      join
+      repeat (16) @(posedge clk_axi);
+      axi_read(REG_COUNT_SNAP_DISCARD, value);
+      if (!irq_seen) fail($sformatf("discard event not seen at offset %0d", offset));
+      if (value > 1) fail($sformatf("COUNT_SNAP_DISCARD %0d after a clear and one event", value));
+      if (previous >= 0 && int'(value) != previous) transitions++;
+      previous = int'(value);
+    end
+    if (transitions > 1) fail("clear and count outcomes are not ordered by time");
+
+    // wk_frame mismatches counted by the working correlator
+    end_traffic(0);
+    expect_register(REG_COUNT_WK_FRAME_MISMATCH, 32'(seg_mismatches(0)), 32'hFFFF);
+    axi_write(REG_COUNT_WK_FRAME_MISMATCH, 32'h0);
+    expect_register(REG_COUNT_WK_FRAME_MISMATCH, 32'h0, 32'hFFFF);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    string period_text;
+    int    watchdog_cycles;
+    errors          = 0;
+    case_name       = "";
+    sb_index        = -1;
+    core_cycle      = 0;
+    axi_cycle       = 0;
+    fec_mode        = 0;
+    measure_low     = 1 << 30;
+    measure_high    = -1;
+    ready_low_count = 0;
+    ready_low_run   = 0;
+    foreach (ready_history[k]) ready_history[k] = 0;
+    for (int k = 0; k < SYMBOL_DEPTH; k++) wk_accept_cycle[k] = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("symbols=%d", symbols_override)) symbols_override = 0;
+    if (!$value$plusargs("trace=%d", trace_count)) trace_count = 0;
+    trace_resets = $test$plusargs("trace_resets");
+    if ($value$plusargs("period_ns=%s", period_text)) period_ns = period_text.atoreal();
+    else period_ns = 8.928;
+    if (period_ns < 1.0) period_ns = 8.928;
+    random_state = seed * 32'h9E3779B9 + 32'h7F4A7C15;
+    if (random_state == 0) random_state = 1;
+
+    watchdog_cycles = 90000;
+    if (symbols_override > 0) watchdog_cycles = 4 * symbols_override + 60000;
+    if (test_name == "switch") watchdog_cycles = 140000;
+    if (test_name == "reset_min") watchdog_cycles = 80000;
+    fork
+      begin
+        #(period_ns * watchdog_cycles);
+        fail($sformatf("watchdog after %0d clk_core cycles in %s", watchdog_cycles, test_name));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":   run_workload();
+      "ppm_plus":   run_ppm("ppm_plus");
+      "ppm_minus":  run_ppm("ppm_minus");
+      "qam":        run_ppm("qam");
+      "reset_core": run_reset_core();
+      "reset_pb":   run_reset_pb();
+      "reset_axi":  run_reset_axi();
+      "reset_min":  run_reset_min();
+      "fec_stall":  run_fec_stall();
+      "fade":       run_fade();
+      "switch":     run_switch();
+      "phase":      run_phase();
+      default:      fail($sformatf("no run named %s", test_name));
+    endcase
+    note($sformatf("%s done at clk_core cycle %0d", test_name, core_cycle));
+    finish_run();
+  end
+
+endmodule
