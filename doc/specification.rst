@@ -193,9 +193,12 @@ are the sliced values and the differences are taken at 13 bits.
 
 A frame is ``FRAME_LEN`` symbols (register FRAME_LEN, 128 to 65,535, reset
 4,096). Its first symbol follows a unique word of 32 symbols, which ends the
-previous frame. Unique-word symbol ``k`` (k = 0 first) has
-``I = Q = -1024`` where bit ``31-k`` of UW_PATTERN is one, and
-``I = Q = +1024`` where it is zero. The reset pattern is 0x1ACFFC1D.
+previous frame. Unique-word symbol ``k`` (k = 0 first) lies on the outer
+corner point of the modulation, with ``I = Q = -P`` where bit ``31-k`` of
+UW_PATTERN is one and ``I = Q = +P`` where it is zero. ``P`` is the outer
+point of section 3.1 (1024, 1536, 1792 or 1920), so every unique-word symbol
+is a point of the constellation and adds no error to the lock detector. The
+correlator reads only the signs. The reset pattern is 0x1ACFFC1D.
 FRAME_LEN must exceed twice the largest differential delay between the
 branches, because frames are paired by their starts.
 
@@ -298,7 +301,10 @@ The working stream ``wk_*`` carries no channel identity. The source of
 command is written. When the accepted channel differs from the channel last
 accepted, the working branch is flushed as well: its correlator loses frame
 lock, its alignment buffer is emptied, and it returns to service only after
-a fresh frame lock. Only frames of one channel are ever paired.
+a fresh frame lock. After a clk_core reset no channel has been accepted, and
+wk_* must already carry the channel of the first command, so the first
+accepted switch leaves the working branch in service. Only frames of one
+channel are ever paired.
 
 5.3 Collisions
 ==============
@@ -358,8 +364,9 @@ working symbol has arrived within the last 64 clk_core cycles. The
 protection branch is in service once it is qualified (the FIFO words carry
 the current seed tag with the seeded and carrier lock flags, and its
 correlator is in lock) and aligned. It leaves service on a switch, on a
-clk_pb reset, when the carrier lock flag falls, and when its correlator
-loses lock.
+clk_pb reset, when the carrier lock flag falls, when its correlator loses
+lock, and when no protection symbol has arrived within the last 64 clk_core
+cycles (a demodulator that holds sends nothing).
 
 7.2 Buffers
 ===========

@@ -145,6 +145,7 @@ module frame_selector (
   // ==========================================================================
 
   logic [6:0] wk_idle;
+  logic [6:0] pb_idle;
   logic       pb_qualified;
   logic       wk_lock_d;
   logic       mismatch_event;
@@ -160,6 +161,19 @@ module frame_selector (
     end
   end
 
+  // Cycles since the last protection symbol, held at 64. A demodulator
+  // that holds (PB_ENABLE low after a clk_axi reset, say) sends no symbol
+  // and no falling lock flag, so silence alone must end its service.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pb_idle <= 7'd64;
+    end else if (pb_valid) begin
+      pb_idle <= 7'd0;
+    end else if (!pb_idle[6]) begin
+      pb_idle <= pb_idle + 7'd1;
+    end
+  end
+
   // The correlators and the seed status clear one cycle after a switch,
   // so the switch pulse itself keeps the stale lock out of these registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -171,7 +185,7 @@ module frame_selector (
       mismatch_event     <= 1'b0;
     end else begin
       wk_in_service      <= wk_lock && (wk_valid || !wk_idle[6]) && !switch_new_channel;
-      pb_qualified       <= pb_seeded && pb_carrier_lock && pb_lock && !switch_accept;
+      pb_qualified       <= pb_seeded && pb_carrier_lock && pb_lock && (pb_valid || !pb_idle[6]) && !switch_accept;
       wk_lock_d          <= wk_lock;
       event_wk_lock_lost <= wk_lock_d && !wk_lock;
       mismatch_event     <= wk_valid && wk_lock && (wk_frame != wk_start);

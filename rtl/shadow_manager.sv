@@ -215,7 +215,9 @@ module shadow_manager #(
       event_switch_refused <= 1'b0;
     end else begin
       switch_accept        <= accept;
-      switch_new_channel   <= accept && (!switch_active || switch_channel_q != current_channel);
+      // The first switch after a clk_core reset names the channel that wk_*
+      // already carries, so it leaves the working branch in service
+      switch_new_channel   <= accept && switch_active && switch_channel_q != current_channel;
       event_switch_refused <= switch_request_q && !accept;
       if (switch_request_q) begin
         switch_result <= {switch_channel_q, 4'd0, refuse_channel, refuse_empty, busy, accept};

@@ -260,7 +260,7 @@ module shadow_manager_tb;
     full_random = 1'b0;
     seed_full   = 1'b0;
     check_seed(2, 1, 'hA);
-    check(accepts == 1 && new_channels == 1 && current_channel == 3'd2, "first switch is a new channel");
+    check(accepts == 1 && new_channels == 0 && current_channel == 3'd2, "first switch after reset keeps the working branch");
 
     // The report of the current tag completes the switch
     report_seeded(0);
@@ -275,7 +275,7 @@ module shadow_manager_tb;
     command(2);
     wait_seed_end();
     check_seed(2, 2, 'hC);
-    check(new_channels == 1, "same channel is no new channel");
+    check(new_channels == 0, "same channel is no new channel");
 
     // Records wait while the seed reads their macro: a stalled seed of
     // channel 4 from bank B meets a record for channel 2, which targets
@@ -302,7 +302,7 @@ module shadow_manager_tb;
     command(2);
     wait_seed_end();
     check_seed(2, 0, 'hE);
-    check(new_channels == 3, "switches to 4 and back to 2 are new channels");
+    check(new_channels == 2, "switches to 4 and back to 2 are new channels");
 
     // A switch during a record of its channel seeds the older record
     fork
