@@ -1,0 +1,150 @@
+# ============================================================================
+# back.mk  Clock tree, routing, GDS, ECO and clock figures
+# ============================================================================
+
+FLOW_DIR    ?= $(BUILD)/flow
+BACK_LOGS   := $(FLOW_DIR)/logs
+KIT_REF     := $(PDK_ROOT)/sky130A/libs.ref
+CELL_REF    := $(KIT_REF)/sky130_fd_sc_hd
+PYTHON_EXE  ?= python3
+
+BACK_COMMON := flow/settings.tcl flow/session.tcl $(MODE_SDC) $(COMMON_SDC) $(MACRO_LIBS)
+
+# The layout scripts read their settings from these
+BACK_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(LAYOUT_THREADS) SDC_FILE=$(FUNC_SDC) \
+           MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)"
+
+# One stage of the router: script, log name
+define back_stage
+	@test -n "$(ROUTER)" || { echo "back.mk: ROUTER is not set in tools/tools.mk"; exit 1; }
+	@mkdir -p $(BACK_LOGS)
+	@echo "$(2): $(1), log in $(BACK_LOGS)/$(2).log"
+	@start=$$(date +%s); \
+	$(BACK_ENV) $(ROUTER) $(1) > $(BACK_LOGS)/$(2).log 2>&1 \
+	    || { tail -30 $(BACK_LOGS)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: cts route final gds eco clock-report picture
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/4_cts.sha: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACK_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sha
+	$(call back_stage,flow/cts.tcl,4_cts)
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/5_route.sha: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(BACK_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha
+	$(call back_stage,flow/route.tcl,5_route)
+
+route: $(FLOW_DIR)/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/6_final.sha: $(FLOW_DIR)/5_route.odb flow/final.tcl $(BACK_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sha
+	$(call back_stage,flow/final.tcl,6_final)
+	@cat $(FLOW_DIR)/reports/final_timing.txt
+
+final: $(FLOW_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+GDS_LEFS  := $(CELL_REF)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_REF)/lef/sky130_fd_sc_hd.lef $(MACRO_LEFS)
+GDS_CELLS := $(CELL_REF)/gds/sky130_fd_sc_hd.gds \
+             $(foreach macro,$(MACROS),$(KIT_REF)/sky130_sram_macros/gds/$(macro).gds)
+
+$(FLOW_DIR)/gds.sha: $(FLOW_DIR)/6_final.odb flow/gds.py $(GDS_LEFS) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.sha
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/6_final.def --out $@ \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds))
+
+gds: $(FLOW_DIR)/$(TOP).gds
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# make eco ECO_SPEF_DIR=build/signoff/rubythroat_bsc/parasitics ECO_HOLD_PINS='u_x/D'
+# The flow repairs in the functional mode, so shift hold is mended here
+# with ECO_SDC=$(SHIFT_SDC).
+ECO_SPEF_DIR  ?=
+ECO_HOLD_PINS ?=
+ECO_SDC       ?= $(FUNC_SDC)
+
+$(FLOW_DIR)/eco_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@printf 'spef %s\nhold %s\nsdc %s\n' '$(ECO_SPEF_DIR)' '$(ECO_HOLD_PINS)' '$(ECO_SDC)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/7_eco.sha: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/eco_settings.txt flow/eco.tcl $(BACK_COMMON) \
+                       $(wildcard $(ECO_SPEF_DIR)/*.spef) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.sha
+	$(call back_stage,flow/eco.tcl,7_eco)
+
+eco: BACK_ENV += ECO_SPEF_DIR='$(ECO_SPEF_DIR)' ECO_HOLD_PINS='$(ECO_HOLD_PINS)' SDC_FILE=$(ECO_SDC)
+eco: $(FLOW_DIR)/7_eco.odb
+
+# ----------------------------------------------------------------------------
+# Clock figures
+# ----------------------------------------------------------------------------
+
+# Limits may be lowered on the command line, for example to see the script
+# fail: make clock-report CLOCK_INSERTION_LIMIT=1.0
+CLOCK_STAGE           ?= 6_final
+CLOCK_SPEF_DIR        ?=
+CLOCK_INSERTION_LIMIT ?= 4.5
+CLOCK_SKEW_LIMIT      ?= 0.7
+CLOCK_FAMILY_LIMIT    ?= 0.7
+CLOCK_SDC_DIR         ?= constraints
+CLOCK_REPORT          := $(FLOW_DIR)/reports/clock_report.txt
+
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@test -n "$(ROUTER)" || { echo "back.mk: ROUTER is not set in tools/tools.mk"; exit 1; }
+	@mkdir -p $(BACK_LOGS) $(dir $(CLOCK_REPORT))
+	@: > $(CLOCK_REPORT)
+	@status=0; \
+	for mode in func shift capture; do \
+	    $(BACK_ENV) SDC_FILE=$(CLOCK_SDC_DIR)/$$mode.sdc MODE=$$mode CLOCK_STAGE=$(CLOCK_STAGE) \
+	        CLOCK_SPEF_DIR='$(CLOCK_SPEF_DIR)' CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	        CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_FAMILY_LIMIT=$(CLOCK_FAMILY_LIMIT) \
+	        $(ROUTER) scripts/clock_report.tcl > $(BACK_LOGS)/clock_report_$$mode.log 2>&1 || status=1; \
+	    grep '^FIGURE' $(BACK_LOGS)/clock_report_$$mode.log >> $(CLOCK_REPORT) || status=1; \
+	    grep -q '^clock_report: 0 failed' $(BACK_LOGS)/clock_report_$$mode.log || status=1; \
+	done; \
+	grep -v 'unclocked' $(CLOCK_REPORT); \
+	echo "clock-report: $$(grep -c 'FAIL$$' $(CLOCK_REPORT)) of $$(wc -l < $(CLOCK_REPORT)) figures failed"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+doc/layout.png: $(FLOW_DIR)/6_final.odb flow/final_picture.tcl
+	@mkdir -p $(BACK_LOGS)
+	$(BACK_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/final_picture.tcl \
+	    > $(BACK_LOGS)/picture.log 2>&1 || { tail -20 $(BACK_LOGS)/picture.log; exit 1; }
+
+picture: doc/layout.png

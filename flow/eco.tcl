@@ -1,0 +1,168 @@
+# ============================================================================
+# eco.tcl  Timing ECO on the routed database
+# ============================================================================
+
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set stage_input [setting ECO_INPUT 6_final]
+set eco_output  [setting ECO_OUTPUT 7_eco]
+set spef_dir    [setting ECO_SPEF_DIR ""]
+set hold_pins   [setting ECO_HOLD_PINS ""]
+
+source [file join [file dirname [info script]] session.tcl]
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# Sign-off's own extraction where it is given, else the input stage's
+foreach {corner signoff_name} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
+    set spef [expr {$spef_dir ne "" ? "$spef_dir/$signoff_name" : "$flow_dir/${stage_input}_$corner.spef"}]
+    if {![file exists $spef]} {
+        puts "eco: no parasitics at $spef"
+        exit 1
+    }
+    read_spef -corner $corner $spef
+}
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+# Each net's pins with their cells' masters and places, to find later the
+# nets whose wires no longer fit
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                          [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+set before {}
+set masters {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [net_signature $net]
+    }
+}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set hold_margin   0.15
+set hold_delay    sky130_fd_sc_hd__dlygate4sd3_1
+
+# Named pins that repair leaves short of hold get a delay cell of their own
+set index 0
+foreach pin $hold_pins {
+    insert_buffer -buffer_cell $hold_delay -load_pins [get_pins $pin] \
+        -buffer_name eco_hold_$index -net_name eco_hold_$index
+    incr index
+}
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells that kept their master stay where they are, so only new and resized
+# cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Route
+# ============================================================================
+
+# A net whose pins changed or moved loses its wires and is routed again
+proc destroy_touched_wires {} {
+    global block before
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+    }
+    return $touched
+}
+
+puts "eco: [destroy_touched_wires] nets to route again after the edits"
+global_route -end_incremental
+
+# Long nets routed again can break the antenna rules anew, and a diode on
+# a net makes its old wires incomplete.
+set diode_cell sky130_fd_sc_hd__diode_2
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+puts "eco: [destroy_touched_wires] more nets to route again after antenna repair"
+
+set decap_cells {
+    sky130_fd_sc_hd__decap_12
+    sky130_fd_sc_hd__decap_8
+    sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3
+}
+set fill_cells {
+    sky130_fd_sc_hd__fill_8
+    sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_1
+}
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+check_placement
+
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+write_db  $flow_dir/$eco_output.odb
+write_def $flow_dir/$eco_output.def
+
+set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+puts "eco: antenna violations $antenna_count"
+
+set drc_count 0
+set file [open $reports/eco_drc.rpt]
+foreach line [split [read $file] "\n"] {
+    incr drc_count [string match "violation type:*" $line]
+}
+close $file
+puts "eco: router violations $drc_count"
+
+# Parasitics of the result, so that another round can start from it
+foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $flow_dir/${eco_output}_$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/${eco_output}_$corner.spef
+    foreach {kind side} {setup max hold min} {
+        puts [format "eco: %-4s %-5s worst %8.3f ns  total %9.3f ns" $corner $kind \
+            [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+    }
+}

@@ -1,0 +1,60 @@
+# ============================================================================
+# final.tcl  Final database, netlist, parasitics and timing summary
+# ============================================================================
+
+set stage_input 5_route
+source [file join [file dirname [info script]] session.tcl]
+
+set top [$block getName]
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# Fill, decap and tap cells have no logic, so the netlist leaves them out
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]]} {
+            lappend physical_cells [$master getName]
+        }
+    }
+}
+
+write_db      $flow_dir/6_final.odb
+write_def     $flow_dir/6_final.def
+write_verilog -remove_cells $physical_cells $flow_dir/${top}_final.v
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The kit's rules from its calibre deck, maximum for the slow corner and
+# minimum for the fast one, as sign-off extracts them.
+foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $flow_dir/6_final_$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/6_final_$corner.spef
+}
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+set summary [open $reports/final_timing.txt w]
+foreach corner {slow fast} {
+    foreach {kind side} {setup max hold min} {
+        puts $summary [format "%-5s %-6s worst %8.3f ns  total %9.3f ns" $corner $kind \
+            [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+    }
+}
+close $summary
+set summary [open $reports/final_timing.txt]
+puts [read $summary]
+close $summary
+
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
