@@ -151,7 +151,8 @@ bench:
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-function
 	$(MAKE) synth
-	$(MAKE) $(FLOW_CI_TARGETS)
+	$(MAKE) $(FLOW_CI_TARGETS) route final
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 	$(MAKE) $(FLOORPLAN_CHECK)
-	$(MAKE) equiv
+	python3 scripts/flow_gate.py
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/$(TOP)_final.v

@@ -10,7 +10,7 @@ related_clocks = [["clk_axi", "clk_core"]]
 
 [files]
 synth = "build/synth/rubythroat_bsc.v"
-def   = "build/flow/rubythroat_bsc_final.def"
+def   = "build/flow/6_final.def"
 gds   = "build/flow/rubythroat_bsc.gds"
 
 # ----------------------------------------------------------------------------
