@@ -77,7 +77,7 @@ four-state:
 # Scan shift
 # ----------------------------------------------------------------------------
 
-SCAN_NETLIST ?= $(or $(FLOW_NETLIST),build/flow/rubythroat_bsc.v)
+SCAN_NETLIST ?= $(BUILD)/flow/$(TOP)_final.v
 SCAN_CHAINS  ?= build/flow/scan_chains.txt
 SCAN_DIR     := $(TESTS_BUILD)/scan_shift
 
