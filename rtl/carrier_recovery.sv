@@ -127,8 +127,8 @@ module carrier_recovery (
     endcase
   end
 
-  assign decision_i  = (13'($signed({level_i, 1'b1})) <<< (3'd2 - 3'(mod_order))) <<< 8;
-  assign decision_q  = (13'($signed({level_q, 1'b1})) <<< (3'd2 - 3'(mod_order))) <<< 8;
+  assign decision_i  = 13'($signed({level_i, 1'b1})) <<< (4'd10 - 4'(mod_order));
+  assign decision_q  = 13'($signed({level_q, 1'b1})) <<< (4'd10 - 4'(mod_order));
   assign level_low_i = $signed({1'b0, level_i[1:0]});
   assign level_low_q = $signed({1'b0, level_q[1:0]});
 

@@ -359,6 +359,10 @@ module protection_demod_tb;
         mod_order = 2'd1;
         symbols   = 3000;
       end
+      "exact256": begin
+        mod_order = 2'd3;
+        symbols   = 3000;
+      end
       "carrier": begin
         mod_order = 2'd0;
         symbols   = 8000;
@@ -458,6 +462,13 @@ module protection_demod_tb;
         check(received_cycle[100] - 2 * (100 - (EQ_TAPS / 4 - 1)) <= 23 + EQ_TAPS / 2,
               "latency within 23 cycles and the centre tap");
         check(received_count >= symbols - EQ_TAPS, "symbol count");
+      end
+      "exact256": begin
+        // A slicer that misplaces the 256-QAM points shows as update errors
+        // and as a lock detector that never qualifies
+        errors = errors_at(EQ_TAPS / 4 - 1, 0, EQ_TAPS / 4, received_count);
+        check(errors == 0, $sformatf("every 256-QAM symbol from the line fill on slices right (%0d errors)", errors));
+        check(received_count > 0 && received_lock[received_count - 1], "carrier lock at 256-QAM on an exact channel");
       end
       "carrier": begin
         lock_symbol = -1;

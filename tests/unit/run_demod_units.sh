@@ -65,7 +65,7 @@ run_bench() {
 }
 
 if build_bench protection_demod_tb demod_16 "${demod_sources[@]}"; then
-  for test in exact carrier slow fast hold seed channel; do
+  for test in exact exact256 carrier slow fast hold seed channel; do
     run_bench protection_demod_tb demod_16 "demod_$test" "+test=$test"
   done
 else
