@@ -46,7 +46,10 @@ import sys
 
 source, target, top = sys.argv[1:4]
 text = open(source).read()
-start = text.index(f"module {top}(")
+match = re.search(rf"module\s+{top}\s*\(", text)
+if not match:
+    sys.exit(f"equiv.sh: no module {top} in " + source)
+start = match.start()
 end = text.index(");", start)
 header = text[start:end]
 header = re.sub(r",\s*scan_out\b", "", header)
@@ -54,6 +57,16 @@ text = text[:start] + header + text[end:]
 text, count = re.subn(r"(\n\s*)output(\s+\[7:0\]\s+scan_out\s*;)", r"\1wire\2", text, count=1)
 if count != 1:
     sys.exit("equiv.sh: no scan_out port in " + source)
+
+# Each clock trunk stage is a pair of equal buffers driving one net, which
+# the checker refuses as two drivers, so the copy keeps the first of each pair
+pair = re.compile(r"\n\s*sky130_fd_sc_hd__clkbuf_16\s+(clk_\w+_trunk_\d+)_b\s*\(\.A\(([^)]*)\),\s*\.X\(\1\)\);")
+for match in list(pair.finditer(text)):
+    twin = re.search(rf"sky130_fd_sc_hd__clkbuf_16\s+{match.group(1)}_a\s*\(\.A\({re.escape(match.group(2))}\),\s*\.X\({match.group(1)}\)\);", text)
+    if not twin:
+        sys.exit(f"equiv.sh: {match.group(1)}_b has no equal twin")
+text, removed = pair.subn("", text)
+print(f"equiv.sh: {removed} paired trunk buffers left out of the copy")
 open(target, "w").write(text)
 EOF
 
@@ -76,6 +89,8 @@ coarse_cells: true
 clock: [clk_core, clk_pb, clk_axi, scan_clk]
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_core_n: 0, rst_pb_n: 0, rst_axi_n: 0}
+reset_cycles: 8
 ignored_cells: [sky130_fd_sc_hd__tapvpwrvgnd_1, 'sky130_fd_sc_hd__fill_*', 'sky130_fd_sc_hd__decap_*', 'sky130_ef_sc_hd__decap_*']
 hints: ['in/stages']
 threads: $THREADS
