@@ -31,7 +31,7 @@ foreach port $clock_pins {
     set x [expr {[um [$pin_box xMax]] + 15.0}]
     set y [um [$pin_box yMin]]
     insert_buffer -net [$net getName] -buffer_cell $pin_buffer_cell -location [list $x $y] \
-        -buffer_name ${port}_pin -net_name ${port}_pin
+        -buffer_name ${port}_pin -net_name ${port}_pin_net
 }
 
 # ============================================================================
@@ -127,7 +127,7 @@ proc copy_gate {inst sinks} {
 # Each functional clock gate drives its registers through at most one level
 # of leaf buffers, each over at most leaf_span. The tree builder is not
 # given these nets.
-foreach root [list $core_root $pb_root] {
+foreach root [list $core_root $pb_root $axi_root] {
     foreach inst [lindex [clock_walk $root] 0] {
         if {![regexp $gate_pattern [[$inst getMaster] getName]]} {
             continue
@@ -164,7 +164,7 @@ foreach root [list $core_root $pb_root] {
                 set y [mean [lmap item $group {lindex $item 1}]]
                 set leaf_cell [expr {[llength $group] > 16 ? $large_leaf_cell : $small_leaf_cell}]
                 insert_buffer -buffer_cell $leaf_cell -load_pins [get_pins [lmap item $group {lindex $item 2}]] \
-                    -location [list $x $y] -buffer_name ${net}_leaf -net_name ${net}_leaf
+                    -location [list $x $y] -buffer_name ${net}_leaf -net_name ${net}_leaf_net
             }
         }
         puts "gate [$inst getName]: [llength $sinks] sinks, [expr {[llength $gates] / 2}] gates"
@@ -268,15 +268,17 @@ proc build_trunk {name root y} {
             set inst ${name}_${kind}_$k
             make_instance $inst [dict get $tap_cells $kind]
             place_inst -name $inst -location [list $x [expr {$y + $row * $::row_height}]] -status PLACED
-            make_net $inst
+            # Nets and cells never share a name, which a netlist reader refuses
+            set tap_net ${inst}_net
+            make_net $tap_net
             connect_pin [lindex $trunk_nets [expr {$segment + 1}]] $inst/A
-            connect_pin $inst $inst/X
+            connect_pin $tap_net $inst/X
             foreach iterm $loads {
-                connect_pin $inst [iterm_name $iterm]
+                connect_pin $tap_net [iterm_name $iterm]
             }
-            lappend tap_nets $inst
+            lappend tap_nets $tap_net
             if {$kind eq "tap"} {
-                lappend tree_nets $inst
+                lappend tree_nets $tap_net
             }
             lappend ::trunk_cells $inst
             incr row
@@ -338,7 +340,7 @@ proc pad_to_target {pins sinks clock target name} {
     set reached [mean [dict values [sink_latencies $sinks $clock slow]]]
     for {set index 0} {$index < 16 && $target - $reached >= $balance_tolerance} {incr index} {
         set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pins] \
-                        -location $location -buffer_name ${name}_delay -net_name ${name}_delay]
+                        -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net]
         lappend ::trunk_cells [get_name $buffer]
         foreach cell $delay_cells {
             replace_cell $buffer $cell
@@ -431,6 +433,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The gate copies take scan_en without a buffer tree, so the nets that
+# the tree changed are repaired for slew before timing
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -67,7 +67,7 @@ set hold_delay    sky130_fd_sc_hd__dlygate4sd3_1
 set index 0
 foreach pin $hold_pins {
     insert_buffer -buffer_cell $hold_delay -load_pins [get_pins $pin] \
-        -buffer_name eco_hold_$index -net_name eco_hold_$index
+        -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
     incr index
 }
 

@@ -33,10 +33,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # The soft blockages over the macro gaps come from the floorplan. These
 # adjustments keep a little of met1 and met2 for pin access. At 0.45 and
 # 0.35 the equalizer's nets overflowed by one to three tracks an edge in the
-# channel (6,707 tracks), and at 0.15 and 0.1 one to four tracks still
-# overflowed.
-set_global_routing_layer_adjustment met1 0.05
-set_global_routing_layer_adjustment met2 0.05
+# channel (6,707 tracks), and down to 0.05 one to four tracks still
+# overflowed beside the loop-state macro, so met1 and met2 keep nothing.
+set_global_routing_layer_adjustment met1 0.0
+set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 

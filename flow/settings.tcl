@@ -99,7 +99,9 @@ set clock_rc_layer   met3
 
 set control_pattern  {^(u_core_clock|u_pb_clock|u_axi_clock|u_core_reset|u_pb_reset|u_axi_reset|u_axi_regs)\.}
 
+# and2_0 beside other cells breaks the kit's npc.2 spacing rule
 set dont_use_cells {
+    sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__probe_p_8
     sky130_fd_sc_hd__probec_p_8
     sky130_fd_sc_hd__lpflow_*
