@@ -25,8 +25,10 @@ foreach view $::env(MACRO_LEFS) {
 }
 
 # Scan flops and enable flops are left to scan insertion, and clock gates
-# without a test enable would break the chains.
+# without a test enable would break the chains. and2_0 beside other cells
+# broke the kit's npc.2 spacing rule at 53 places in the routed block.
 set_dont_use {
+    sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__probe_p_8
     sky130_fd_sc_hd__probec_p_8
     sky130_fd_sc_hd__lpflow_*
