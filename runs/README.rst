@@ -1,0 +1,35 @@
+..
+   ===========================================================================
+   README.rst  Table of flow runs
+   ===========================================================================
+
+Runs
+####
+
+Each run of the flow that decided something is listed below. Timing is at
+ss, 1.60 V, 100 C in func mode unless noted; placed figures use ideal
+clocks, and routed figures come from the flow's own extraction with the
+kit's calibre rules. Area is standard-cell area without taps.
+
+=======================  ===============  ==========  =========  ==========  ==========  ========  =====  ==========
+Run                      Stage reached    WNS (ns)    TNS (ns)   Hold (ns)   Overflow    DRC       Antenna Area (mm2)
+=======================  ===============  ==========  =========  ==========  ==========  ========  =====  ==========
+before 29097fe           placement        -1.022      -34.3      +0.20       0 (trial)   n/a       n/a    0.845
+29097fe                  placement        -1.373      -26.1      +0.202      n/a         n/a       n/a    0.833
+e1852bf                  placement        -0.400      -17.1      +0.202      n/a         n/a       n/a    0.858
+e1852bf, adjust 0.45     global route     n/a         n/a        n/a         6,707       n/a       n/a    0.858
+a4a9441, adjust 0.25     global route     n/a         n/a        n/a         23          n/a       n/a    0.858
+a4a9441, adjust 0.15     global route     n/a         n/a        n/a         4           n/a       n/a    0.858
+a4a9441, adjust 0.05     detailed route   +0.015      0.000      +0.099 ff   0           0         0      0.858
+670b68e, adjust 0        detailed route   -0.258      -10.5      +0.033 ff   0           0         0      0.86
+=======================  ===============  ==========  =========  ==========  ==========  ========  =====  ==========
+
+The records are listed below.
+
+=========================  =====================================================
+Record                     Decision
+=========================  =====================================================
+``first_synthesis.rst``    cell count and area, EQ_TAPS kept at 16
+``placement_timing.rst``   RTL stages split until placed WNS was within 5%
+``routing.rst``            layer adjustments, clock insertion, first sign-off
+=========================  =====================================================
