@@ -84,8 +84,10 @@ while clk_pb is in reset, and while CONTROL.PB_ENABLE is low.
 =================================
 
 wk_ready is high whenever clk_core is out of reset, because the working
-branch is never stalled. wk_frame travels with wk_data and is compared with
-the correlator's own frame start. snap_ready is low in reset, while a record
+branch is never stalled. The working demodulator has no buffer, so a symbol
+offered while wk_ready is low is lost, as the protection samples are during
+a clk_core reset. wk_frame travels with wk_data and is compared with the
+correlator's own frame start. snap_ready is low in reset, while a record
 word meets a seed read (specification, section 5.3), and while the record
 is being written into the macro. A record may be interleaved with idle
 cycles.

@@ -134,6 +134,7 @@ module rubythroat_bsc_tb;
 
   localparam real DRIVE        = 1.0;
   localparam real RESET_MIN_NS = 250.0;
+  localparam int  WK_READY_EDGE = 6;
 
   // ==========================================================================
   // Run settings and reporting
@@ -316,6 +317,8 @@ module rubythroat_bsc_tb;
   int first_snap_accept_edge = 0;
   int first_aw_accept_edge   = 0;
   int first_ar_accept_edge   = 0;
+  bit wk_resync_armed        = 0;
+  int core_resets            = 0;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -335,6 +338,8 @@ module rubythroat_bsc_tb;
         if (snap_valid && snap_ready)
           fail($sformatf("snap transfer at edge %0d after the clk_core reset", core_since_rise + 1));
       end
+      if (core_since_rise >= WK_READY_EDGE - 1 && wk_ready !== 1'b1)
+        fail($sformatf("wk_ready low at edge %0d after the clk_core reset", core_since_rise + 1));
       if (first_wk_accept_edge == 0 && wk_valid && wk_ready && core_since_rise < 100)
         first_wk_accept_edge <= core_since_rise + 1;
       if (first_snap_accept_edge == 0 && snap_valid && snap_ready && core_since_rise < 100)
@@ -383,6 +388,10 @@ module rubythroat_bsc_tb;
     if (trace_resets)
       note($sformatf("reset %0d low at clk_core cycle %0d for %0.1f ns", which, core_cycle, low_ns));
     #(low_ns);
+    if (which == 0 || which > 2) begin
+      wk_resync_armed = 1;
+      core_resets++;
+    end
     case (which)
       0: rst_core_n = 1;
       1: rst_pb_n   = 1;
@@ -525,13 +534,14 @@ module rubythroat_bsc_tb;
   int wk_base = 0;
   int wk_count = 0;
   int wk_next = 0;
-  bit wk_resync_armed = 0;
   bit wk_just_sent = 0;
-  int wk_fall_index = 0;
+  int wk_resume_index = -1;
+  int wk_dropped = 0;
+  int wk_dropped_last = 0;
 
-  // Symbols taken before the domain reset acts may come out after it
-  always @(negedge rst_core_n) wk_fall_index = wk_base + wk_next;
-
+  // The upstream demodulator has no buffer, so the source offers one symbol
+  // every other cycle whatever wk_ready is, and a symbol offered while
+  // wk_ready is low is lost (interface specification, section 2.2).
   initial begin : working_driver
     wk_valid = 0;
     wk_data  = '0;
@@ -545,10 +555,16 @@ module rubythroat_bsc_tb;
         wk_accept_cycle[wk_base + wk_next] = core_cycle;
         if (wk_resync_armed) begin
           wk_resync_armed = 0;
+          wk_resume_index = wk_base + wk_next;
           if (trace_resets)
-            note($sformatf("first symbol after the reset: %0d at cycle %0d", wk_base + wk_next, core_cycle));
-          scoreboard_jump(wk_fall_index, wk_base + wk_next, 1);
+            note($sformatf("first symbol after the reset: %0d at cycle %0d, %0d lost at the port",
+                           wk_resume_index, core_cycle, wk_dropped - wk_dropped_last));
+          wk_dropped_last = wk_dropped;
         end
+      end else if (wk_valid) begin
+        wk_dropped++;
+      end
+      if (wk_valid) begin
         wk_next++;
         wk_just_sent = 1;
       end
@@ -621,7 +637,7 @@ module rubythroat_bsc_tb;
     limit = core_cycle + timeout_cycles;
     while (wk_next < wk_count && core_cycle < limit) @(posedge clk_core);
     if (wk_next < wk_count)
-      fail($sformatf("working stream stalled at %0d of %0d symbols", wk_next, wk_count));
+      fail($sformatf("working stream at %0d of %0d symbols at its time limit", wk_next, wk_count));
   endtask
 
   // ==========================================================================
@@ -724,6 +740,8 @@ module rubythroat_bsc_tb;
     logic [23:0] data;
     logic        start;
     longint      cycle;
+    bit          resumed;
+    int          resume_index;
   } observed_t;
 
   observed_t window[$];
@@ -731,7 +749,11 @@ module rubythroat_bsc_tb;
   bit     sb_on = 0;
   int     sb_index = 0;
   int     sb_mod_order = 0;
+  int     sb_frame_len = 0;
+  int     sb_lock_earliest = 0;
   bit     sb_relaxed = 0;
+  bit     sb_relock = 0;
+  int     sb_resumes = 0;
   bit     sb_starts_free = 0;
   bit     sb_jump_armed = 0;
   int     sb_jump_low = 0;
@@ -766,7 +788,9 @@ module rubythroat_bsc_tb;
     sb_on          = 1;
     sb_index       = seg_wk_base(s);
     sb_mod_order   = seg_mod_order(s);
+    sb_frame_len   = seg_frame_len(s);
     sb_relaxed     = 0;
+    sb_relock      = 0;
     sb_jump_armed  = 0;
     sb_in_frame    = 0;
     paired_frame   = 1 << 30;
@@ -854,9 +878,17 @@ module rubythroat_bsc_tb;
     if (!w_ok && !p_ok)
       fail($sformatf("symbol %0d is %06h, expected %06h from the working branch or the point %06h",
                      sb_index, item.data, expected[23:0], tx_mem[sb_index][23:0]));
+    if (item.start && sb_index < sb_lock_earliest)
+      fail($sformatf("frame start on symbol %0d, before the correlator can lock again from symbol %0d",
+                     sb_index, sb_lock_earliest - sb_frame_len - 1));
     if (relaxed && !sb_starts_free) begin
       if (item.start && !boundary)
         fail($sformatf("frame start on symbol %0d, which is not a frame boundary", sb_index));
+      if (item.start && sb_relock) begin
+        if (trace_resets) note($sformatf("frame starts checked again from symbol %0d", sb_index));
+        sb_relaxed = 0;
+        sb_relock  = 0;
+      end
     end else if (!relaxed && !sb_starts_free && item.start != mark) begin
       fail($sformatf("symbol %0d has fec_start %0d, the model marks %0d", sb_index, item.start, mark));
     end
@@ -891,11 +923,56 @@ module rubythroat_bsc_tb;
     sb_index++;
   endfunction
 
+  // The output after a clk_core reset starts again at the first symbol
+  // accepted after the release. The symbols between are not expected,
+  // because the reset clears the buffers and the output FIFO (specification,
+  // section 2.2) and a symbol offered while wk_ready is low is lost
+  // (interface specification, section 2.2). The correlator must then find
+  // the unique word and verify it one frame later (specification, section
+  // 6), so no frame start may come within FRAME_LEN symbols, and until the
+  // first one the symbols may be unrotated and a start need only fall on a
+  // boundary.
+  function automatic void resume_after_reset();
+    observed_t item;
+    item = window.pop_front();
+    if (item.resume_index < 0) begin
+      fail($sformatf("output %06h at cycle %0d after the clk_core reset, before any symbol was accepted",
+                     item.data, item.cycle));
+      return;
+    end
+    if (trace_resets)
+      note($sformatf("output resumes at symbol %0d after symbol %0d", item.resume_index, sb_index - 1));
+    sb_frame_whole = 0;
+    close_frame();
+    sb_in_frame = 0;
+    sb_relock   = sb_relock || !sb_relaxed;
+    sb_relaxed  = 1;
+    sb_index    = item.resume_index;
+    sb_resumes++;
+    sb_lock_earliest = sb_index + sb_frame_len + 1;
+    check_symbol(item, sb_relaxed);
+  endfunction
+
   // Symbols are checked with a window of lookahead, so that a resumption
-  // after a reset, a flush or an overflow is found without a guess.
+  // after a flush or an overflow is found without a guess.
   function automatic void scoreboard_step();
     observed_t item;
     int        found;
+    if (window[0].resumed) begin
+      resume_after_reset();
+      return;
+    end
+
+    // Output taken before the reset acted continues the stream
+    for (int k = 1; k < window.size(); k++)
+      if (window[k].resumed) begin
+        item = window.pop_front();
+        if (symbol_matches(sb_index, item.data, sb_relaxed)) check_symbol(item, sb_relaxed);
+        else fail($sformatf("output %06h at cycle %0d before the clk_core reset does not continue symbol %0d",
+                            item.data, item.cycle, sb_index));
+        return;
+      end
+
     if (window_matches(sb_index, sb_relaxed)) begin
       item = window.pop_front();
       check_symbol(item, sb_relaxed);
@@ -915,6 +992,7 @@ module rubythroat_bsc_tb;
         open_partial_frame();
         sb_index      = found;
         sb_relaxed    = sb_jump_relaxed;
+        sb_relock     = sb_relock && !sb_jump_relaxed;
         sb_jump_armed = 0;
         item = window.pop_front();
         check_symbol(item, sb_relaxed);
@@ -950,7 +1028,7 @@ module rubythroat_bsc_tb;
 
   function automatic void scoreboard_flush();
     while (sb_on && window.size() > 0) begin
-      if (sb_jump_armed && window.size() < WINDOW) begin
+      if (sb_jump_armed && window.size() < WINDOW && !window[0].resumed) begin
         observed_t item;
         item = window.pop_front();
         if (symbol_matches(sb_index, item.data, sb_relaxed)) check_symbol(item, sb_relaxed);
@@ -965,6 +1043,7 @@ module rubythroat_bsc_tb;
   logic [23:0] held_data = '0;
   logic        held_start = '0;
   bit          held_pending = 0;
+  bit          core_reset_seen = 0;
 
   always @(posedge clk_core) begin
     observed_t item;
@@ -977,6 +1056,7 @@ module rubythroat_bsc_tb;
     held_pending = fec_valid && !fec_ready;
     held_data    = fec_data;
     held_start   = fec_start;
+    if (!rst_core_n && core_since_fall >= 5 && sb_on) core_reset_seen = 1;
     if (fec_valid && fec_ready && clocks_on) begin
       if (trace_count > 0) begin
         trace_count--;
@@ -984,14 +1064,24 @@ module rubythroat_bsc_tb;
                  fec_start, sb_index + window.size(), exp_mem[sb_index + window.size()][23:0]);
       end
       if (sb_on) begin
-        item.data  = fec_data;
-        item.start = fec_start;
-        item.cycle = core_cycle;
+        item.data         = fec_data;
+        item.start        = fec_start;
+        item.cycle        = core_cycle;
+        item.resumed      = core_reset_seen;
+        item.resume_index = wk_resync_armed ? -1 : wk_resume_index;
         window.push_back(item);
         if (window.size() >= WINDOW) scoreboard_step();
       end
+      core_reset_seen = 0;
     end
   end
+
+  task automatic wait_resumed(input int count, input int timeout_cycles);
+    longint limit;
+    limit = core_cycle + timeout_cycles;
+    while (sb_resumes < count && core_cycle < limit) @(posedge clk_core);
+    if (sb_resumes < count) fail("no output after the clk_core reset");
+  endtask
 
   task automatic wait_output(input int index, input int timeout_cycles, input string what);
     longint limit;
@@ -1335,14 +1425,16 @@ module rubythroat_bsc_tb;
     send_words(0, 3, eq_taps + 4, 0, eq_taps + 4, 0);
     expect_register(REG_COUNT_SNAP_DISCARD, 32'h1, 32'hFFFF);
 
-    // Repeated switch, seed words in flight
+    // Repeated switch, seed words in flight. The accepted switch takes the
+    // protection branch out of service in mid-frame (specification, section
+    // 5.2), and the frame that the reset cuts may then mix the branches.
+    // Choices are not checked until the branches pair again, because the
+    // reset clears the selector (specification, section 2.2).
     choice_check = 0;
     sb_mixed_ok  = 1;
     axi_write(REG_SWITCH, 32'(seg_channel(0)));
     repeat (3 + random_below(6)) @(posedge clk_core);
-    wk_resync_armed = 0;
     pulse_reset(0, 300.0);
-    wk_resync_armed = 1;
 
     // a record offered in the first cycle after the release
     first_snap_accept_edge = 0;
@@ -1352,6 +1444,7 @@ module rubythroat_bsc_tb;
       fail($sformatf("first snapshot word accepted at edge %0d after the reset", first_snap_accept_edge));
     if (first_wk_accept_edge < 6 || first_wk_accept_edge > 8)
       fail($sformatf("first working symbol accepted at edge %0d after the reset", first_wk_accept_edge));
+    wait_resumed(1, 2000);
     sb_mixed_ok = 0;
 
     axi_read(REG_STATUS, value);
@@ -1457,7 +1550,6 @@ module rubythroat_bsc_tb;
     program_registers(0);
     scoreboard_start(0);
     start_segment(0);
-    sb_relaxed = 1;
 
     // random start state
     repeat (200 + random_below(2000)) @(posedge clk_core);
@@ -1465,10 +1557,19 @@ module rubythroat_bsc_tb;
     axi_write(REG_SWITCH, 32'(seg_channel(0)));
     repeat (random_below(400)) @(posedge clk_core);
 
-    sb_starts_free = 1;
     for (int which = 0; which < 4; which++) begin
       for (int offset = 0; offset < 6; offset++) begin
-        sb_mixed_ok = 1;
+        // Only the first reset can meet the protection branch in service,
+        // and the switch strobe ahead of it takes that branch out of service
+        // in mid-frame (specification, section 5.2).
+        sb_mixed_ok = which == 0 && offset == 0;
+
+        // A clk_axi reset returns FRAME_LEN to 4,096 until it is written
+        // again (specification, section 2.2), so the working correlator in
+        // lock marks frame starts off the boundaries until it loses lock and
+        // finds the unique word again (specification, section 6).
+        if (which == 2) sb_starts_free = 1;
+
         case (which)
           0, 3: begin
             // switch strobe from clk_axi into clk_core
@@ -1487,7 +1588,6 @@ module rubythroat_bsc_tb;
           end
         endcase
         pulse_reset(which, RESET_MIN_NS);
-        if (which == 0 || which == 3) wk_resync_armed = 1;
         repeat (120) @(posedge clk_core);
         expect_register(REG_ID, ID_VALUE);
         if (which >= 2) program_registers(0);
@@ -1617,6 +1717,7 @@ module rubythroat_bsc_tb;
     pb_run = 0;
     scoreboard_jump(seg_wk_base(s), seg_wk_base(s) + 800, 1);
     sb_mod_order = seg_mod_order(s);
+    sb_frame_len = seg_frame_len(s);
     start_segment(s);
   endtask
 
@@ -1719,16 +1820,16 @@ module rubythroat_bsc_tb;
     sb_mixed_ok = 0;
     wait_status(ST_PB_IN_SERVICE, 1, 40000, "older record seeded");
 
-    // a switch after a reset of clk_core alone
+    // A switch after a reset of clk_core alone. The reset clears the
+    // selector and the protection branch stays out of service until the
+    // next accepted switch (specification, section 2.2), so the model's
+    // choices no longer apply.
     choice_check = 0;
-    sb_mixed_ok  = 1;
     pulse_reset(0, 300.0);
-    wk_resync_armed = 1;
     repeat (100) @(posedge clk_core);
     expect_switch(channel_b, RESULT_EMPTY, 32'h5, "after the clk_core reset");
     axi_read(REG_STATUS, value);
     if (value[22:16] != 7'h0) fail($sformatf("CHANNEL_VALID 0x%02h after the clk_core reset", value[22:16]));
-    sb_mixed_ok = 0;
 
     // Lead reversal drains the surplus
     move_sources(2);
@@ -2048,6 +2149,9 @@ module rubythroat_bsc_tb;
       default:      fail($sformatf("no run named %s", test_name));
     endcase
     note($sformatf("%s done at clk_core cycle %0d", test_name, core_cycle));
+    if (wk_dropped > 0) note($sformatf("%0d working symbols lost at the port in clk_core resets", wk_dropped));
+    if (sb_resumes != core_resets)
+      fail($sformatf("output resumed after %0d of %0d clk_core resets", sb_resumes, core_resets));
     finish_run();
   end
 
