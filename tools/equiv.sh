@@ -67,6 +67,64 @@ for match in list(pair.finditer(text)):
         sys.exit(f"equiv.sh: {match.group(1)}_b has no equal twin")
 text, removed = pair.subn("", text)
 print(f"equiv.sh: {removed} paired trunk buffers left out of the copy")
+
+# The clock tree step copies clock gates, each copy taking a share of the
+# registers. The checker pairs no register behind a copy, so in the copy of
+# the netlist each gate copy becomes a buffer from the gate whose clock,
+# enable and test enable come from the same nets through buffers alone.
+# A copy without such a gate stops the job.
+instance = re.compile(r"\n\s*(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\((.*?)\);", re.S)
+connection = re.compile(r"\.(\w+)\((.*?)\)\s*(?:,|$)", re.S)
+buffer_cell = re.compile(r"sky130_fd_sc_hd__(clkbuf|buf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\dp|bufbuf)_\d+$")
+inverter_cell = re.compile(r"sky130_fd_sc_hd__(clkinv|inv|clkinvlp)_\d+$")
+gate_cell = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
+
+cells = []
+driver = {}
+for match in instance.finditer(text):
+    master, name, body = match.groups()
+    pins = {pin: net.strip() for pin, net in connection.findall(body)}
+    cells.append((master, name, pins, match))
+    for pin in ("X", "Y", "GCLK"):
+        if pin in pins:
+            driver[pins[pin]] = (master, pins)
+
+def root(net):
+    for _ in range(10000):
+        master, pins = driver.get(net, (None, None))
+        if master and buffer_cell.match(master):
+            net = pins["A"]
+            continue
+        if master and inverter_cell.match(master):
+            inner, inner_pins = driver.get(pins["A"], (None, None))
+            if inner and inverter_cell.match(inner):
+                net = inner_pins["A"]
+                continue
+        return net
+    sys.exit("equiv.sh: a buffer loop at " + net)
+
+originals = {}
+for master, name, pins, match in cells:
+    if gate_cell.match(master) and not name.startswith("clock_gate_copy_"):
+        key = (root(pins["CLK"]), root(pins["GATE"]), root(pins["SCE"]))
+        originals.setdefault(key, pins["GCLK"])
+
+merged = 0
+pieces = []
+last = 0
+for master, name, pins, match in cells:
+    if not (gate_cell.match(master) and name.startswith("clock_gate_copy_")):
+        continue
+    key = (root(pins["CLK"]), root(pins["GATE"]), root(pins["SCE"]))
+    if key not in originals:
+        sys.exit(f"equiv.sh: {name} has no gate with its clock, enable and test enable")
+    pieces.append(text[last:match.start()])
+    pieces.append(f"\n sky130_fd_sc_hd__clkbuf_1 {name} (.A({originals[key]}), .X({pins['GCLK']}));")
+    last = match.end()
+    merged += 1
+pieces.append(text[last:])
+text = "".join(pieces)
+print(f"equiv.sh: {merged} clock gate copies taken as buffers from their gates")
 open(target, "w").write(text)
 EOF
 
