@@ -265,23 +265,26 @@ module equalizer #(
   end
 
   // ==========================================================================
-  // Group sums of four taps
+  // Sums of two taps
   // ==========================================================================
 
-  logic               group_clk;
-  logic signed [28:0] group_sum_i [GROUPS];
-  logic signed [28:0] group_sum_q [GROUPS];
-  logic signed [28:0] group_next_i [GROUPS];
-  logic signed [28:0] group_next_q [GROUPS];
+  // A tap's product stays within 24 bits, so the sum of two takes 25
+  localparam int PAIRS = (EQ_TAPS + 1) / 2;
+
+  logic               pair_clk;
+  logic signed [24:0] pair_sum_i [PAIRS];
+  logic signed [24:0] pair_sum_q [PAIRS];
+  logic signed [24:0] pair_next_i [PAIRS];
+  logic signed [24:0] pair_next_q [PAIRS];
 
   always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_next_i[group] = '0;
-      group_next_q[group] = '0;
-      for (int tap = 4 * group; tap < 4 * group + 4; tap++) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_next_i[pair] = '0;
+      pair_next_q[pair] = '0;
+      for (int tap = 2 * pair; tap < 2 * pair + 2; tap++) begin
         if (tap < EQ_TAPS) begin
-          group_next_i[group] = group_next_i[group] + (29'(high_i[tap]) <<< 8) + (29'(middle_i[tap]) <<< 4) + 29'(low_i[tap]);
-          group_next_q[group] = group_next_q[group] + (29'(high_q[tap]) <<< 8) + (29'(middle_q[tap]) <<< 4) + 29'(low_q[tap]);
+          pair_next_i[pair] = pair_next_i[pair] + (25'(high_i[tap]) <<< 8) + (25'(middle_i[tap]) <<< 4) + 25'(low_i[tap]);
+          pair_next_q[pair] = pair_next_q[pair] + (25'(high_q[tap]) <<< 8) + (25'(middle_q[tap]) <<< 4) + 25'(low_q[tap]);
         end
       end
     end
@@ -291,23 +294,38 @@ module equalizer #(
     .clk         (clk),
     .enable      (product_valid),
     .test_enable (scan_en),
-    .gated_clk   (group_clk)
+    .gated_clk   (pair_clk)
   );
 
-  always_ff @(posedge group_clk) begin
-    group_sum_i <= group_next_i;
-    group_sum_q <= group_next_q;
+  always_ff @(posedge pair_clk) begin
+    pair_sum_i <= pair_next_i;
+    pair_sum_q <= pair_next_q;
   end
 
   // ==========================================================================
-  // Sums of two groups
+  // Sums of four pairs
   // ==========================================================================
 
-  localparam int HALVES = (GROUPS + 1) / 2;
+  localparam int HALVES = (PAIRS + 3) / 4;
 
   logic               half_clk;
   logic signed [29:0] half_sum_i [HALVES];
   logic signed [29:0] half_sum_q [HALVES];
+  logic signed [29:0] half_next_i [HALVES];
+  logic signed [29:0] half_next_q [HALVES];
+
+  always_comb begin
+    for (int half = 0; half < HALVES; half++) begin
+      half_next_i[half] = '0;
+      half_next_q[half] = '0;
+      for (int pair = 4 * half; pair < 4 * half + 4; pair++) begin
+        if (pair < PAIRS) begin
+          half_next_i[half] = half_next_i[half] + 30'(pair_sum_i[pair]);
+          half_next_q[half] = half_next_q[half] + 30'(pair_sum_q[pair]);
+        end
+      end
+    end
+  end
 
   clock_gate u_half_gate (
     .clk         (clk),
@@ -316,18 +334,9 @@ module equalizer #(
     .gated_clk   (half_clk)
   );
 
-  for (genvar half = 0; half < HALVES; half++) begin : g_half
-    if (2 * half + 1 < GROUPS) begin : g_pair
-      always_ff @(posedge half_clk) begin
-        half_sum_i[half] <= 30'(group_sum_i[2 * half]) + 30'(group_sum_i[2 * half + 1]);
-        half_sum_q[half] <= 30'(group_sum_q[2 * half]) + 30'(group_sum_q[2 * half + 1]);
-      end
-    end else begin : g_single
-      always_ff @(posedge half_clk) begin
-        half_sum_i[half] <= 30'(group_sum_i[2 * half]);
-        half_sum_q[half] <= 30'(group_sum_q[2 * half]);
-      end
-    end
+  always_ff @(posedge half_clk) begin
+    half_sum_i <= half_next_i;
+    half_sum_q <= half_next_q;
   end
 
   // ==========================================================================
