@@ -19,7 +19,17 @@ loop, and gives two interpolants per symbol, a midpoint and an on-time
 interpolant. The equalizer is a T/2-spaced complex FIR filter of ``EQ_TAPS``
 taps with a delayed LMS update on every symbol. Carrier recovery removes the
 carrier phase with a second-order decision-directed loop and gives the soft
-symbol, the slicer's error for the equalizer, and the carrier lock flag.
+symbol, the slicer's error for the equalizer, and the carrier lock flag. The
+loop acquires on the outer points of the constellation before it turns to
+decision-directed tracking.
+
+The signal is carried at half the soft-symbol scale from the AGC output to
+the equalizer output, and the derotator doubles it. Ahead of the derotator
+the constellation stands at the carrier phase, and a square constellation
+turned by 45 degrees puts its corner points on an axis at the square root of
+two times the outer point. That is 2,534 at 64-QAM and 2,715 at 256-QAM on
+the soft-symbol scale, beyond the 12-bit range, and 1,267 and 1,358 at half
+scale, which leaves room for the overshoot of the pulse between symbols.
 
 The ports of ``protection_demod`` are listed below. Every input is registered
 before it is used and every output comes from a register.
@@ -76,22 +86,24 @@ loops, which section 6 gives.
 The sample is taken as ``sI = sample_data[23:12]`` and
 ``sQ = sample_data[11:0]``, 12 bits each. The AGC output is
 
-``x = sat_12((s * g + 2^11) >>> 12)``
+``x = sat_12((s * g + 2^12) >>> 13)``
 
-for each axis, where ``g`` is the AGC gain word, unsigned 16 bits with 1.0 at
-0x1000. The gain is the top half of a 32-bit unsigned accumulator ``G``. Once
-for every on-time interpolant ``v`` (section 2.2),
+for each axis, where ``g`` is the AGC gain word, unsigned 16 bits. The output
+is at half the soft-symbol scale (section 1), so 0x1000 gives unity gain from
+the converter to the soft symbol. The gain is the top half of a 32-bit
+unsigned accumulator ``G``. Once for every on-time interpolant ``v``
+(section 2.2),
 
-| ``level = (|vI| + |vQ|) >>> 1``
+| ``level = |vI| + |vQ|``
 | ``G = clamp(G + ((AGC_TARGET - level) * 2^16) >>> AGC_MU, 0, 2^32 - 1)``
 
-where the difference is 13 bits. The AGC therefore holds the mean absolute
-value of each axis of the on-time interpolants at AGC_TARGET. The
-soft-symbol format puts the mean absolute value of each axis at 1024 for
-every modulation order, so the reset target (0x400) puts a unity channel on
-the format's points. Another target scales the constellation by
-AGC_TARGET/1024 ahead of the equalizer, whose decision-directed update then
-pulls it back onto the points.
+where the difference is 14 bits. The AGC therefore holds the mean absolute
+value of each axis of the on-time interpolants at AGC_TARGET on the
+soft-symbol scale. The soft-symbol format puts the mean absolute value of
+each axis at 1024 for every modulation order, so the reset target (0x400)
+puts a unity channel on the format's points. Another target scales the
+constellation by AGC_TARGET/1024 ahead of the equalizer, whose
+decision-directed update then pulls it back onto the points.
 
 2.2 Interpolator and timing loop
 ================================
@@ -133,7 +145,7 @@ the previous on-time interpolant ``v[n-1]`` and the midpoint ``u`` between
 them, the Gardner detector gives
 
 | ``eg = (v[n-1].I - v[n].I) * u.I + (v[n-1].Q - v[n].Q) * u.Q``
-| ``et = sat_16(eg >>> 10)``
+| ``et = sat_16(eg >>> 8)``
 
 and the loop filter updates
 
@@ -144,9 +156,9 @@ The detector needs a previous on-time interpolant, so the first on-time
 interpolant after a restart or a hold gives no update. A late sampling phase
 gives a negative ``et``, which moves the next interpolant earlier. For a
 signal whose samples change linearly between symbol points, one transition
-of one axis between the points -A and +A at a timing offset of ``tau``
-samples gives ``et = A^2 * tau / 512``, and at A = 1024 the correction per
-transition is ``tau * 2^-TIMING_KP`` samples.
+of one axis between the points -A and +A of the soft-symbol scale at a timing
+offset of ``tau`` samples gives ``et = A^2 * tau / 512``, and at A = 1024 the
+correction per transition is ``tau * 2^-TIMING_KP`` samples.
 
 2.3 Equalizer filter
 ====================
@@ -161,9 +173,9 @@ bits with 1.0 at 0x4000, and the product takes its top 12 bits,
 | ``yI = sat_12((sum(v[k].I * r[k].I - v[k].Q * r[k].Q) + 2^9) >>> 10)``
 | ``yQ = sat_12((sum(v[k].I * r[k].Q + v[k].Q * r[k].I) + 2^9) >>> 10)``
 
-over k = 0 to N-1. The truncated bits add noise about 56 dB below the
-signal at 16 taps, well clear of what 256-QAM needs, and they save a quarter
-of the multiplier array. The update keeps all 16 bits and more (section
+over k = 0 to N-1, at half the soft-symbol scale like its input. The
+truncated bits add noise about 56 dB below the signal at 16 taps, well clear
+of what 256-QAM needs, and they save a quarter of the multiplier array. The update keeps all 16 bits and more (section
 2.4), so small steps still accumulate. The unity filter has
 ``w[N/2] = 0x4000`` and every other tap zero, and then ``y`` is the on-time
 interpolant ``N/4`` symbols back. The line is cleared at a restart.
@@ -220,10 +232,11 @@ P[31:30]  C              S
 3         T[i]           -T[255-i]
 ========  =============  =============
 
-The derotator multiplies by ``exp(-j*phi)``:
+The derotator multiplies by ``exp(-j*phi)`` and by two, which returns the
+signal to the soft-symbol scale:
 
-| ``zI = sat_12((yI * C + yQ * S + 2^11) >>> 12)``
-| ``zQ = sat_12((yQ * C - yI * S + 2^11) >>> 12)``
+| ``zI = sat_12((yI * C + yQ * S + 2^10) >>> 11)``
+| ``zQ = sat_12((yQ * C - yI * S + 2^10) >>> 11)``
 
 The slicer takes the top ``b`` bits of each axis, ``t = z >>> (12-b)``, and
 gives the decision ``d = t * 2^(12-b) + 2^(11-b)``, the nearest point of the
@@ -255,6 +268,45 @@ where the phase update uses ``F`` from before the same update. At the reset
 gains (4 and 10) and 16-QAM, the proportional gain is 0.0153 and the
 integral gain 2.4e-4 per symbol, which gives a natural frequency of 0.0155
 rad per symbol (138 kHz at 56 MBd) and a damping factor of 0.49.
+
+The loop acquires while the lock average ``A`` (section 4.2) is at or above
+24 x 64, the level at which ``carrier_lock`` falls. A decision-directed
+detector has false lock points from 16-QAM up, because a constellation
+turned by more than a few degrees puts many points into wrong decision
+cells. The mean of that detector first changes sign 19, 11 and 5 degrees
+away from lock at 16-, 64- and 256-QAM, against the 45 degrees that an
+arbitrary carrier phase needs. While acquiring, the detector therefore
+takes the QPSK decision of each axis, ``m = +1`` for ``z >= 0`` and
+``m = -1`` otherwise, and counts only the outer points:
+
+| ``ep = sat_16((zQ * mI - zI * mQ) * 2^(b-1))`` for an outer point
+| ``ep = 0`` for any other point
+
+and ``F`` holds its value. A symbol is an outer point when
+``uI^2 + uQ^2 >= L``, where ``u`` is bits 10:4 of ``y`` for each axis,
+inverted when ``y`` is negative, and ``L`` is listed below. The radius is
+taken from ``y``, ahead of the derotator, because there it does not depend
+on the carrier phase and half scale keeps ``y`` clear of saturation.
+
+=========  ====================================  =====
+MOD_ORDER  Outer points                          ``L``
+=========  ====================================  =====
+0          every point                           0
+1          the corners                           3510
+2          the corners and the (7, 5) ring       4200
+3          the (15, 15), (15, 13), (15, 11) and  5148
+           (13, 13) rings
+=========  ====================================  =====
+
+The mean of this detector has the sign of the phase error over the whole
+range of plus and minus 45 degrees at every order, with the AGC's change of
+level with the carrier phase included. At 16-QAM only the corners may count,
+since the (3, 1) ring turns the mean negative near 20 degrees. The factor
+``2^(b-1)`` makes up for the smaller share of points that count. The
+frequency holds because single outer points give large steps of ``ep``,
+which would walk ``F`` away from the seed before the phase is found. At
+QPSK the acquiring detector is the tracking detector, and only the hold of
+``F`` differs.
 
 The soft symbol is ``z``, with I in bits 23:12 and Q in 11:0. The format
 carries no further scaling, since the AGC and the equalizer set the level.
@@ -375,10 +427,32 @@ in a row
 ``A >= 24 x 64``                       ``carrier_lock`` falls
 =====================================  ==============================
 
-A clean signal locks about 400 symbols after the loop has settled. The
-average of an unlocked 256-QAM signal is about 32. By the statistics of the
-metric, a 256-QAM signal needs about 31 dB of SNR to lock (an estimate, not
-simulated).
+A clean signal locks about 400 symbols after the loop has settled. From an
+arbitrary carrier phase, 64-QAM and 256-QAM lock 400 to 900 symbols after
+the restart in the unit testbench.
+
+The metric is normalized to the decision spacing, so a decision cell is 128
+units wide on each axis at every order. An unlocked signal spreads its
+symbols evenly over the cells, which gives a mean ``err`` of 64 (32 on each
+axis) at every order. Unlocked 16-, 64- and 256-QAM signals in the unit
+testbench give a mean ``A`` of 58 x 64 to 65 x 64, never below 53 x 64, well
+above the level at which lock falls. Gaussian noise of ``sigma`` units on
+each axis gives a mean ``err`` of ``1.6 sigma``, so the lock level
+corresponds to ``sigma`` = 10 units and the drop level to ``sigma`` = 15
+units. At the same signal power the spacing halves with each step of the
+order, so the SNR that the metric needs rises by 6 to 7 dB for each step.
+The SNR at which lock rises and falls is listed below, as the mean symbol
+power over the noise power at the slicer. The reference model locks 64-QAM
+at 30 dB with ``A`` near 14.6 x 64, as the table predicts.
+
+=========  ==============  ==============
+MOD_ORDER  Lock at SNR     Drop at SNR
+=========  ==============  ==============
+0          16.1 dB         12.6 dB
+1          23.1 dB         19.6 dB
+2          29.3 dB         25.8 dB
+3          35.4 dB         31.9 dB
+=========  ==============  ==============
 
 5. Loop words
 *************
@@ -431,11 +505,11 @@ Cycle  Stage                 Work
 12     equalizer take        pair taken, line shifted, update products
 13     filter product        ``v * r`` as three 12 x 4 part products; taps
                              updated
-14     filter group sums     the products of each group of four taps summed
-15     filter pair sums      group sums added in pairs
-16     filter output         pair sums added, rounded, saturated: ``y``
-17     derotator product     half products of ``y * (C, S)``
-18     derotator sum         sums, rounding, saturation: ``z``
+14     filter pair sums      the products of each pair of taps summed
+15     filter group sums     pair sums added in groups of four
+16     filter output         group sums added, rounded, saturated: ``y``
+17     derotator product     half products of ``y * (C, S)``, squares of ``u``
+18     derotator sum         sums, rounding, saturation: ``z``; outer point
 19     slicer                decision, error, half products of the detector
 20     phase detector        ``ep``, ``err`` and ``e8``; ``symbol_word``
 21     loop filter and NCO   ``F`` and ``P``; error rotation products
@@ -466,9 +540,11 @@ Stage  Register                  Work in the stage
 =====  ========================  ==========================================
 1      derotator product         ``y * C`` and ``y * S`` as half products
 2      derotator sum (``z``)     sums, rounding, saturation
-3      slicer                    decision ``d``, index ``m``, detector half
-                                 products
-4      phase detector (``ep``)   sum, shift by ``b - 1``, saturation
+3      slicer                    decision ``d``, index ``m`` or the QPSK
+                                 decision, detector half products
+4      phase detector (``ep``)   sum, shift by ``b - 1`` either way,
+                                 saturation, outer points only while
+                                 acquiring
 5      loop filter and NCO       shift by the gains, ``F`` and the
                                  three-input sum into ``P``
 6      sine table (``C, S``)     table, quadrant and negation

@@ -549,6 +549,10 @@ def _sine_table():
 
 SINE_TABLE = _sine_table()
 
+# Least coarse squared radius of the points that the acquisition detector
+# counts, by MOD_ORDER
+OUTER_LIMIT = (0, 3510, 4200, 5148)
+
 
 def phasor(phase):
     index = (phase >> 22) & 0xFF
@@ -624,8 +628,8 @@ class ProtectionDemod:
     def sample(self, word):
         s_i, s_q = unpack(word)
         gain = self.G >> 16
-        x = (_sat((s_i * gain + 2048) >> 12, 12),
-             _sat((s_q * gain + 2048) >> 12, 12))
+        x = (_sat((s_i * gain + 4096) >> 13, 12),
+             _sat((s_q * gain + 4096) >> 13, 12))
         self.window = self.window[1:] + [x]
         for mu in self.pending_mu:
             self._interpolant(self._interpolate(mu))
@@ -654,15 +658,15 @@ class ProtectionDemod:
             u = self.midpoint
             prior = self.previous_on_time
             eg = (prior[0] - v[0]) * u[0] + (prior[1] - v[1]) * u[1]
-            et = _sat(eg >> 10, 16) if self.track else 0
+            et = _sat(eg >> 8, 16) if self.track else 0
             if self.timing_kp != 15:
                 self.pending_t = _clamp((et << 21) >> self.timing_kp,
                                         -(1 << 32), 1 << 32)
             if self.timing_ki != 15:
-                self.W = _clamp(self.W + ((et << 19) >> self.timing_ki),
+                self.W = _clamp(self.W + ((et << 17) >> self.timing_ki),
                                 0x20000000, 0xFFFFFFFF)
         if self.track and self.agc_mu != 15:
-            level = (abs(v[0]) + abs(v[1])) >> 1
+            level = abs(v[0]) + abs(v[1])
             self.G = _clamp(self.G + (((self.agc_target - level) << 16)
                                       >> self.agc_mu), 0, (1 << 32) - 1)
         self.previous_on_time = v
@@ -676,18 +680,28 @@ class ProtectionDemod:
         y = (_sat((sum_i + (1 << 13)) >> 14, 12),
              _sat((sum_q + (1 << 13)) >> 14, 12))
         c, s = phasor(self.phases[0])
-        z = (_sat((y[0] * c + y[1] * s + 2048) >> 12, 12),
-             _sat((y[1] * c - y[0] * s + 2048) >> 12, 12))
+        z = (_sat((y[0] * c + y[1] * s + 1024) >> 11, 12),
+             _sat((y[1] * c - y[0] * s + 1024) >> 11, 12))
         b = self.bits
         t = (z[0] >> (12 - b), z[1] >> (12 - b))
         d = (t[0] * (1 << (12 - b)) + (1 << (11 - b)),
              t[1] * (1 << (12 - b)) + (1 << (11 - b)))
         m = (2 * t[0] + 1, 2 * t[1] + 1)
-        ep = _sat((z[1] * m[0] - z[0] * m[1]) >> (b - 1), 16)
+        acquiring = self.average >= 24 * 64
+        if acquiring:
+            coarse = [(value ^ (value >> 11)) >> 4 for value in y]
+            outer = (coarse[0] ** 2 + coarse[1] ** 2
+                     >= OUTER_LIMIT[self.mod_order])
+            m = (1 if z[0] >= 0 else -1, 1 if z[1] >= 0 else -1)
+            ep = _sat((z[1] * m[0] - z[0] * m[1]) << (b - 1), 16)
+            if not outer:
+                ep = 0
+        else:
+            ep = _sat((z[1] * m[0] - z[0] * m[1]) >> (b - 1), 16)
         err = min(127, (abs(d[0] - z[0]) + abs(d[1] - z[1])) >> (5 - b))
         if not self.track:
             ep = 0
-        if self.carrier_ki != 15:
+        if self.carrier_ki != 15 and not acquiring:
             new_f = _sat(self.F + ((ep << 16) >> self.carrier_ki), 32)
         else:
             new_f = self.F

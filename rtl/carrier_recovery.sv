@@ -27,6 +27,7 @@ module carrier_recovery (
 
   logic signed [12:0] cosine;
   logic signed [12:0] sine;
+  logic               acquiring;
 
   // ==========================================================================
   // Loop stage 1: derotator products, as halves of the phasor
@@ -46,6 +47,10 @@ module carrier_recovery (
   logic signed [6:0]  cosine_low;
   logic signed [6:0]  sine_high;
   logic signed [6:0]  sine_low;
+  logic [6:0]         coarse_i;
+  logic [6:0]         coarse_q;
+  logic [13:0]        square_i;
+  logic [13:0]        square_q;
 
   assign input_i     = in_data[23:12];
   assign input_q     = in_data[11:0];
@@ -53,6 +58,10 @@ module carrier_recovery (
   assign cosine_low  = $signed({1'b0, cosine[5:0]});
   assign sine_high   = sine[12:6];
   assign sine_low    = $signed({1'b0, sine[5:0]});
+
+  // Coarse magnitude, bits 10:4 of y inverted when y is negative
+  assign coarse_i = in_data[22:16] ^ {7{in_data[23]}};
+  assign coarse_q = in_data[10:4] ^ {7{in_data[11]}};
 
   clock_gate u_rotate_gate (
     .clk         (clk),
@@ -68,11 +77,16 @@ module carrier_recovery (
     rotate_low_q  <= 20'(input_q * cosine_low) - 20'(input_i * sine_low);
     rotate_cosine <= cosine;
     rotate_sine   <= sine;
+    square_i      <= coarse_i * coarse_i;
+    square_q      <= coarse_q * coarse_q;
   end
 
   // ==========================================================================
   // Loop stage 2: derotator sums, z
   // ==========================================================================
+
+  // The equalizer output is at half the soft-symbol scale, so the sums are
+  // shifted by 11 rather than 12 to give z at full scale.
 
   logic               derotated_valid;
   logic signed [11:0] derotated_i;
@@ -81,16 +95,29 @@ module carrier_recovery (
   logic signed [12:0] derotated_sine;
   logic signed [25:0] rotate_sum_i;
   logic signed [25:0] rotate_sum_q;
+  logic               derotated_outer;
+  logic [14:0]        outer_limit;
 
-  assign rotate_sum_i = (26'(rotate_high_i) <<< 6) + 26'(rotate_low_i) + 26'sd2048;
-  assign rotate_sum_q = (26'(rotate_high_q) <<< 6) + 26'(rotate_low_q) + 26'sd2048;
+  // Least squared radius of the outer points, at half scale in units of 16
+  always_comb begin
+    case (mod_order)
+      2'd0:    outer_limit = 15'd0;
+      2'd1:    outer_limit = 15'd3510;
+      2'd2:    outer_limit = 15'd4200;
+      default: outer_limit = 15'd5148;
+    endcase
+  end
+
+  assign rotate_sum_i = (26'(rotate_high_i) <<< 6) + 26'(rotate_low_i) + 26'sd1024;
+  assign rotate_sum_q = (26'(rotate_high_q) <<< 6) + 26'(rotate_low_q) + 26'sd1024;
 
   always_ff @(posedge clk) begin
     if (rotate_valid) begin
-      derotated_i      <= saturate_12(14'(rotate_sum_i >>> 12));
-      derotated_q      <= saturate_12(14'(rotate_sum_q >>> 12));
+      derotated_i      <= saturate_12(14'(rotate_sum_i >>> 11));
+      derotated_q      <= saturate_12(14'(rotate_sum_q >>> 11));
       derotated_cosine <= rotate_cosine;
       derotated_sine   <= rotate_sine;
+      derotated_outer  <= (15'(square_i) + 15'(square_q)) >= outer_limit;
     end
   end
 
@@ -104,6 +131,8 @@ module carrier_recovery (
   logic signed [12:0] decision_q;
   logic signed [2:0]  level_low_i;
   logic signed [2:0]  level_low_q;
+  logic signed [3:0]  detector_level_i;
+  logic signed [3:0]  detector_level_q;
 
   // Top b bits of each axis, and the point m * 2^(11-b) with m = 2t + 1
   always_comb begin
@@ -129,8 +158,12 @@ module carrier_recovery (
 
   assign decision_i  = 13'($signed({level_i, 1'b1})) <<< (4'd10 - 4'(mod_order));
   assign decision_q  = 13'($signed({level_q, 1'b1})) <<< (4'd10 - 4'(mod_order));
-  assign level_low_i = $signed({1'b0, level_i[1:0]});
-  assign level_low_q = $signed({1'b0, level_q[1:0]});
+
+  // The detector takes the QPSK decision while acquiring
+  assign detector_level_i = acquiring ? {4{derotated_i[11]}} : level_i;
+  assign detector_level_q = acquiring ? {4{derotated_q[11]}} : level_q;
+  assign level_low_i      = $signed({1'b0, detector_level_i[1:0]});
+  assign level_low_q      = $signed({1'b0, detector_level_q[1:0]});
 
   logic               slicer_valid;
   logic signed [14:0] detector_high;
@@ -142,20 +175,24 @@ module carrier_recovery (
   logic signed [12:0] slicer_sine;
   logic signed [1:0]  level_high_i;
   logic signed [1:0]  level_high_q;
+  logic               slicer_acquiring;
+  logic               slicer_outer;
 
-  assign level_high_i = level_i[3:2];
-  assign level_high_q = level_q[3:2];
+  assign level_high_i = detector_level_i[3:2];
+  assign level_high_q = detector_level_q[3:2];
 
   always_ff @(posedge clk) begin
     if (derotated_valid) begin
-      detector_high  <= 15'(derotated_q * level_high_i) - 15'(derotated_i * level_high_q);
-      detector_low   <= 16'(derotated_q * level_low_i) - 16'(derotated_i * level_low_q);
-      detector_plain <= 13'(derotated_q) - 13'(derotated_i);
-      slicer_error_i <= decision_i - 13'(derotated_i);
-      slicer_error_q <= decision_q - 13'(derotated_q);
-      slicer_cosine  <= derotated_cosine;
-      slicer_sine    <= derotated_sine;
-      symbol_data    <= {derotated_i, derotated_q};
+      detector_high    <= 15'(derotated_q * level_high_i) - 15'(derotated_i * level_high_q);
+      detector_low     <= 16'(derotated_q * level_low_i) - 16'(derotated_i * level_low_q);
+      detector_plain   <= 13'(derotated_q) - 13'(derotated_i);
+      slicer_error_i   <= decision_i - 13'(derotated_i);
+      slicer_error_q   <= decision_q - 13'(derotated_q);
+      slicer_cosine    <= derotated_cosine;
+      slicer_sine      <= derotated_sine;
+      slicer_acquiring <= acquiring;
+      slicer_outer     <= derotated_outer;
+      symbol_data      <= {derotated_i, derotated_q};
     end
   end
 
@@ -168,16 +205,19 @@ module carrier_recovery (
   logic signed [18:0] detector_sum;
   logic signed [18:0] detector_scaled;
 
-  // zQ * mI - zI * mQ with m = 2t + 1 and t = 4 * high + low
+  // zQ * mI - zI * mQ with m = 2t + 1 and t = 4 * high + low. While
+  // acquiring, only the outer points count, each scaled up by 2^(b-1).
   assign detector_sum    = (((19'(detector_high) <<< 2) + 19'(detector_low)) <<< 1) + 19'(detector_plain);
-  assign detector_scaled = detector_sum >>> mod_order;
+  assign detector_scaled = slicer_acquiring ? detector_sum <<< mod_order : detector_sum >>> mod_order;
 
   logic               phase_error_valid;
   logic signed [15:0] phase_error;
+  logic               phase_acquiring;
 
   always_ff @(posedge clk) begin
     if (slicer_valid) begin
-      phase_error <= track_en ? saturate_16(detector_scaled) : 16'sd0;
+      phase_error     <= (track_en & (slicer_outer | ~slicer_acquiring)) ? saturate_16(detector_scaled) : 16'sd0;
+      phase_acquiring <= slicer_acquiring;
     end
   end
 
@@ -235,7 +275,7 @@ module carrier_recovery (
       frequency <= 32'h0000_0000;
     end else if (load) begin
       frequency <= seed_carrier_freq;
-    end else if (phase_error_valid & (carrier_ki != 4'd15)) begin
+    end else if (phase_error_valid & ~phase_acquiring & (carrier_ki != 4'd15)) begin
       if (frequency_sum > 33'sh0_7FFF_FFFF) begin
         frequency <= 32'h7FFF_FFFF;
       end else if (frequency_sum < -33'sh0_8000_0000) begin
@@ -342,17 +382,21 @@ module carrier_recovery (
 
   assign average_next = average + 13'(symbol_metric) - (average >> 6);
 
+  // The acquisition flag is a compare of A, kept in a register of its own
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       average      <= AVERAGE_START;
+      acquiring    <= 1'b1;
       lock_count   <= 8'd0;
       carrier_lock <= 1'b0;
     end else if (header | restart) begin
       average      <= AVERAGE_START;
+      acquiring    <= 1'b1;
       lock_count   <= 8'd0;
       carrier_lock <= 1'b0;
     end else if (scaled_error_valid & ~flush) begin
-      average <= average_next;
+      average   <= average_next;
+      acquiring <= average_next >= LOCK_EXIT;
       if (average_next < LOCK_ENTER) begin
         if (lock_count == 8'd255) begin
           carrier_lock <= 1'b1;

@@ -86,14 +86,15 @@ module front_end (
     agc_low_q  <= 21'($signed(sample_data[11:0]) * gain_low);
   end
 
-  // Sum, rounding and saturation
+  // Sum, rounding and saturation. The output is at half the soft-symbol
+  // scale, so that a square constellation at any carrier phase fits.
   logic               agc_out_valid;
   logic signed [28:0] agc_sum_i;
   logic signed [28:0] agc_sum_q;
   logic [23:0]        agc_out;
 
-  assign agc_sum_i = (29'(agc_high_i) <<< 8) + 29'(agc_low_i) + 29'sd2048;
-  assign agc_sum_q = (29'(agc_high_q) <<< 8) + 29'(agc_low_q) + 29'sd2048;
+  assign agc_sum_i = (29'(agc_high_i) <<< 8) + 29'(agc_low_i) + 29'sd4096;
+  assign agc_sum_q = (29'(agc_high_q) <<< 8) + 29'(agc_low_q) + 29'sd4096;
 
   always_ff @(posedge clk) begin
     if (agc_product_valid) begin
@@ -443,7 +444,7 @@ module front_end (
 
   always_ff @(posedge clk) begin
     if (detector_product_valid) begin
-      detector_error <= saturate_16(17'(detector_sum >>> 10));
+      detector_error <= saturate_16(17'(detector_sum >>> 8));
     end
   end
 
@@ -500,16 +501,14 @@ module front_end (
   // ==========================================================================
 
   logic               level_valid;
-  logic signed [12:0] level_error;
+  logic signed [13:0] level_error;
   logic [23:0]        level_sample;
   logic               level_present;
   logic [12:0]        level_sum;
-  logic [11:0]        level;
 
   assign level_present = (interp0_valid & interp0_on_time) | (interp1_valid & interp1_on_time);
   assign level_sample  = (interp0_valid & interp0_on_time) ? interp0_data : interp1_data;
   assign level_sum     = 13'(magnitude_12(level_sample[23:12])) + 13'(magnitude_12(level_sample[11:0]));
-  assign level         = 12'(level_sum >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -519,16 +518,17 @@ module front_end (
     end
   end
 
+  // The sum of both axes at half scale is the mean of one axis at full scale
   always_ff @(posedge clk) begin
     if (level_present) begin
-      level_error <= $signed({1'b0, agc_target}) - $signed({1'b0, level});
+      level_error <= $signed({2'b00, agc_target}) - $signed({1'b0, level_sum});
     end
   end
 
-  logic signed [28:0] gain_term;
+  logic signed [29:0] gain_term;
   logic signed [33:0] gain_sum;
 
-  assign gain_term = (29'(level_error) <<< 16) >>> agc_mu;
+  assign gain_term = (30'(level_error) <<< 16) >>> agc_mu;
   assign gain_sum  = $signed({2'b00, gain_accumulator}) + 34'(gain_term);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -561,7 +561,7 @@ module front_end (
 
   function automatic logic [11:0] saturate_12(input logic signed [28:0] value);
     logic signed [16:0] shifted;
-    shifted = 17'(value >>> 12);
+    shifted = 17'(value >>> 13);
     if (shifted > 17'sd2047) begin
       return 12'h7FF;
     end else if (shifted < -17'sd2048) begin

@@ -26,7 +26,8 @@ module carrier_recovery_tb;
 
   always #4.464 clk = ~clk;
 
-  // The derotator's input register, as the equalizer output drives it
+  // The derotator's input register, as the equalizer output drives it, at
+  // half the soft-symbol scale
   always @(posedge clk) begin
     input_valid <= next_valid;
     input_data  <= next_data;
@@ -103,10 +104,24 @@ module carrier_recovery_tb;
   // Loop latency
   // ==========================================================================
 
+  // QPSK points on the grid, one every two cycles, bring the lock average
+  // below the level at which the loop acquires
+  task automatic settle(input int count);
+    for (int n = 0; n < count; n++) begin
+      next_valid = 1'b1;
+      next_data  = {(n % 3 == 0) ? 12'sd512 : -12'sd512, (n % 2 == 0) ? 12'sd512 : -12'sd512};
+      @(negedge clk);
+      next_valid = 1'b0;
+      @(negedge clk);
+    end
+    repeat (12) @(negedge clk);
+  endtask
+
   // One symbol turned by +0.2 rad enters the input register at edge 0. The
   // phasor at the derotator must change at exactly edge 6, the phase
-  // detector output at edge 4 and the NCO phase at edge 5.
-  task automatic measure_loop(input logic [3:0] integral_shift, input string label);
+  // detector output at edge 4 and the NCO phase at edge 5. Right after a
+  // restart the loop acquires, and the frequency must then hold.
+  task automatic measure_loop(input logic [3:0] integral_shift, input logic acquiring, input string label);
     logic signed [12:0] cosine_before;
     logic [31:0]        phase_before;
     logic [31:0]        frequency_before;
@@ -114,11 +129,16 @@ module carrier_recovery_tb;
     int                 detector_edge;
     int                 phase_edge;
     int                 frequency_edge;
-    carrier_ki = integral_shift;
-    restart    = 1'b1;
+    carrier_ki = 4'd15;
+    @(negedge clk);
+    restart = 1'b1;
     @(negedge clk);
     restart = 1'b0;
     repeat (8) @(negedge clk);
+    if (!acquiring) begin
+      settle(160);
+    end
+    carrier_ki = integral_shift;
     cosine_before    = dut.cosine;
     phase_before     = dut.phase;
     frequency_before = carrier_freq;
@@ -128,7 +148,7 @@ module carrier_recovery_tb;
     frequency_edge   = -1;
 
     next_valid = 1'b1;
-    next_data  = {12'(rounded(1024.0 * ($cos(0.2) - $sin(0.2)))), 12'(rounded(1024.0 * ($cos(0.2) + $sin(0.2))))};
+    next_data  = {12'(rounded(512.0 * ($cos(0.2) - $sin(0.2)))), 12'(rounded(512.0 * ($cos(0.2) + $sin(0.2))))};
     @(posedge clk);
     #1;
     next_valid = 1'b0;
@@ -155,8 +175,11 @@ module carrier_recovery_tb;
     check(phasor_edge == LOOP_EDGES, $sformatf("%s: loop from input register to phasor is %0d cycles", label,
           LOOP_EDGES));
     check(phase_edge == detector_edge + 1, $sformatf("%s: loop filter and NCO update in one cycle", label));
-    if (integral_shift != 4'd15) begin
+    if (integral_shift != 4'd15 && !acquiring) begin
       check(frequency_edge == phase_edge, $sformatf("%s: frequency updated with the phase", label));
+    end
+    if (acquiring) begin
+      check(frequency_edge < 0, $sformatf("%s: frequency held while acquiring", label));
     end
   endtask
 
@@ -165,8 +188,9 @@ module carrier_recovery_tb;
     check_table();
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
-    measure_loop(4'd15, "proportional only");
-    measure_loop(4'd0, "with integral");
+    measure_loop(4'd15, 1'b0, "proportional only");
+    measure_loop(4'd0, 1'b1, "acquiring");
+    measure_loop(4'd0, 1'b0, "with integral");
     if (failures == 0) begin
       $display("PASS carrier_recovery_tb");
       $finish;

@@ -138,6 +138,11 @@ module protection_demod_tb;
   real echo_size = 0.0;
   real echo_angle = 0.6;
 
+  // Converter scale against the soft-symbol format, and the carrier phase
+  // at sample 0
+  real amplitude = 1.0;
+  real carrier_phase = 0.0;
+
   // Sample n lies at n * ratio / 2 symbols; the carrier turns by cycles per symbol
   function automatic logic [23:0] make_sample(input int n, input real ratio, input real cycles);
     real t;
@@ -166,9 +171,9 @@ module protection_demod_tb;
     end
     sum_i = sum_i + echo_size * (echo_i * $cos(echo_angle) - echo_q * $sin(echo_angle));
     sum_q = sum_q + echo_size * (echo_q * $cos(echo_angle) + echo_i * $sin(echo_angle));
-    angle = 2.0 * PI * cycles * t;
-    return {12'(quantize_12(sum_i * $cos(angle) - sum_q * $sin(angle))),
-            12'(quantize_12(sum_q * $cos(angle) + sum_i * $sin(angle)))};
+    angle = 2.0 * PI * cycles * t + carrier_phase;
+    return {12'(quantize_12(amplitude * (sum_i * $cos(angle) - sum_q * $sin(angle)))),
+            12'(quantize_12(amplitude * (sum_q * $cos(angle) + sum_i * $sin(angle))))};
   endfunction
 
   function automatic int point(input int level);
@@ -214,6 +219,7 @@ module protection_demod_tb;
   longint      start_cycle = 0;
   logic [2:0]  received_flags [MAX_COUNT];
   int          received_distance [MAX_COUNT];
+  int          received_average [MAX_COUNT];
   int          seed_index = 0;
 
   always @(negedge clk) begin
@@ -226,6 +232,7 @@ module protection_demod_tb;
       received_count                 <= received_count + 1;
       received_flags[received_count] <= symbol_word[27:25];
       received_distance[received_count] <= distance(symbol_word[23:12]) + distance(symbol_word[11:0]);
+      received_average[received_count]  <= int'(dut.u_carrier_recovery.average);
       if (last_valid) begin
         back_to_back <= back_to_back + 1;
       end
@@ -275,6 +282,14 @@ module protection_demod_tb;
   int     lock_symbol;
   real    frequency_expected;
   real    frequency_seen;
+
+  // Seed words and the lock average over a run
+  logic [31:0] seed_carrier = 32'h0000_0000;
+  logic [15:0] seed_gain    = 16'h1000;
+  int          average_low;
+  int          average_high;
+  real         average_mean;
+  int          lock_changes;
 
   // Hold: pb_enable low for 400 samples from sample 4000
   logic [31:0] held_timing;
@@ -391,6 +406,29 @@ module protection_demod_tb;
         symbols   = 20000;
         ratio     = 1.0 + 500.0e-6;
       end
+      // The carrier turns through every angle ahead of the derotator. It
+      // starts beyond the pull-in of the decision-directed detector, or at
+      // +phase in radians, and the order comes from +order.
+      "qam": begin
+        mod_order     = 2'd2;
+        symbols       = 6000;
+        cycles        = 2.0e-4;
+        carrier_phase = 0.5;
+        amplitude     = 0.5;
+        seed_gain     = 16'h2000;
+        seed_carrier  = 32'($rtoi(2.0e-4 * 4294967296.0 + 0.5));
+        void'($value$plusargs("phase=%f", carrier_phase));
+        void'($value$plusargs("order=%d", mod_order));
+      end
+      // A carrier far outside the pull-in range, at the order from +order
+      "unlocked": begin
+        mod_order = 2'd3;
+        symbols   = 4000;
+        cycles    = 0.02;
+        amplitude = 0.5;
+        seed_gain = 16'h2000;
+        void'($value$plusargs("order=%d", mod_order));
+      end
       default: begin
         $fatal(1, "FAIL unknown test %s", test_name);
       end
@@ -408,7 +446,7 @@ module protection_demod_tb;
     repeat (5) @(negedge clk);
     settings_valid = 1'b1;
     pb_enable      = 1'b1;
-    push_seed(2'd2, 32'h4000_0000, 32'h0000_0000, 32'h0000_0000, 16'h1000, EQ_TAPS);
+    push_seed(2'd2, 32'h4000_0000, 32'h0000_0000, seed_carrier, seed_gain, EQ_TAPS);
     while (seeded !== 1'b1) begin
       @(negedge clk);
     end
@@ -486,6 +524,49 @@ module protection_demod_tb;
         check(frequency_seen > 0.97 * frequency_expected && frequency_seen < 1.03 * frequency_expected,
               "carrier frequency within 3%");
         check(best_errors == 0, "symbols slice right after lock, up to a quarter turn");
+      end
+      "qam": begin
+        lock_symbol = -1;
+        for (int m = 0; m < received_count; m++) begin
+          if (received_lock[m] && lock_symbol < 0) begin
+            lock_symbol = m;
+          end
+        end
+        lock_changes = 0;
+        for (int m = lock_symbol + 1; m < received_count; m++) begin
+          lock_changes += (received_lock[m] != received_lock[m - 1]);
+        end
+        average_high = 0;
+        average_mean = 0.0;
+        for (int m = received_count / 2; m < received_count; m++) begin
+          average_high = (received_average[m] > average_high) ? received_average[m] : average_high;
+          average_mean = average_mean + received_average[m];
+        end
+        average_mean = average_mean / (received_count - received_count / 2);
+        $display("  lock at symbol %0d, A over the second half: mean %0.0f, largest %0d", lock_symbol,
+                 average_mean, average_high);
+        check(lock_symbol >= 0 && lock_symbol < 2000, "carrier lock within 2000 symbols");
+        check(lock_symbol >= 0 && lock_changes == 0, "carrier lock held to the end");
+        check(average_high < 12 * 64, "A below 12 x 64 over the second half at every carrier angle");
+        check(best_errors == 0, "symbols slice right after lock, up to a quarter turn");
+      end
+      "unlocked": begin
+        lock_symbol  = -1;
+        average_low  = 8191;
+        average_mean = 0.0;
+        for (int m = 0; m < received_count; m++) begin
+          if (received_lock[m] && lock_symbol < 0) begin
+            lock_symbol = m;
+          end
+        end
+        for (int m = received_count / 2; m < received_count; m++) begin
+          average_low  = (received_average[m] < average_low) ? received_average[m] : average_low;
+          average_mean = average_mean + received_average[m];
+        end
+        average_mean = average_mean / (received_count - received_count / 2);
+        $display("  A over the second half: mean %0.0f, least %0d", average_mean, average_low);
+        check(lock_symbol < 0, "no carrier lock");
+        check(average_low >= 24 * 64, "A at or above the drop level 24 x 64 over the second half");
       end
       "channel": begin
         $display("  mean decision distance: %0.1f over symbols 100 to 600, %0.1f over the last 1000",

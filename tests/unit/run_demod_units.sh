@@ -68,6 +68,12 @@ if build_bench protection_demod_tb demod_16 "${demod_sources[@]}"; then
   for test in exact exact256 carrier slow fast hold seed channel; do
     run_bench protection_demod_tb demod_16 "demod_$test" "+test=$test"
   done
+  run_bench protection_demod_tb demod_16 demod_qam64 +test=qam +order=2
+  run_bench protection_demod_tb demod_16 demod_qam64_phase0 +test=qam +order=2 +phase=0
+  run_bench protection_demod_tb demod_16 demod_qam256 +test=qam +order=3
+  for order in 1 2 3; do
+    run_bench protection_demod_tb demod_16 "demod_unlocked_$order" +test=unlocked "+order=$order"
+  done
 else
   results+=("FAIL protection_demod_tb build")
   failures=$((failures + 1))
