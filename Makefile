@@ -28,6 +28,7 @@ MACROS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x2
 MACRO_DIR     := $(BUILD)/macros
 MACRO_LEFS    := $(foreach macro,$(MACROS),$(MACRO_DIR)/$(macro).lef)
 MACRO_LIBS    := $(foreach macro,$(MACROS),$(MACRO_DIR)/$(macro)_TT_1p8V_25C.lib)
+CELL_LEF      := $(BUILD)/views/sky130_fd_sc_hd.lef
 
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

@@ -11,21 +11,21 @@ PYTHON_EXE  ?= python3
 BACK_COMMON := flow/settings.tcl flow/session.tcl $(MODE_SDC) $(COMMON_SDC) $(MACRO_LIBS)
 
 # The layout scripts read their settings from these
-BACK_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(LAYOUT_THREADS) SDC_FILE=$(FUNC_SDC) \
+BACK_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(LAYOUT_THREADS) SDC_FILE=$(FUNC_SDC) CELL_LEF=$(CELL_LEF) \
            MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)"
 
-# One stage of the router: script, log name
+# One stage of the router: script, log name, more settings
 define back_stage
 	@test -n "$(ROUTER)" || { echo "back.mk: ROUTER is not set in tools/tools.mk"; exit 1; }
 	@mkdir -p $(BACK_LOGS)
 	@echo "$(2): $(1), log in $(BACK_LOGS)/$(2).log"
 	@start=$$(date +%s); \
-	$(BACK_ENV) $(ROUTER) $(1) > $(BACK_LOGS)/$(2).log 2>&1 \
+	$(BACK_ENV) $(3) $(ROUTER) $(1) > $(BACK_LOGS)/$(2).log 2>&1 \
 	    || { tail -30 $(BACK_LOGS)/$(2).log; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: cts route final gds eco clock-report picture
+.PHONY: cts hold route final gds eco clock-report picture
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -40,10 +40,23 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sha
 cts: $(FLOW_DIR)/4_cts.odb
 
 # ----------------------------------------------------------------------------
+# Hold in the test modes
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/4_hold.sha: $(FLOW_DIR)/4_cts.odb flow/mode_hold.tcl $(BACK_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/4_hold.odb: $(FLOW_DIR)/4_hold.sha
+	$(call back_stage,flow/mode_hold.tcl,4_hold_shift,HOLD_INPUT=4_cts HOLD_OUTPUT=4_hold_shift SDC_FILE=$(SHIFT_SDC))
+	$(call back_stage,flow/mode_hold.tcl,4_hold_capture,HOLD_INPUT=4_hold_shift HOLD_OUTPUT=4_hold SDC_FILE=$(CAPTURE_SDC))
+
+hold: $(FLOW_DIR)/4_hold.odb
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/5_route.sha: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(BACK_COMMON) FORCE
+$(FLOW_DIR)/5_route.sha: $(FLOW_DIR)/4_hold.odb flow/route.tcl $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha
@@ -142,7 +155,7 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 # Picture
 # ----------------------------------------------------------------------------
 
-doc/layout.png: $(FLOW_DIR)/6_final.odb flow/final_picture.tcl
+doc/layout.png: $(FLOW_DIR)/6_final.odb $(CELL_LEF) flow/final_picture.tcl
 	@mkdir -p $(BACK_LOGS)
 	$(BACK_ENV) PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/final_picture.tcl \
 	    > $(BACK_LOGS)/picture.log 2>&1 || { tail -20 $(BACK_LOGS)/picture.log; exit 1; }

@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
+# The cells' LEF is the run-time copy that antenna repair needs
+if {$cell_lef eq ""} {
+    puts "floorplan: CELL_LEF is not set"
+    exit 1
+}
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {

@@ -14,7 +14,7 @@ FLOW_NETLIST    ?= $(FLOW_DIR)/3_place.v
 FLOW_CI_TARGETS += place place-timing trunk
 FLOORPLAN_CHECK := check-floorplan
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) THREADS=$(LAYOUT_THREADS) \
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) THREADS=$(LAYOUT_THREADS) CELL_LEF=$(CELL_LEF) \
            MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" FUNC_SDC=$(FUNC_SDC)
 
 # Runs one stage script in the router, with its log in the build folder
@@ -31,8 +31,14 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
+$(BUILD)/views/inputs.sha: flow/cell_views.sh FORCE
+	$(stamp)
+
+$(CELL_LEF): $(BUILD)/views/inputs.sha
+	sh flow/cell_views.sh $@
+
 $(FLOW_DIR)/1_floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) \
-                             $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+                             $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIBS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha

@@ -54,6 +54,10 @@ global_placement -incremental -timing_driven -density $place_density -skip_io
 estimate_parasitics -placement
 repair_design
 
+# Sizing and buffering of the long paths, so that the tree and routing
+# start from timing that is nearly met
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -2,7 +2,7 @@
 # route.tcl  Global route, antenna repair, detailed route and fill
 # ============================================================================
 
-set stage_input 4_cts
+set stage_input 4_hold
 source [file join [file dirname [info script]] session.tcl]
 
 proc um {value} {

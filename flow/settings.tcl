@@ -8,7 +8,7 @@ set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 set cell_dir    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef    $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef    $cell_dir/lef/sky130_fd_sc_hd.lef
+set cell_lef    [expr {[info exists ::env(CELL_LEF)] ? $::env(CELL_LEF) : ""}]
 set slow_lib    $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set track_file  $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 set macro_lefs  $::env(MACRO_LEFS)
