@@ -89,10 +89,14 @@ module equalizer #(
   assign update       = pop & track_en & (lms_mu != 4'd15);
   assign fifo_slot    = pop ? fifo_count - 5'd1 : fifo_count;
 
+  // Decode the slot, because Yosys writes a variable part-select back as a
+  // part-select with a negative base, which Verilator simulates wrongly.
   always_comb begin
     fifo_next = pop ? fifo_bits >> 8 : fifo_bits;
-    if (error_valid) begin
-      fifo_next[fifo_slot*8 +: 8] = error_word;
+    for (int slot = 0; slot < UPDATE_DELAY; slot++) begin
+      if (error_valid & (fifo_slot == 5'(slot))) begin
+        fifo_next[slot*8 +: 8] = error_word;
+      end
     end
   end
 
