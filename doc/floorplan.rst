@@ -11,8 +11,10 @@ Rubythroat-BSC Floorplan and Clocking
 
 The block is a 4:1 strip between the working demodulators (north) and the
 protection front end (south). The core holds the eleven macros and the
-standard cells at 55% starting utilization, and a die margin of 10 um is
-added on every side. The die, not the core, must stay within 7.0 mm2.
+standard cells at 55% starting utilization, and a die margin of 5 um is
+added on every side. The die, not the core, must stay within 7.0 mm2. The
+margin was 10 um until the RTL's last changes took the cells, taps
+included, to 0.932 mm2, just over what a 10 um margin allows (0.93 mm2).
 
 The macro areas are listed below.
 
@@ -31,13 +33,14 @@ from the cell area is listed below.
 =================  ===========  ===========  ============  ===========
 Cell area (mm2)    Core (mm2)   Core W (um)  Core H (um)   Die (mm2)
 =================  ===========  ===========  ============  ===========
-0.90               6.815        5,221        1,305         6.946
-0.93               6.870        5,242        1,310         7.001
-1.00               6.997        5,290        1,323         7.129
+0.90               6.815        5,221        1,305         6.880
+0.93               6.870        5,242        1,310         6.935
+0.96               6.924        5,263        1,316         6.990
+1.00               6.997        5,290        1,323         7.063
 =================  ===========  ===========  ============  ===========
 
 The synthesized cells, taps included, must therefore stay within about
-0.93 mm2, and EQ_TAPS is set at the first full synthesis to come nearest
+0.96 mm2, and EQ_TAPS is set at the first full synthesis to come nearest
 90,000 cells within that area. The floorplan script derives the outline from
 the netlist's cell area and stops if the die exceeds 7.0 mm2.
 

@@ -21,7 +21,7 @@ set macro_libs  $::env(MACRO_LIBS)
 set site             unithd
 set utilization      0.55
 set aspect_ratio     4.0
-set die_margin       10.0
+set die_margin       5.0
 set max_die_area     7.0e6
 
 # SRAM rows whose top edge stood 2.5 um or more off this grid overflowed in
