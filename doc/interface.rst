@@ -150,7 +150,9 @@ Offset   Register               Access  Reset        Function
 0x058    PB_TIMING_FREQ         RO      0x00000000   demodulator timing frequency word
 =======  =====================  ======  ===========  ==============================================
 
-Counts are 16 bits and saturate at 0xFFFF. COUNT_EB_OVERFLOW is counted in
+UW_THRESHOLD holds bits 5:0 and reads other bits as 0, so the largest
+threshold is 63 of the 64 signs. Counts are 16 bits and
+saturate at 0xFFFF. COUNT_EB_OVERFLOW is counted in
 clk_pb and read through the status handshake, and a write to it sends a
 clear request with the next settings handshake.
 

@@ -123,6 +123,8 @@ module rubythroat_bsc_tb;
   localparam logic [31:0] LOOP_GAINS_RESET = 32'h008AA4C6;
   localparam logic [31:0] CONTROL_TRACK    = 32'h00000020;
   localparam logic [31:0] CONTROL_ENABLE   = 32'h00000001;
+  localparam logic [31:0] GAINS_HELD       = 32'h008AF0F6;
+  localparam logic [31:0] CARRIER_STEP     = 32'd7000000;
 
   localparam int SYMBOL_DEPTH = 1 << 17;
   localparam int SAMPLE_DEPTH = 1 << 18;
@@ -654,15 +656,16 @@ module rubythroat_bsc_tb;
   endfunction
 
   // Words first..last-1 of a record of the given length, with gap idle cycles
-  // between words. A word at other_at carries another channel.
+  // between words. A word at other_at carries another channel, and
+  // carrier_offset is added to loop word 2.
   task automatic send_words(input int slot, input int channel, input int length,
                             input int first, input int last, input int gap,
-                            input int other_at = -1);
+                            input int other_at = -1, input logic [31:0] carrier_offset = 0);
     int wait_cycles;
     @(posedge clk_core);
     #(DRIVE);
     for (int word = first; word < last; word++) begin
-      snap_data    = record_word(slot, word);
+      snap_data    = record_word(slot, word) + (word == eq_taps + 2 ? carrier_offset : 32'h0);
       snap_channel = 3'(word == other_at ? channel ^ 1 : channel);
       snap_last    = word == length - 1;
       snap_valid   = 1;
@@ -1280,10 +1283,42 @@ module rubythroat_bsc_tb;
     irq_flowing = '0;
   endtask
 
+  // Carrier recovery acquires after a restart with its frequency held, and
+  // the lock average needs more than 100 symbols to reach the tracking
+  // level. Reads soon after SWITCH_DONE must therefore give the seed's
+  // carrier frequency.
+  task automatic check_frequency_held(input int slot, input string what);
+    logic [31:0] value;
+    logic [31:0] seeded;
+    longint      limit;
+    bit          polling;
+    polling = poll_on;
+    poll_on = 0;
+    seeded  = record_word(slot, eq_taps + 2);
+    limit   = core_cycle + 4000;
+    do axi_read(REG_IRQ_STATUS, value);
+    while (!value[IRQ_SWITCH_DONE] && core_cycle < limit);
+    if (!value[IRQ_SWITCH_DONE]) begin
+      fail($sformatf("IRQ_STATUS.SWITCH_DONE not set after the seed (%s)", what));
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        axi_read(REG_PB_CARRIER_FREQ, value);
+        if (value != seeded) begin
+          fail($sformatf("PB_CARRIER_FREQ 0x%08h in acquisition, the seed holds 0x%08h (%s)",
+                         value, seeded, what));
+          break;
+        end
+      end
+    end
+    poll_on = polling;
+  endtask
+
   // Bring the protection branch of segment s into service on its channel
   task automatic protection_up(input int s, input int slot, input int timeout_cycles);
     send_record(slot, seg_channel(s));
+    axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCH_DONE);
     expect_switch(seg_channel(s), RESULT_ACCEPTED, 32'hF, "protection up");
+    check_frequency_held(slot, "protection up");
     wait_status(ST_PB_IN_SERVICE, 1, timeout_cycles, "protection into service");
     wait_status(ST_PAIRED, 1, timeout_cycles, "branches paired");
   endtask
@@ -1408,12 +1443,77 @@ module rubythroat_bsc_tb;
   task automatic check_recovered(input string what);
     choice_check = 0;
     send_record(0, seg_channel(0));
+    axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_SWITCH_DONE);
     expect_switch(seg_channel(0), RESULT_ACCEPTED, 32'hF, what);
+    check_frequency_held(0, what);
     wait_status(ST_PB_IN_SERVICE, 1, 40000, what);
     wait_status(ST_PAIRED, 1, 20000, what);
     repeat (1500) @(posedge clk_core);
     choice_check = 1;
     repeat (1500) @(posedge clk_core);
+  endtask
+
+  // With TIMING_KI and CARRIER_KI at 15 both frequencies hold at the seed.
+  // CARRIER_KP at 0 holds a carrier step of CARRIER_STEP per symbol at a
+  // phase error near 3 degrees, where QPSK locks, and at 12 degrees with
+  // CARRIER_KP at 2, where it cannot.
+  task automatic check_held_loops();
+    logic [31:0] value;
+    logic [31:0] timing;
+    logic [31:0] carrier;
+    choice_check = 0;
+    sb_mixed_ok  = 1;
+    timing  = record_word(0, eq_taps);
+    carrier = record_word(0, eq_taps + 2) + CARRIER_STEP;
+    axi_write(REG_LOOP_GAINS, GAINS_HELD);
+    send_words(0, seg_channel(0), eq_taps + 4, 0, eq_taps + 4, 0, -1, CARRIER_STEP);
+    expect_switch(seg_channel(0), RESULT_ACCEPTED, 32'hF, "held loops");
+    repeat (400) @(posedge clk_core);
+    sb_mixed_ok = 0;
+    wait_status(ST_PB_IN_SERVICE, 1, 40000, "held loops");
+    for (int k = 0; k < 4; k++) begin
+      axi_read(REG_PB_TIMING_FREQ, value);
+      if (value != timing)
+        fail($sformatf("PB_TIMING_FREQ 0x%08h with TIMING_KI at 15, the seed holds 0x%08h", value, timing));
+      axi_read(REG_PB_CARRIER_FREQ, value);
+      if (value != carrier)
+        fail($sformatf("PB_CARRIER_FREQ 0x%08h with CARRIER_KI at 15, the seed holds 0x%08h", value, carrier));
+      repeat (400) @(posedge clk_core);
+    end
+    axi_write(REG_LOOP_GAINS, LOOP_GAINS_RESET);
+  endtask
+
+  // The last word of a record waits while its own channel is seeded, and
+  // the record then becomes the channel's current one. Four offsets give
+  // waits of both parities. The offsets of the carrier frequency are small
+  // enough to keep the loop within its pull-in range.
+  task automatic check_record_behind_seed(input int channel);
+    logic [31:0] value;
+    logic [31:0] offset;
+    choice_check = 0;
+    sb_mixed_ok  = 1;
+    axi_write(REG_CONTROL, control_value(0, 1, 0, 0, 0));
+    send_record(0, channel);
+    for (int delay = 0; delay < 4; delay++) begin
+      offset = 32'(delay + 1) << 8;
+      send_words(0, channel, eq_taps + 4, 0, eq_taps + 3, 0, -1, offset);
+      axi_write(REG_SWITCH, 32'(channel));
+      repeat (delay) @(posedge clk_core);
+      send_words(0, channel, eq_taps + 4, eq_taps + 3, eq_taps + 4, 0, -1, offset);
+      axi_read(REG_SWITCH_RESULT, value);
+      if (value[3:0] != 4'h1)
+        fail($sformatf("switch under the record of its channel gave 0x%08h (offset %0d)", value, delay));
+      repeat (400) @(posedge clk_core);
+      expect_switch(channel, RESULT_ACCEPTED, 32'hF, "newer record");
+      repeat (200) @(posedge clk_core);
+      axi_read(REG_PB_CARRIER_FREQ, value);
+      if (value != record_word(0, eq_taps + 2) + offset)
+        fail($sformatf("PB_CARRIER_FREQ 0x%08h after the seed, the newest record holds 0x%08h (offset %0d)",
+                       value, record_word(0, eq_taps + 2) + offset, delay));
+    end
+    axi_write(REG_CONTROL, control_value(0));
+    repeat (400) @(posedge clk_core);
+    sb_mixed_ok = 0;
   endtask
 
   task automatic run_reset_core();
@@ -1460,6 +1560,7 @@ module rubythroat_bsc_tb;
     axi_read(REG_STATUS, value);
     if (value[ST_PB_IN_SERVICE]) fail("protection returned without a switch");
 
+    check_record_behind_seed(seg_channel(0));
     check_recovered("after the clk_core reset");
     end_traffic(0);
     poll_on = 0;
@@ -1488,6 +1589,7 @@ module rubythroat_bsc_tb;
     if (value[ST_PB_IN_SERVICE]) fail("protection returned without a switch");
     sb_mixed_ok = 0;
 
+    check_held_loops();
     check_recovered("after the clk_pb reset");
     end_traffic(0);
     poll_on = 0;
@@ -1659,6 +1761,9 @@ module rubythroat_bsc_tb;
     axi_read(REG_IRQ_STATUS, value);
     if (!value[IRQ_FEC_OVERFLOW]) fail("IRQ_STATUS.FEC_OVERFLOW not set");
     sb_jump_armed = 0;
+    axi_write(REG_COUNT_FEC_OVERFLOW, 32'h0);
+    repeat (8) @(posedge clk_axi);
+    expect_register(REG_COUNT_FEC_OVERFLOW, 32'h0);
 
     end_traffic(0);
     poll_on = 0;
@@ -1909,6 +2014,7 @@ module rubythroat_bsc_tb;
     expect_switch(seg_channel(0), RESULT_ACCEPTED, 32'hF, "single command");
     axi_read(REG_IRQ_STATUS, value);
     if (value[IRQ_SWITCH_REFUSED]) fail("one SWITCH write was taken twice");
+    if (value[IRQ_PB_RESET]) fail("IRQ_STATUS.PB_RESET set with no clk_pb reset");
     repeat (400) @(posedge clk_core);
     clear_irq();
     axi_write(REG_SWITCH, 32'(seg_channel(0)));
@@ -2088,6 +2194,12 @@ module rubythroat_bsc_tb;
     expect_register(REG_COUNT_WK_FRAME_MISMATCH, 32'(seg_mismatches(0)), 32'hFFFF);
     axi_write(REG_COUNT_WK_FRAME_MISMATCH, 32'h0);
     expect_register(REG_COUNT_WK_FRAME_MISMATCH, 32'h0, 32'hFFFF);
+
+    // discard count saturates
+    axi_write(REG_COUNT_SNAP_DISCARD, 32'h0);
+    short_record_at(0, 65537);
+    repeat (16) @(posedge clk_axi);
+    expect_register(REG_COUNT_SNAP_DISCARD, 32'hFFFF);
   endtask
 
   // ==========================================================================
@@ -2125,6 +2237,7 @@ module rubythroat_bsc_tb;
     if (symbols_override > 0) watchdog_cycles = 4 * symbols_override + 60000;
     if (test_name == "switch") watchdog_cycles = 140000;
     if (test_name == "reset_min") watchdog_cycles = 80000;
+    if (test_name == "phase") watchdog_cycles = 120000;
     fork
       begin
         #(period_ns * watchdog_cycles);
