@@ -67,7 +67,7 @@ $(FLOW_DIR)/3_stitch.odb $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/3_stitch.sha
 	$(call flow_run,flow/scan_stitch.tcl,3_stitch)
 	grep '^Chain' $(FLOW_LOGS)/3_stitch.log
 
-$(FLOW_DIR)/3_place.sha: $(FLOW_DIR)/3_stitch.odb flow/place.tcl $(FLOW_SETTINGS) \
+$(FLOW_DIR)/3_place.sha: $(FLOW_DIR)/3_stitch.odb flow/place.tcl flow/fanout_tree.tcl $(FLOW_SETTINGS) \
                          $(FUNC_SDC) $(COMMON_SDC) FORCE
 	$(stamp)
 

@@ -51,6 +51,38 @@ puts "Control region: $members cells"
 # The scan placement is the start, so chain neighbours stay close.
 global_placement -incremental -timing_driven -density $place_density -skip_io
 
+# Nets of hundreds of reset or test-enable pins get trees of their own
+source [file join [file dirname [info script]] fanout_tree.tcl]
+set fanout_cell       sky130_fd_sc_hd__buf_8
+set fanout_size       16
+set fanout_span       150.0
+set fanout_upper_cell sky130_fd_sc_hd__buf_16
+set fanout_upper_size 4
+set fanout_span_step  2.0
+set wide_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set loads 0
+    set clocked 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        incr loads
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set clocked 1
+        }
+    }
+    if {!$clocked && $loads > 200} {
+        lappend wide_nets [$net getName]
+    }
+}
+foreach name $wide_nets {
+    build_fanout_tree $name
+}
+
 estimate_parasitics -placement
 repair_design
 
