@@ -65,14 +65,40 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha
 route: $(FLOW_DIR)/5_route.odb
 
 # ----------------------------------------------------------------------------
-# Final views
+# Views of the routed design, ECO and final views
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/6_final.sha: $(FLOW_DIR)/5_route.odb flow/final.tcl $(BACK_COMMON) FORCE
+# The ECO repairs what routing left, on the routed design's own extraction,
+# or on sign-off's parasitics where ECO_SPEF_DIR names them.
+ECO_SPEF_DIR  ?=
+ECO_HOLD_PINS ?=
+
+$(FLOW_DIR)/5_views.sha: $(FLOW_DIR)/5_route.odb flow/final.tcl $(BACK_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/5_views.odb: $(FLOW_DIR)/5_views.sha
+	$(call back_stage,flow/final.tcl,5_views,FINAL_INPUT=5_route FINAL_OUTPUT=5_views)
+	@cat $(FLOW_DIR)/reports/5_views_timing.txt
+
+$(FLOW_DIR)/eco_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@printf 'spef %s\nhold %s\n' '$(ECO_SPEF_DIR)' '$(ECO_HOLD_PINS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/5_eco.sha: $(FLOW_DIR)/5_views.odb $(FLOW_DIR)/eco_settings.txt flow/eco.tcl $(BACK_COMMON) \
+                       $(wildcard $(ECO_SPEF_DIR)/*.spef) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.sha
+	$(call back_stage,flow/eco.tcl,5_eco,ECO_SPEF_DIR='$(ECO_SPEF_DIR)' ECO_HOLD_PINS='$(ECO_HOLD_PINS)')
+
+eco: $(FLOW_DIR)/5_eco.odb
+
+$(FLOW_DIR)/6_final.sha: $(FLOW_DIR)/5_eco.odb flow/final.tcl $(BACK_COMMON) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sha
-	$(call back_stage,flow/final.tcl,6_final)
+	$(call back_stage,flow/final.tcl,6_final,FINAL_INPUT=5_eco FINAL_OUTPUT=6_final)
 	@cat $(FLOW_DIR)/reports/final_timing.txt
 
 final: $(FLOW_DIR)/6_final.odb
@@ -93,32 +119,6 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.sha
 	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds))
 
 gds: $(FLOW_DIR)/$(TOP).gds
-
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-
-# make eco ECO_SPEF_DIR=build/signoff/rubythroat_bsc/parasitics ECO_HOLD_PINS='u_x/D'
-# The flow repairs in the functional mode, so shift hold is mended here
-# with ECO_SDC=$(SHIFT_SDC).
-ECO_SPEF_DIR  ?=
-ECO_HOLD_PINS ?=
-ECO_SDC       ?= $(FUNC_SDC)
-
-$(FLOW_DIR)/eco_settings.txt: FORCE
-	@mkdir -p $(@D)
-	@printf 'spef %s\nhold %s\nsdc %s\n' '$(ECO_SPEF_DIR)' '$(ECO_HOLD_PINS)' '$(ECO_SDC)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(FLOW_DIR)/7_eco.sha: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/eco_settings.txt flow/eco.tcl $(BACK_COMMON) \
-                       $(wildcard $(ECO_SPEF_DIR)/*.spef) FORCE
-	$(stamp)
-
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.sha
-	$(call back_stage,flow/eco.tcl,7_eco)
-
-eco: BACK_ENV += ECO_SPEF_DIR='$(ECO_SPEF_DIR)' ECO_HOLD_PINS='$(ECO_HOLD_PINS)' SDC_FILE=$(ECO_SDC)
-eco: $(FLOW_DIR)/7_eco.odb
 
 # ----------------------------------------------------------------------------
 # Clock figures

@@ -6,8 +6,8 @@ proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
-set stage_input [setting ECO_INPUT 6_final]
-set eco_output  [setting ECO_OUTPUT 7_eco]
+set stage_input [setting ECO_INPUT 5_views]
+set eco_output  [setting ECO_OUTPUT 5_eco]
 set spef_dir    [setting ECO_SPEF_DIR ""]
 set hold_pins   [setting ECO_HOLD_PINS ""]
 
@@ -60,7 +60,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-set hold_margin   0.15
+# On extracted wires a small hold margin is enough, and the 0.15 ns of the
+# earlier stages padded 1,918 ends here, whose cells then broke slew limits
+set hold_margin   0.05
 set hold_delay    sky130_fd_sc_hd__dlygate4sd3_1
 
 # Named pins that repair leaves short of hold get a delay cell of their own
@@ -71,7 +73,10 @@ foreach pin $hold_pins {
     incr index
 }
 
-repair_timing -setup
+# Hold cells placed late drive long wires into the register file, so slew
+# is repaired first
+repair_design
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 
 # Cells that kept their master stay where they are, so only new and resized

@@ -2,8 +2,12 @@
 # final.tcl  Final database, netlist, parasitics and timing summary
 # ============================================================================
 
-set stage_input 5_route
+# The views are written twice: of the routed design for the ECO, and of
+# the ECO's result as the final design
+set stage_input  [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_eco"}]
+set stage_output [expr {[info exists ::env(FINAL_OUTPUT)] ? $::env(FINAL_OUTPUT) : "6_final"}]
 source [file join [file dirname [info script]] session.tcl]
+set prefix [expr {$stage_output eq "6_final" ? "final" : $stage_output}]
 
 set top [$block getName]
 
@@ -21,9 +25,10 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-write_db      $flow_dir/6_final.odb
-write_def     $flow_dir/6_final.def
-write_verilog -remove_cells $physical_cells $flow_dir/${top}_final.v
+write_db      $flow_dir/$stage_output.odb
+write_def     $flow_dir/$stage_output.def
+set netlist [expr {$stage_output eq "6_final" ? "${top}_final.v" : "$stage_output.v"}]
+write_verilog -remove_cells $physical_cells $flow_dir/$netlist
 
 # ============================================================================
 # Parasitics
@@ -33,17 +38,17 @@ write_verilog -remove_cells $physical_cells $flow_dir/${top}_final.v
 # minimum for the fast one, as sign-off extracts them.
 foreach {corner rules} {slow max fast min} {
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $flow_dir/6_final_$corner.spef
+    write_spef $flow_dir/${stage_output}_$corner.spef
 }
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/6_final_$corner.spef
+    read_spef -corner $corner $flow_dir/${stage_output}_$corner.spef
 }
 
 # ============================================================================
 # Timing
 # ============================================================================
 
-set summary [open $reports/final_timing.txt w]
+set summary [open $reports/${prefix}_timing.txt w]
 foreach corner {slow fast} {
     foreach {kind side} {setup max hold min} {
         puts $summary [format "%-5s %-6s worst %8.3f ns  total %9.3f ns" $corner $kind \
@@ -51,10 +56,10 @@ foreach corner {slow fast} {
     }
 }
 close $summary
-set summary [open $reports/final_timing.txt]
+set summary [open $reports/${prefix}_timing.txt]
 puts [read $summary]
 close $summary
 
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > $reports/final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $reports/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > $reports/${prefix}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $reports/${prefix}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${prefix}_electrical.rpt

@@ -36,6 +36,15 @@ def route_figures(log_path):
     }
 
 
+def eco_figures(log_path):
+    text = log_path.read_text()
+    drc = re.findall(r"^eco: router violations (\d+)$", text, re.M)
+    antenna = re.findall(r"^eco: antenna violations (\d+)$", text, re.M)
+    if not drc or not antenna:
+        raise ValueError(f"{log_path}: router or antenna line missing")
+    return {"flow_eco_router_drc": int(drc[-1]), "flow_eco_antenna": int(antenna[-1])}
+
+
 def timing_figures(summary_path):
     figures = {}
     pattern = re.compile(r"^(slow|fast)\s+(setup|hold)\s+worst\s+(-?[\d.]+) ns\s+total\s+(-?[\d.]+) ns$")
@@ -56,12 +65,14 @@ def timing_figures(summary_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--route-log", default="build/flow/logs/5_route.log")
+    parser.add_argument("--eco-log", default="build/flow/logs/5_eco.log")
     parser.add_argument("--timing", default="build/flow/reports/final_timing.txt")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
     try:
         figures = route_figures(Path(arguments.route_log))
+        figures.update(eco_figures(Path(arguments.eco_log)))
         figures.update(timing_figures(Path(arguments.timing)))
     except (OSError, ValueError) as error:
         print(f"FLOW GATE FAIL: {error}")
