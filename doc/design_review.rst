@@ -43,9 +43,10 @@ R9     clk_axi strobes are taken twice and clk_core          medium    Phase ena
        events are lost
 R10    The working branch had no metric, and the branches    medium    One soft-symbol format, a slicer per stream in         bench ``fade``
        no common scale                                                  clk_core
-R11    The clk_core insertion delay was planned at 1.5 ns    high      met3 trunk with paired clkbuf_16 every 1.25 to 1.7     trunk timing after the floorplan; insertion
-       for the trunk and is about 2.9 ns                                mm, about 3.9 ns in all                                 and skew script on every routed run
-R12    At 55% the die exceeds 7 mm2 with 1.0 mm2 of cells    high      Cells at most 0.93 mm2 with a 10 um margin, EQ_TAPS    first synthesis record in runs/
+R11    The clk_core insertion delay was planned at 1.5 ns    high      met3 express line of single clkinv_16 stages about     trunk timing after the floorplan; insertion
+       for the trunk and is about 2.9 ns                                1 mm apart with hubs and taps (the planned pairs        and skew script on every routed run
+                                                                        lost pessimism removal), about 4.2 ns in all
+R12    At 55% the die exceeds 7 mm2 with 1.0 mm2 of cells    high      Cells at most 0.96 mm2 with a 5 um margin, EQ_TAPS     first synthesis record in runs/
                                                                         set from the first synthesis
 R13    The stage budget used optimistic flop figures         medium    Stages planned at 5.8 ns, cross-strip paths register   placed timing at the slow corner; carrier
                                                                         to register                                             loop stages reported from it

@@ -104,24 +104,42 @@ each rail, with 8 mW for each 512x32 macro and 5 mW for each 256x32 macro.
 5. Clocking
 ***********
 
-Each clock has a trunk from its west pin through its controller. The
-clk_core trunk runs east along the channel on met3, on a wide rule, driven
-by paired clkbuf_16 every 1.25 to 1.7 mm, to the macros at both ends, with at
-most one buffer level below each functional clock gate. The clk_axi tree is
+Each clock has a trunk from its west pin through its controller. The pin
+buffer and the first trunk cells sit in the west control region beside the
+controllers. The trunk runs east along the centre line of the channel on
+met3 as an express line of single cells (a clkbuf_16, then clkinv_16 stages
+about 1 mm apart), with a double-spacing rule, and carries only hubs. Each
+slice of about 800 to 900 um has one hub, and taps hang off the hubs north
+and south of the trunk. Every register hangs off a clock gate, a copy of
+one, or a cluster buffer, each with at most 10 sinks within 120 um, so no
+buffer level stands below a functional gate. Each SRAM clock pin has a
+buffer of its own. The hubs are padded in 0.25 ns steps and the taps sized
+to one arrival for each clock, judged on global routes. The clk_axi tree is
 delayed at its root to match the mean insertion delay of clk_core, because
 the two must be within 0.7 ns of each other.
 
-The insertion delay budget at the slow corner is listed below.
+The plan first named paired clkbuf_16 on a wide rule. A pair splits launch
+and capture at the controller for timing, so pessimism removal gave back
+only 0.15 ns on a path inside the equalizer against 0.42 ns with single
+cells, and a loaded clkbuf_16 stage took 0.50 to 0.80 ns where an inverter
+drives 1 mm of met3 in 0.35 to 0.40 ns. With the wide rule the routed
+express nets had 28% more capacitance, and clk_core insertion was 4.67 ns
+against 4.01 ns with double spacing.
+
+The insertion delay at the slow corner along the latest clk_pb path of the
+routed design is listed below.
 
 =====================================================  ==========
 Stage                                                  Delay (ns)
 =====================================================  ==========
-Pin buffer                                             0.2
-Controller mux and gate                                0.9 to 1.0
-5 mm of met3 trunk with paired clkbuf_16               1.8
-Local tree, one level below the gate                   1.0
-Total                                                  3.9
-Total with the 5% late derate                          4.1
+Port and pin buffer                                    0.37
+Controller gate and OR                                 0.54
+Express line, three stages                             1.20
+Hub                                                    0.74
+Tap                                                    0.64
+Clock gate                                             0.52
+Total at that register                                 4.00
+Latest sink of clk_pb                                  4.18
 Limit                                                  4.5
 =====================================================  ==========
 
