@@ -112,4 +112,4 @@ set dont_use_cells {
 # Clock trunk
 # ----------------------------------------------------------------------------
 
-set trunk_spacing    1600.0
+set trunk_spacing    1000.0

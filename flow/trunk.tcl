@@ -81,8 +81,9 @@ link $join A $gated
 link $join B $low
 link $join X $root
 
-# Paired clkbuf_16 along the centre line, from the west region to the
-# east end of the macro rows, no further apart than the set spacing
+# Single cells along the centre line, a clkbuf_16 and then clkinv_16, from
+# the west region to the east end of the macro rows, no further apart than
+# the set spacing, as the clock tree step builds the express line
 set trunk_start [expr {$core_x + $west_region}]
 set segments    [expr {int(ceil(($east_end - $trunk_start) / $trunk_spacing))}]
 set spacing     [expr {($east_end - $trunk_start) / $segments}]
@@ -91,25 +92,36 @@ set taps {}
 for {set stage 0} {$stage <= $segments} {incr stage} {
     set x [expr {$trunk_start + $stage * $spacing}]
     set output [odb::dbNet_create $block trunk_tap_$stage]
-    foreach side {0 1} {
-        set buffer [add_cell clkbuf_16 trunk_pair_${stage}_$side $x [expr {$centre + 2.72 * $side}]]
+    if {$stage == 0} {
+        set buffer [add_cell clkbuf_16 trunk_stage_$stage $x $centre]
         link $buffer A $input
         link $buffer X $output
+    } else {
+        set buffer [add_cell clkinv_16 trunk_stage_$stage $x $centre]
+        link $buffer A $input
+        link $buffer Y $output
     }
     lappend taps [list $stage $x $output]
     set input $output
 }
 
 # A local branch at each tap, off the trunk net so that its wires do not
-# load the trunk: a tap buffer, four spreading buffers, six gates on each,
-# one buffer level below every gate and 24 flops on each
+# load the trunk: a hub, four spreading buffers, six gates on each,
+# no buffer level below a gate and 10 flops on each
 set flops {}
 foreach tap $taps {
     lassign $tap stage x net
     set tap_local [odb::dbNet_create $block trunk_local_$stage]
-    set tap_buffer [add_cell clkbuf_16 trunk_local_$stage $x [expr {$centre - 2.72}]]
-    link $tap_buffer A $net
-    link $tap_buffer X $tap_local
+    # The trunk net after an odd number of inverters takes an inverting hub
+    if {$stage % 2} {
+        set tap_buffer [add_cell clkinv_16 trunk_local_$stage $x [expr {$centre - 2.72}]]
+        link $tap_buffer A $net
+        link $tap_buffer Y $tap_local
+    } else {
+        set tap_buffer [add_cell clkbuf_16 trunk_local_$stage $x [expr {$centre - 2.72}]]
+        link $tap_buffer A $net
+        link $tap_buffer X $tap_local
+    }
     for {set quarter 0} {$quarter < 4} {incr quarter} {
         set qx [expr {$x + ($quarter % 2 ? 150 : -150)}]
         set qy [expr {$centre + ($quarter / 2 ? 150 : -150)}]
@@ -122,20 +134,16 @@ foreach tap $taps {
             set gy [expr {$qy + ($gate_index / 3 ? 50 : -50)}]
             set name trunk_gate_${stage}_${quarter}_$gate_index
             set gated_net [odb::dbNet_create $block $name]
-            set leaf_net  [odb::dbNet_create $block ${name}_leaf]
             set gate [add_cell sdlclkp_4 $name $gx $gy]
             link $gate CLK  $spread
             link $gate GATE $high
             link $gate SCE  $low
             link $gate GCLK $gated_net
-            set leaf [add_cell clkbuf_8 ${name}_leaf [expr {$gx + 10}] $gy]
-            link $leaf A $gated_net
-            link $leaf X $leaf_net
-            for {set flop_index 0} {$flop_index < 24} {incr flop_index} {
-                set fx [expr {$gx + ($flop_index % 6) * 8 - 20}]
-                set fy [expr {$gy + ($flop_index / 6) * 5.44 - 8}]
+            for {set flop_index 0} {$flop_index < 10} {incr flop_index} {
+                set fx [expr {$gx + ($flop_index % 5) * 8 - 16}]
+                set fy [expr {$gy + ($flop_index / 5) * 5.44 - 3}]
                 set flop [add_cell dfxtp_1 ${name}_flop_$flop_index $fx $fy]
-                link $flop CLK $leaf_net
+                link $flop CLK $gated_net
                 link $flop D $low
                 lappend flops [list $stage [$flop getName]]
             }
