@@ -6,15 +6,13 @@
 # Reset pins
 # ----------------------------------------------------------------------------
 
-# In func each pin meets only its own two-stage synchronizer, within one
-# clk_core period. In test mode the synchronizers are bypassed and the pins
-# reach every reset directly. The tester then changes a reset pin at most
-# once in a scan_clk period, so the reset tree is held within that period.
-# Each mode sets reset_bound before this file is read.
+# In func each pin meets only its own two-stage synchronizer. In test mode
+# the synchronizers are bypassed and the pins reach every reset directly,
+# so the same bound holds the reset tree within one clk_core period.
 set reset_pins [get_ports {rst_core_n rst_pb_n rst_axi_n}]
 
 # Asynchronous reset pins, sampled as data in func
-set_max_delay -ignore_clock_latency $reset_bound -from $reset_pins
+set_max_delay -ignore_clock_latency 8.928 -from $reset_pins
 set_false_path -hold -from $reset_pins  ;# no clock relation at the pins
 
 # ----------------------------------------------------------------------------

@@ -49,7 +49,6 @@ set_output_delay {*}$outside -min 0.0 $control_outputs
 # ----------------------------------------------------------------------------
 
 source $constraints/crossings.sdc
-set reset_bound 40.0  ;# reset pins to every reset, one scan_clk period
 source $constraints/async_inputs.sdc
 source $constraints/scan_idle.sdc
 

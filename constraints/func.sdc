@@ -49,6 +49,5 @@ set_output_delay {*}$outside -min 0.0 $control_outputs
 # ----------------------------------------------------------------------------
 
 source $constraints/crossings.sdc
-set reset_bound 8.928  ;# reset pins to every reset, one clk_core period
 source $constraints/async_inputs.sdc
 source $constraints/scan_idle.sdc

@@ -49,5 +49,4 @@ set_output_delay {*}$outside -min 0.0  $tester_outputs
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-set reset_bound 40.0  ;# reset pins to every reset, one scan_clk period
 source $constraints/async_inputs.sdc
