@@ -39,8 +39,26 @@ module reset_sync #(
   // Test mode bypass
   // --------------------------------------------------------------------------
 
-  assign freeze = test_mode ? ~reset_pin_n : ~pin_seen_n;
-  assign rst_n  = test_mode ? reset_pin_n : delay_second;
+  // The selections are kit multiplexer cells, because synthesis otherwise
+  // adds a consensus term of the pin and the synchronizer, through which the
+  // pin reaches the freeze logic in func as well.
+  logic freeze_n;
+
+  clock_mux u_freeze_mux (
+    .clk_0   (pin_seen_n),
+    .clk_1   (reset_pin_n),
+    .select  (test_mode),
+    .clk_out (freeze_n)
+  );
+
+  assign freeze = ~freeze_n;
+
+  clock_mux u_reset_mux (
+    .clk_0   (delay_second),
+    .clk_1   (reset_pin_n),
+    .select  (test_mode),
+    .clk_out (rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Partner reset views

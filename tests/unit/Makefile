@@ -16,11 +16,11 @@ FLAGS     := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 
 # Benches and their sources
 # ----------------------------------------------------------------------------
 
-async_fifo_FILES        := clock_gate sync_bit reset_sync async_fifo
-handshake_FILES         := clock_gate sync_bit reset_sync handshake
+async_fifo_FILES        := clock_gate sync_bit clock_mux reset_sync async_fifo
+handshake_FILES         := clock_gate sync_bit clock_mux reset_sync handshake
 axi_regs_FILES          := clock_gate axi_regs
-axi_core_transfer_FILES := clock_gate sync_bit reset_sync axi_core_transfer
-reset_sync_FILES        := sync_bit reset_sync
+axi_core_transfer_FILES := clock_gate sync_bit clock_mux reset_sync axi_core_transfer
+reset_sync_FILES        := sync_bit clock_mux reset_sync
 clock_controller_FILES  := clock_gate clock_or sync_bit_preset clock_controller
 
 BENCHES := async_fifo handshake axi_regs axi_core_transfer reset_sync clock_controller
