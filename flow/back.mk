@@ -85,7 +85,7 @@ $(FLOW_DIR)/eco_settings.txt: FORCE
 	@printf 'spef %s\nhold %s\n' '$(ECO_SPEF_DIR)' '$(ECO_HOLD_PINS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_DIR)/5_eco.sha: $(FLOW_DIR)/5_views.odb $(FLOW_DIR)/eco_settings.txt flow/eco.tcl $(BACK_COMMON) \
+$(FLOW_DIR)/5_eco.sha: $(FLOW_DIR)/5_views.odb $(FLOW_DIR)/eco_settings.txt flow/eco.tcl flow/clock_tree.tcl $(BACK_COMMON) \
                        $(wildcard $(ECO_SPEF_DIR)/*.spef) FORCE
 	$(stamp)
 

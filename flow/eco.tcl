@@ -12,6 +12,8 @@ set spef_dir    [setting ECO_SPEF_DIR ""]
 set hold_pins   [setting ECO_HOLD_PINS ""]
 
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+set db [ord::get_db]
 
 # ============================================================================
 # Parasitics
@@ -74,10 +76,93 @@ foreach pin $hold_pins {
 }
 
 # Hold cells placed late drive long wires into the register file, so slew
-# is repaired first
-repair_design
+# is repaired first. The mode holds scan_en and test_mode constant, and
+# repair leaves constant nets alone, while sign-off judges their slew: the
+# gate copies of the tree joined the scan_en tree's leaves and broke the
+# limit at 497 pins. The case analysis is lifted for this repair alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Clock pins must see sharp edges (150 ps at tt, about 0.26 ns at ss). A
+# cluster buffer or gate whose sinks are slower takes the next size up.
+set clock_slew_target 0.22
+set clock_sizes {
+    clkbuf  {1 2 4 8 16}
+    clkinv  {1 2 4 8 16}
+    sdlclkp {1 2 4}
+}
+set clock_resized 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|sdlclkp)_(\d+)$} $master_name -> family size]} {
+        continue
+    }
+    set sizes [dict get $clock_sizes $family]
+    set index [lsearch $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+        continue
+    }
+    set worst 0.0
+    foreach net [output_nets $inst] {
+        foreach iterm [input_loads $net] {
+            set slew [get_property [get_pins [iterm_name $iterm]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    if {$worst > $clock_slew_target} {
+        # The designed tree is held untouched against repair, not against this
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster sky130_fd_sc_hd__${family}_[lindex $sizes $index+1]]
+        $inst setDoNotTouch $held
+        incr clock_resized
+    }
+}
+puts "eco: $clock_resized clock cells one size up for the slew at their sinks"
+
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
+
+# Every digital port has a buffer of its own. Timing repair can take a
+# port's buffer out, so each port whose net meets other logic gets one back.
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set buffer_pattern {__(buf|clkbuf|dlygate4sd|clkdlybuf4s|dlymetal6s)\d*_\d+$}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    # An input must meet buffers alone, and an output must come from one
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$bterm getIoType] ne "INPUT" && [$iterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![regexp $buffer_pattern [$master getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set pin_box [$bterm getBBox]
+    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                       [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [lmap iterm [$net getITerms] {
+            expr {[$iterm getIoType] eq "INPUT" ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+        }]
+        insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_pins $loads] -location $location \
+            -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port_net
+    } else {
+        insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location $location \
+            -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port_net
+    }
+    incr port_buffers
+}
+puts "eco: $port_buffers port buffers put back"
 
 # Cells that kept their master stay where they are, so only new and resized
 # cells move in legalization.
