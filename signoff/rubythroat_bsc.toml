@@ -184,12 +184,6 @@ from   = ["scan_pulses"]
 reason = "set by the tester before scan_en falls and held through capture"
 
 [[crossing]]
-scheme = "static"
-from   = ["scan_in"]
-modes  = ["func", "capture"]
-reason = "chain inputs, held by the tester outside shift, where scan_en low keeps them out of the flops"
-
-[[crossing]]
 scheme = "other"
 from   = ["u_axi_regs.*", "u_axi_core_transfer.phase_toggle",
           "u_core_domain.*", "u_axi_core_transfer.axi_events"]
