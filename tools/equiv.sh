@@ -40,11 +40,11 @@ gatesyn ref --top "$top" $lib_options --remove-port scan_out \
     -o "$work/in/ref.v" $(cat "$rtl_list") > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 1; }
 
-python3 - "$netlist" "$work/in/net.v" "$top" <<'EOF'
+python3 - "$netlist" "$work/in/net.v" "$top" "$work/kept_copies" <<'EOF'
 import re
 import sys
 
-source, target, top = sys.argv[1:4]
+source, target, top, kept_file = sys.argv[1:5]
 text = open(source).read()
 match = re.search(rf"module\s+{top}\s*\(", text)
 if not match:
@@ -71,8 +71,10 @@ print(f"equiv.sh: {removed} paired trunk buffers left out of the copy")
 # The clock tree step copies clock gates, each copy taking a share of the
 # registers. The checker pairs no register behind a copy, so in the copy of
 # the netlist each gate copy becomes a buffer from the gate whose clock,
-# enable and test enable come from the same nets through buffers alone.
-# A copy without such a gate stops the job.
+# enable and test enable come from the same nets through buffers and the
+# same number of inverters. A copy whose enable was rebuilt by timing repair
+# is kept, and the registers behind it are then compared with their
+# enables.
 instance = re.compile(r"\n\s*(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\((.*?)\);", re.S)
 connection = re.compile(r"\.(\w+)\((.*?)\)\s*(?:,|$)", re.S)
 buffer_cell = re.compile(r"sky130_fd_sc_hd__(clkbuf|buf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\dp|bufbuf)_\d+$")
@@ -89,18 +91,20 @@ for match in instance.finditer(text):
         if pin in pins:
             driver[pins[pin]] = (master, pins)
 
+# The source of a net through buffers and inverters, with the number of
+# inversions on the way
 def root(net):
+    inverted = 0
     for _ in range(10000):
         master, pins = driver.get(net, (None, None))
         if master and buffer_cell.match(master):
             net = pins["A"]
             continue
         if master and inverter_cell.match(master):
-            inner, inner_pins = driver.get(pins["A"], (None, None))
-            if inner and inverter_cell.match(inner):
-                net = inner_pins["A"]
-                continue
-        return net
+            net = pins["A"]
+            inverted ^= 1
+            continue
+        return (net, inverted)
     sys.exit("equiv.sh: a buffer loop at " + net)
 
 originals = {}
@@ -110,6 +114,7 @@ for master, name, pins, match in cells:
         originals.setdefault(key, pins["GCLK"])
 
 merged = 0
+kept = 0
 pieces = []
 last = 0
 for master, name, pins, match in cells:
@@ -117,20 +122,29 @@ for master, name, pins, match in cells:
         continue
     key = (root(pins["CLK"]), root(pins["GATE"]), root(pins["SCE"]))
     if key not in originals:
-        sys.exit(f"equiv.sh: {name} has no gate with its clock, enable and test enable")
+        kept += 1
+        continue
     pieces.append(text[last:match.start()])
     pieces.append(f"\n sky130_fd_sc_hd__clkbuf_1 {name} (.A({originals[key]}), .X({pins['GCLK']}));")
     last = match.end()
     merged += 1
 pieces.append(text[last:])
 text = "".join(pieces)
-print(f"equiv.sh: {merged} clock gate copies taken as buffers from their gates")
+print(f"equiv.sh: {merged} clock gate copies taken as buffers from their gates, {kept} kept")
+open(kept_file, "w").write(f"{kept}\n")
 open(target, "w").write(text)
 EOF
 
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
+
+# A kept gate copy is compared through its enable, so the job then takes
+# every library clock gate as an enable, which makes the search far longer.
+gate_rule=""
+if [ "$(cat "$work/kept_copies")" -gt 0 ]; then
+    gate_rule="clock_gates: as_enables"
+fi
 
 # Several clocks need the pulse rule off, so glitches and crossings are left
 # to the crossing check of sign-off.
@@ -149,6 +163,7 @@ control_rule: off
 constants: {scan_en: 0}
 reset: {rst_core_n: 0, rst_pb_n: 0, rst_axi_n: 0}
 reset_cycles: 8
+$gate_rule
 ignored_cells: [sky130_fd_sc_hd__tapvpwrvgnd_1, 'sky130_fd_sc_hd__fill_*', 'sky130_fd_sc_hd__decap_*', 'sky130_ef_sc_hd__decap_*']
 hints: ['in/stages']
 threads: $THREADS
