@@ -1593,6 +1593,137 @@ module rubythroat_bsc_tb;
     check_recovered("after the clk_pb reset");
     end_traffic(0);
     poll_on = 0;
+    run_test_mode();
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  localparam real SCAN_HALF = 20.0;
+
+  // One scan_clk cycle, low then high, starting and ending low. Inputs are
+  // driven at its start and the outputs sampled before its rising edge.
+  task automatic scan_cycle();
+    #(SCAN_HALF);
+    scan_clk = 1;
+    #(SCAN_HALF);
+    scan_clk = 0;
+  endtask
+
+  // AXI read with clk_axi replaced by scan_clk, as test mode selects
+  task automatic scan_read(input logic [11:0] address, output logic [31:0] data);
+    bit address_done;
+    bit data_done;
+    address_done  = 0;
+    data_done     = 0;
+    data          = 'x;
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1;
+    s_axi_rready  = 1;
+    for (int k = 0; k < 64 && !data_done; k++) begin
+      #(SCAN_HALF - DRIVE);
+      if (s_axi_arvalid && s_axi_arready) address_done = 1;
+      if (s_axi_rvalid) begin
+        data      = s_axi_rdata;
+        data_done = 1;
+      end
+      #(DRIVE);
+      scan_clk = 1;
+      #(SCAN_HALF);
+      scan_clk = 0;
+      if (address_done) s_axi_arvalid = 0;
+    end
+    s_axi_arvalid = 0;
+    s_axi_rready  = 0;
+    if (!data_done) fail($sformatf("AXI read of 0x%03h on scan_clk has no data", address));
+  endtask
+
+  // Capture with scan_clk held low: scan_en falls, the clock controllers
+  // give their pulses, and scan_en rises again.
+  task automatic capture(input bit two_pulses);
+    scan_pulses = two_pulses;
+    #(SCAN_HALF);
+    scan_en = 0;
+    repeat (16) @(posedge clk_pb);
+    #(DRIVE);
+  endtask
+
+  task automatic end_capture();
+    scan_en = 1;
+    #(SCAN_HALF);
+  endtask
+
+  task automatic read_pb_status(output logic [31:0] words [3]);
+    scan_read(REG_PB_AGC_GAIN, words[0]);
+    scan_read(REG_PB_CARRIER_FREQ, words[1]);
+    scan_read(REG_PB_TIMING_FREQ, words[2]);
+  endtask
+
+  // The clk_pb status sender serves as a pulse counter. Capture pulses with
+  // scan_clk stopped leave its acknowledge synchronizer equal to the
+  // receiver's acknowledge and its request inverted. After a clk_pb reset
+  // the receiver takes that request without data, so the sender's next
+  // transfer, which carries the reset state, starts on exactly the third
+  // clk_pb edge.
+  task automatic run_test_mode();
+    logic [31:0] earlier [3];
+    logic [31:0] words [3];
+    bit          changed;
+    for (int k = 0; k < 3; k++) earlier[k] = '0;
+    axi_read(REG_PB_AGC_GAIN, earlier[0]);
+    axi_read(REG_PB_CARRIER_FREQ, earlier[1]);
+    axi_read(REG_PB_TIMING_FREQ, earlier[2]);
+
+    // shift mode with scan_clk low
+    @(negedge clk_axi);
+    scan_en   = 1;
+    test_mode = 1;
+    #(SCAN_HALF);
+
+    // sender settled against a stopped receiver
+    capture(1);
+    end_capture();
+    capture(1);
+    end_capture();
+
+    // clk_pb reset, which test mode applies straight from the pin
+    rst_pb_n = 0;
+    capture(1);
+    repeat (8) scan_cycle();
+    #(300.0);
+    rst_pb_n = 1;
+    repeat (8) scan_cycle();
+    read_pb_status(words);
+    for (int k = 0; k < 3; k++)
+      if (words[k] !== earlier[k])
+        fail($sformatf("status word %0d changed to 0x%08h across the clk_pb reset, was 0x%08h",
+                       k, words[k], earlier[k]));
+    end_capture();
+
+    // one pulse: two edges short
+    capture(0);
+    repeat (8) scan_cycle();
+    read_pb_status(words);
+    for (int k = 0; k < 3; k++)
+      if (words[k] !== earlier[k])
+        fail($sformatf("status word %0d changed to 0x%08h after one capture pulse", k, words[k]));
+    end_capture();
+
+    // two pulses: the third edge sends the reset state
+    capture(1);
+    repeat (8) scan_cycle();
+    read_pb_status(words);
+    changed = 0;
+    for (int k = 0; k < 3; k++) changed |= words[k] !== earlier[k];
+    if (!changed)
+      fail("clk_pb status unchanged after three capture pulses");
+
+    // back to functional mode from capture
+    @(negedge clk_axi);
+    test_mode = 0;
+    repeat (8) @(posedge clk_axi);
+    expect_register(REG_ID, ID_VALUE);
   endtask
 
   task automatic run_reset_axi();
@@ -2188,6 +2319,9 @@ module rubythroat_bsc_tb;
       previous = int'(value);
     end
     if (transitions > 1) fail("clear and count outcomes are not ordered by time");
+
+    // the protection unique word holds one wrong sign against a threshold of 63
+    wait_status(ST_PB_FRAME_LOCK, 1, 20000, "protection frame lock, one sign off the unique word");
 
     // wk_frame mismatches counted by the working correlator
     end_traffic(0);

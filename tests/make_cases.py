@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import copy
 import os
 import sys
 
@@ -68,7 +69,8 @@ class Segment:
                  rotation=0, wk_sigma=0.0, wk_fades=(), pb_sigma=0.0,
                  pb_fades=(), delay=0.0, ppm=0.0, frequency=1e-4,
                  carrier_phase=None, delay_steps=(), pb_event=0,
-                 paired_by=0, extra=2200, wk_frame_errors=()):
+                 paired_by=0, extra=2200, wk_frame_errors=(),
+                 pb_uw_flip=None, uw_threshold=model.UW_THRESHOLD):
         self.frame_len = frame_len
         self.mod_order = mod_order
         self.channel = channel
@@ -86,19 +88,27 @@ class Segment:
         self.wk_words = model.working_stream(self.payload, rng, rotation,
                                              wk_sigma, wk_fades)
         self.wk_frames = [int(f) for f in self.payload.frame_start]
+        self.pb_payload = copy.copy(self.payload)
+        self.pb_payload.points = self.payload.points.copy()
+        if pb_uw_flip is not None:
+            for n in range(total):
+                position = (n + phase) % frame_len
+                if position == frame_len - model.UW_LENGTH + pb_uw_flip:
+                    self.pb_payload.points[n][0] *= -1
         for index in wk_frame_errors:
             self.wk_frames[index] ^= 1
         samples = 2 * (symbols + int(abs(delay)) + 96)
         for _, value in delay_steps:
             samples = max(samples, 2 * (symbols + int(abs(value)) + 96))
         self.pb_words, _ = model.protection_samples(
-            self.payload, rng, samples, ppm=ppm, delay=delay,
+            self.pb_payload, rng, samples, ppm=ppm, delay=delay,
             phase=carrier_phase, frequency=frequency, amplitude=AMPLITUDE,
             sigma=pb_sigma * AMPLITUDE, fades=[(a, b, s * AMPLITUDE)
                                                for a, b, s in pb_fades],
             rolloff=ROLLOFF, delay_steps=delay_steps)
         rows, correlator = model.correlate(self.wk_words, frame_len,
-                                           mod_order, self.wk_frames)
+                                           mod_order, self.wk_frames,
+                                           threshold=uw_threshold)
         self.rows = rows
         self.correlator = correlator
         self.frame_mismatches = correlator.mismatches
@@ -126,9 +136,9 @@ class Segment:
         noise = self.rng.standard_normal((len(self.payload), 2))
         for n in range(len(self.payload)):
             frame = int(self.payload.frame_number[n])
-            i = model.clip12(round(self.payload.points[n][0]
+            i = model.clip12(round(self.pb_payload.points[n][0]
                                    + noise[n][0] * sigmas[n]))
-            q = model.clip12(round(self.payload.points[n][1]
+            q = model.clip12(round(self.pb_payload.points[n][1]
                                    + noise[n][1] * sigmas[n]))
             sums[frame] = sums.get(frame, 0) + model.symbol_metric(
                 i, q, self.mod_order)
@@ -220,8 +230,8 @@ def write_case(folder, name, segments, settings, records):
                              | value)
             position = (n + payload.phase) % payload.frame_len
             uw = int(position >= payload.frame_len - model.UW_LENGTH)
-            point = model.pack(int(payload.points[n][0]),
-                               int(payload.points[n][1]))
+            point = model.pack(int(segment.pb_payload.points[n][0]),
+                               int(segment.pb_payload.points[n][1]))
             tx_words.append((uw << 24) | point)
         pb_words.extend(segment.pb_words)
 
@@ -336,12 +346,16 @@ def switch(folder):
                 6: good_record(second, zero_taps=True, carrier_bias=5e-4)})
 
 
+# The protection stream's unique word carries one wrong I sign, which the
+# highest threshold of the 6-bit register must still accept.
 def phase(folder):
     rng = np.random.default_rng(707)
     errors = [1500 + 17, 2300 + 101, 3100 + 5]
+    threshold = 63
     segment = Segment(rng, 6000, 256, 0, 90, channel=6, pb_sigma=40.0,
-                      delay=10.25, wk_frame_errors=errors)
-    write_case(folder, "phase", [segment], {},
+                      delay=10.25, wk_frame_errors=errors, pb_uw_flip=20,
+                      uw_threshold=threshold)
+    write_case(folder, "phase", [segment], {3: threshold},
                {0: good_record(segment)})
 
 
