@@ -79,7 +79,7 @@ foreach pin $hold_pins {
 # is repaired first. The mode holds scan_en and test_mode constant, and
 # repair leaves constant nets alone, while sign-off judges their slew: the
 # gate copies of the tree joined the scan_en tree's leaves and broke the
-# limit at 497 pins. The case analysis is lifted for this repair alone.
+# limit at 497 pins. The case analysis is lifted for these repairs alone.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -123,46 +123,12 @@ puts "eco: $clock_resized clock cells one size up for the slew at their sinks"
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 
-# Every digital port has a buffer of its own. Timing repair can take a
-# port's buffer out, so each port whose net meets other logic gets one back.
-set port_buffer_cell sky130_fd_sc_hd__buf_4
-set buffer_pattern {__(buf|clkbuf|dlygate4sd|clkdlybuf4s|dlymetal6s)\d*_\d+$}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] ne "SIGNAL"} {
-        continue
-    }
-    # An input must meet buffers alone, and an output must come from one
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {[$bterm getIoType] ne "INPUT" && [$iterm getIoType] ne "OUTPUT"} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || ![regexp $buffer_pattern [$master getName]]} {
-            set bare 1
-        }
-    }
-    if {!$bare || [llength [$net getITerms]] == 0} {
-        continue
-    }
-    set pin_box [$bterm getBBox]
-    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
-                       [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
-    if {[$bterm getIoType] eq "INPUT"} {
-        set loads [lmap iterm [$net getITerms] {
-            expr {[$iterm getIoType] eq "INPUT" ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
-        }]
-        insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_pins $loads] -location $location \
-            -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port_net
-    } else {
-        insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location $location \
-            -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port_net
-    }
-    incr port_buffers
-}
-puts "eco: $port_buffers port buffers put back"
+# Hold cells drive the long wires of the crossings into the register file,
+# so their slew is repaired once more
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 
 # Cells that kept their master stay where they are, so only new and resized
 # cells move in legalization.
