@@ -249,16 +249,23 @@ if {$bad_pins == 0} {
 # Scan chains
 # ============================================================================
 
+# The port behind a net through buffers and pairs of inverters, which
+# timing repair puts on long nets; an odd count of inverters gives none
 proc driver_port {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
-            return [[lindex [$net getBTerms] 0] getName]
+            return [expr {$inverted ? "" : [[lindex [$net getBTerms] 0] getName]}]
         }
         set next ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set inst [$iterm getInst]
-                if {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+                set master [[$inst getMaster] getName]
+                if {[regexp {__(inv|clkinv|bufinv)_} $master]} {
+                    set next [[$inst findITerm A] getNet]
+                    set inverted [expr {!$inverted}]
+                } elseif {[regexp {__(buf|clkbuf)_} $master]} {
                     set next [[$inst findITerm A] getNet]
                 }
             }
@@ -272,17 +279,23 @@ proc driver_port {net} {
 }
 
 # Scan flops through buffers: Q feeds the next SCD directly or via buffers
+# and pairs of inverters
 proc follows {q_net scd_net} {
     if {$q_net eq $scd_net} {
         return 1
     }
     set net $scd_net
-    for {set depth 0} {$depth < 8} {incr depth} {
+    set inverted 0
+    for {set depth 0} {$depth < 16} {incr depth} {
         set next ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set inst [$iterm getInst]
-                if {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+                set master [[$inst getMaster] getName]
+                if {[regexp {__(inv|clkinv|bufinv)_} $master]} {
+                    set next [[$inst findITerm A] getNet]
+                    set inverted [expr {!$inverted}]
+                } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]} {
                     set next [[$inst findITerm A] getNet]
                 }
             }
@@ -291,7 +304,7 @@ proc follows {q_net scd_net} {
             return 0
         }
         if {$next eq $q_net} {
-            return 1
+            return [expr {!$inverted}]
         }
         set net $next
     }
