@@ -78,7 +78,7 @@ print(f"equiv.sh: {removed} paired trunk buffers left out of the copy")
 instance = re.compile(r"\n\s*(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\((.*?)\);", re.S)
 connection = re.compile(r"\.(\w+)\((.*?)\)\s*(?:,|$)", re.S)
 buffer_cell = re.compile(r"sky130_fd_sc_hd__(clkbuf|buf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\dp|bufbuf)_\d+$")
-inverter_cell = re.compile(r"sky130_fd_sc_hd__(clkinv|inv|clkinvlp)_\d+$")
+inverter_cell = re.compile(r"sky130_fd_sc_hd__(clkinv|inv|clkinvlp|bufinv)_\d+$")
 gate_cell = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
 
 cells = []
