@@ -22,6 +22,11 @@ a4a9441, adjust 0.25     global route     n/a         n/a        n/a         23 
 a4a9441, adjust 0.15     global route     n/a         n/a        n/a         4           n/a       n/a    0.858
 a4a9441, adjust 0.05     detailed route   +0.015      0.000      +0.099 ff   0           0         0      0.858
 670b68e, adjust 0        detailed route   -0.258      -10.5      +0.033 ff   0           0         0      0.86
+c85098d flow, 11595a8    detailed route   -0.647      -261.8     +0.102 ff   0           0         0      0.859
+ab236db, ECO             detailed route   -0.048      -0.45      +0.153 ff   0           0         0      0.861
+3096918                  detailed route   +0.079      0.000      +0.136 ff   0           0         0      0.866
+709657b                  detailed route   +0.037      0.000      +0.126 ff   0           0         0      0.864
+9283661                  detailed route   +0.038      0.000      +0.127 ff   0           0         0      0.864
 =======================  ===============  ==========  =========  ==========  ==========  ========  =====  ==========
 
 The records are listed below.
@@ -32,4 +37,6 @@ Record                     Decision
 ``first_synthesis.rst``    cell count and area, EQ_TAPS kept at 16
 ``placement_timing.rst``   RTL stages split until placed WNS was within 5%
 ``routing.rst``            layer adjustments, clock insertion, first sign-off
+``closing.rst``            placement repair, clock trees, reset trees, ECO, runs A to C
+``signoff.csv``            figures of sign-off run A, written by ``signoff run --record``
 =========================  =====================================================
