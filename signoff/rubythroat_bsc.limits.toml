@@ -105,5 +105,5 @@ figure = "bench_cycles_per_symbol"   # FIGURE cycles_per_symbol, clk_core cycles
 max = 2.0
 
 [[goal]]
-figure = "die_area_um2"              # the block stays within 7 mm2
-max = 7000000
+figure = "die_area_um2"              # outline fixed at RTL freeze: 5133.5 x 1351.4 um at 55% starting utilization
+max = 6937412
