@@ -170,11 +170,12 @@ ci:
 signoff:
 	$(MAKE) synth place route final gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-controller-sim || status=1; \
 	$(MAKE) ppm-long || status=1; \
+	bash tests/unit/run_demod_units.sh $(abspath $(BUILD))/unit/demod || status=1; \
 	python3 scripts/flow_gate.py || status=1; \
 	exit $$status
