@@ -48,7 +48,6 @@ Port                   Dir  Width  Function
 ``track_en``           in   1      CONTROL.TRACK_EN
 ``loop_gains``         in   24     LOOP_GAINS[23:0]
 ``agc_target``         in   12     AGC_TARGET[11:0]
-``eb_count_clear``     in   1      one-cycle pulse that clears the overflow count
 ``seed_word``          in   34     head of the seed FIFO
 ``seed_valid``         in   1      the seed FIFO is not empty
 ``seed_read``          out  1      pops the head of the seed FIFO
@@ -60,15 +59,17 @@ Port                   Dir  Width  Function
 ``agc_gain``           out  16     AGC gain (loop word 3)
 ``carrier_freq``       out  32     carrier frequency (loop word 2)
 ``timing_freq``        out  32     timing frequency (loop word 0)
-``eb_overflow_count``  out  16     elastic buffer overflows, saturating
 =====================  ===  =====  ==================================================
 
 The demodulator runs while ``settings_valid`` and ``pb_enable`` are both
 high. While either is low, samples are ignored, no symbol is given, the work
-in flight is discarded and every loop holds its state. ``track_en`` low
+in flight is discarded and every loop holds its state. An update of ``a``,
+of ``P`` and ``F``, or of the taps that is already registered when the hold
+begins still takes effect at the first edge of the hold. ``track_en`` low
 stops the adaptation: the LMS update, the AGC and both loop filters take a
 zero error, while the timing and carrier NCOs keep running at their current
-frequencies.
+frequencies. Each loop reads ``track_en`` at its own stage (section 6), so
+a change reaches the loops in different cycles.
 
 2. Arithmetic
 *************
@@ -105,6 +106,17 @@ puts a unity channel on the format's points. Another target scales the
 constellation by AGC_TARGET/1024 ahead of the equalizer, whose
 decision-directed update then pulls it back onto the points.
 
+``G`` holds while the carrier loop acquires (section 2.5), and the seed's
+gain stands until the decisions are right. The level is taken ahead of the
+derotator, where it depends on the carrier phase. At 256-QAM a turn of 45
+degrees lowers it by 6 percent. An AGC that follows this while the
+decisions are still wrong moves the outer 256-QAM points across their
+decision boundaries, and the equalizer's decision-directed update cannot
+bring them back. In the reference model, with the AGC running while
+acquiring, 1 of 60 seeded 256-QAM acquisitions failed at a seed frequency
+error of 1.5e-4 cycles per symbol and 19 of 60 at 3e-4, against none and 6
+of 60 with the hold (section 4.2).
+
 2.2 Interpolator and timing loop
 ================================
 
@@ -130,7 +142,10 @@ The timing NCO holds ``a``, the position of the next interpolant measured in
 samples from ``p1``, as a signed number with 32 fraction bits. ``W`` is the
 timing frequency word (unsigned, 30 fraction bits) and ``w = 4*W`` the same
 step with 32 fraction bits. In every cycle, with ``t`` the pending timing
-correction (zero when none is ready), the NCO does the following.
+correction (zero when none is ready), the NCO does the following. ``a``
+has six whole bits and wraps outside -32 to 32 samples. Only gains far from
+their reset values reach that range, such as TIMING_KP = 0 with ``W`` at
+its floor.
 
 * With no new sample it sets ``a = a + t``.
 * With a new sample it forms ``a0 = a + t - 1``. If ``a0 < 1`` an interpolant
@@ -140,9 +155,12 @@ correction (zero when none is ready), the NCO does the following.
   formed.
 
 The interpolants are labelled in turn from the restart, the first being a
-midpoint and the second on-time. At each on-time interpolant ``v[n]``, with
-the previous on-time interpolant ``v[n-1]`` and the midpoint ``u`` between
-them, the Gardner detector gives
+midpoint and the second on-time, and the interpolants that a hold discards
+are counted too. A hold keeps the window, ``a`` and the equalizer line, so
+the first interpolants after a hold use the samples from before it.
+
+At each on-time interpolant ``v[n]``, with the previous on-time interpolant
+``v[n-1]`` and the midpoint ``u`` between them, the Gardner detector gives
 
 | ``eg = (v[n-1].I - v[n].I) * u.I + (v[n-1].Q - v[n].Q) * u.Q``
 | ``et = sat_16(eg >>> 8)``
@@ -279,14 +297,19 @@ arbitrary carrier phase needs. While acquiring, the detector therefore
 takes the QPSK decision of each axis, ``m = +1`` for ``z >= 0`` and
 ``m = -1`` otherwise, and counts only the outer points:
 
-| ``ep = sat_16((zQ * mI - zI * mQ) * 2^(b-1))`` for an outer point
-| ``ep = 0`` for any other point
+| ``ea = zQ * mI - zI * mQ`` for an outer point, and 0 for any other point
+| ``ep = sat_16(ea * 2^(b-1))``
+| ``F = sat_32(F + (sat_9(ea) * 2^16) >>> CARRIER_KI)``, from 16-QAM up
 
-and ``F`` holds its value. A symbol is an outer point when
-``uI^2 + uQ^2 >= L``, where ``u`` is bits 10:4 of ``y`` for each axis,
-inverted when ``y`` is negative, and ``L`` is listed below. The radius is
-taken from ``y``, ahead of the derotator, because there it does not depend
-on the carrier phase and half scale keeps ``y`` clear of saturation.
+while at QPSK ``F`` holds its value. ``ea`` is zero while ``track_en`` is
+low. The slicer of a symbol uses the acquisition flag as the lock detector
+left it after the symbols that the equalizer took three cycles or more
+before it, and the same flag chooses the input of ``F`` for that symbol.
+A symbol is an outer point when ``uI^2 + uQ^2 >= L``, where ``u`` is bits
+10:4 of ``y`` for each axis, inverted when ``y`` is negative, and ``L`` is
+listed below. The radius is taken from ``y``, ahead of the derotator,
+because there it does not depend on the carrier phase and half scale keeps
+``y`` clear of saturation.
 
 =========  ====================================  =====
 MOD_ORDER  Outer points                          ``L``
@@ -302,11 +325,38 @@ The mean of this detector has the sign of the phase error over the whole
 range of plus and minus 45 degrees at every order, with the AGC's change of
 level with the carrier phase included. At 16-QAM only the corners may count,
 since the (3, 1) ring turns the mean negative near 20 degrees. The factor
-``2^(b-1)`` makes up for the smaller share of points that count. The
-frequency holds because single outer points give large steps of ``ep``,
-which would walk ``F`` away from the seed before the phase is found. At
-QPSK the acquiring detector is the tracking detector, and only the hold of
-``F`` differs.
+``2^(b-1)`` makes up for the smaller share of points that count.
+
+The frequency integrator runs while acquiring because the seed's carrier
+frequency can be in error. With ``F`` held, the acquiring loop is of first
+order, and a seed error of ``df`` cycles per symbol leaves a static phase
+error of ``2 pi df / K``, where ``K`` is the loop gain per symbol at the
+reset CARRIER_KP. The figures for a seed error of 1.5e-4 cycles per symbol
+are listed below, with the shift of the corner point against half the
+decision spacing.
+
+=========  ========  ============  =============  ============
+MOD_ORDER  ``K``     Phase error   Corner moved   Half spacing
+=========  ========  ============  =============  ============
+0          0.0123    4.4 degrees   111            1024
+1          0.0092    5.9 degrees   222            512
+2          0.0146    3.7 degrees   164            256
+3          0.0157    3.4 degrees   163            128
+=========  ========  ============  =============  ============
+
+At 256-QAM the corner points then fall into the next decision cells, ``A``
+stays near its level without lock, and the loop does not leave
+acquisition. At 16- and 64-QAM a seed error of 3e-4 keeps ``A`` up in the
+same way. With ``F`` held, 51 of 60 seeded 256-QAM acquisitions locked in
+the reference model at 1.5e-4 cycles per symbol, and 29 and 19 of 60 at
+16- and 64-QAM at 3e-4, against the figures of section 4.2.
+``F`` takes ``ea`` without the factor ``2^(b-1)`` and limited to 9 bits,
+because single outer points give large steps of ``ep`` and the pull-in
+from up to 45 degrees gives large values of one sign, and either would walk
+``F`` away from the seed. The phase error that a seed error of 1.5e-4 leaves
+gives values of ``ea`` within the limit of 255, which is 3.8 degrees at the
+256-QAM corner. At QPSK ``F`` still holds, since the static error there is
+far inside the decision cells and the first-order loop locks sooner.
 
 The soft symbol is ``z``, with I in bits 23:12 and Q in 11:0. The format
 carries no further scaling, since the AGC and the equalizer set the level.
@@ -337,12 +387,9 @@ sample. When clk_pb is 50 ppm slow against the symbol rate it gives
 1.00005 per sample, so now and then two in one cycle.
 
 The elastic buffer joins each midpoint with the on-time interpolant after
-it, and holds up to four such symbol pairs, eight interpolants in all. An
-on-time interpolant without its midpoint (after a restart, a hold or an
-overflow) is dropped. A pair that finds four pairs stored is dropped and
-counted in ``eb_overflow_count``, which saturates at 0xFFFF and is cleared by
-``eb_count_clear``. A clear in the cycle of an overflow leaves the count at
-one.
+it, and stores such symbol pairs in four entries, eight interpolants in
+all. An on-time interpolant without its midpoint (after a restart or a
+hold) is dropped.
 
 The equalizer takes a pair in a cycle when the buffer holds one and it took
 none in the cycle before, or when the buffer holds more than two pairs
@@ -350,10 +397,15 @@ none in the cycle before, or when the buffer holds more than two pairs
 apart, which keeps the carrier loop's delay at three symbols. When the
 interpolants come faster, the buffer fills past half and the equalizer takes
 a symbol in each cycle until it has caught up. The equalizer can take a
-symbol every cycle indefinitely, twice the nominal rate, so with this rule
-the buffer never holds more than three pairs and the overflow count stays at
-zero in operation. Carrier recovery and the protection symbol FIFO accept
-symbols on consecutive cycles.
+symbol every cycle indefinitely, twice the nominal rate. Carrier recovery
+and the protection symbol FIFO accept symbols on consecutive cycles.
+
+The buffer never holds more than three pairs, whatever the pattern of
+clk_pb edges and ``sample_valid``, because a cycle completes at most one
+pair and a buffer of three pairs gives one in the same cycle. A pair is
+therefore never lost, the count of stored pairs is two bits wide, and the
+buffer keeps no overflow count. The register map keeps the address of the
+former count reserved (interface specification, section 3).
 
 The equalizer finishes a symbol in every cycle because no multiplier is
 shared. The filter has 4N real 12 x 12 products (64 at 16 taps), each split
@@ -366,12 +418,14 @@ in two cycles and no margin for the 100 ppm that the rate needs.
 The update delay ``D`` is counted in symbols, not cycles. The error of each
 symbol enters an error FIFO of ``D`` entries when carrier recovery has
 formed it, and the equalizer pops one error each time it takes a symbol,
-from the ``D``-th symbol after a restart or a hold onwards. The error of
-symbol ``n`` can be used 12 cycles after the equalizer took it (section 6),
-and symbol ``n + D`` is taken at least ``D`` cycles after symbol ``n``, so
-the error is always there when it is needed. The line keeps
-``2(D - 1) + N`` entries so that the vector of symbol ``n`` is still held
-when it is used.
+from symbol ``D`` onwards, counting the first symbol after a restart or a
+hold as symbol 0. Errors are popped and dropped while no update is made,
+and an error that reaches the FIFO in the first cycle of a hold is lost.
+The error of symbol ``n`` can be used 12 cycles after the equalizer took it
+(section 6), and symbol ``n + D`` is taken at least ``D`` cycles after
+symbol ``n``, so the error is always there when it is needed. The line
+keeps ``2(D - 1) + N`` entries so that the vector of symbol ``n`` is still
+held when it is used.
 
 4. Seeding and lock
 *******************
@@ -398,8 +452,13 @@ a word of another kind or count          the seed is dropped, and words are igno
                                          until the next header
 =======================================  ===========================================
 
-At the restart the taps take the seed's tap words, ``W`` takes loop word 0,
-``a`` takes ``4 + mu`` with ``mu`` from loop word 1, ``F`` takes loop word 2,
+Because ``A`` restarts at a header, the carrier loop acquires from the
+header on, until the lock detector finds ``A`` below 24 x 64 again. This
+also holds after a header whose seed is then dropped.
+
+At the restart the taps take the seed's tap words, ``W`` takes loop word 0
+(raised to 0x20000000 if it is below), ``a`` takes ``4 + mu`` with ``mu``
+from loop word 1, ``F`` takes loop word 2,
 ``G`` takes loop word 3 bits 15:0 as its top half, and ``P`` is zero. The
 interpolator window, the equalizer line, the elastic buffer, the error FIFO,
 the detector history and every pipeline are cleared. The first interpolant
@@ -427,9 +486,36 @@ in a row
 ``A >= 24 x 64``                       ``carrier_lock`` falls
 =====================================  ==============================
 
+The lock bit of a symbol's ``symbol_word`` is ``carrier_lock`` after the
+symbols taken two cycles or more before it, not after the symbol itself.
+
 A clean signal locks about 400 symbols after the loop has settled. From an
-arbitrary carrier phase, 64-QAM and 256-QAM lock 400 to 900 symbols after
-the restart in the unit testbench.
+arbitrary carrier phase, 64-QAM and 256-QAM lock 400 to 950 symbols after
+the restart in the unit testbench, with an exact seed and with a seed
+frequency error of 1.5e-4 cycles per symbol.
+
+Seeded acquisition was also run in the reference model, 60 trials for each
+order and seed frequency error. Each trial has its own carrier phase, a
+carrier frequency of up to 3e-4 cycles per symbol, clk_pb 10 ppm off, a
+timing phase of half a sample, and noise of 37.5, 18.75, 10 and 5 units on
+each axis from QPSK to 256-QAM. The seed holds unity taps and the AGC gain
+at which the loop settles. The trials that locked and held lock, and the
+median symbol of lock after the restart, are listed below.
+
+=========  ==============  ==============  ==============
+MOD_ORDER  Exact seed      Error 1.5e-4    Error 3e-4
+=========  ==============  ==============  ==============
+0          60, at 486      60, at 489      60, at 532
+1          60, at 547      60, at 566      60, at 626
+2          60, at 622      60, at 661      60, at 858
+3          60, at 871      60, at 1082     54, at 1644
+=========  ==============  ==============  ==============
+
+At 256-QAM the seed's AGC gain matters as much as its frequency. A gain 3.5
+percent low, which is the interpolator's loss at a timing phase of half a
+sample, left 56 and 53 of 60 trials locked with an exact seed and at 1.5e-4
+cycles per symbol, because the equalizer cannot raise a gain once the outer
+points have crossed their decision boundaries.
 
 The metric is normalized to the decision spacing, so a decision cell is 128
 units wide on each axis at every order. An unlocked signal spreads its
@@ -511,8 +597,10 @@ Cycle  Stage                 Work
 17     derotator product     half products of ``y * (C, S)``, squares of ``u``
 18     derotator sum         sums, rounding, saturation: ``z``; outer point
 19     slicer                decision, error, half products of the detector
-20     phase detector        ``ep``, ``err`` and ``e8``; ``symbol_word``
-21     loop filter and NCO   ``F`` and ``P``; error rotation products
+20     phase detector        ``ep``, limited ``ea``, ``err`` and ``e8``;
+                             ``symbol_word``
+21     loop filter and NCO   ``F`` and ``P``; error rotation products; ``A``
+                             and the acquisition flag
 22     sine table            ``(C, S)``; rotated error quantized
 23     error FIFO            error written
 =====  ====================  ===================================================
@@ -524,9 +612,15 @@ therefore loaded 22 cycles after its on-time sample was taken, plus the
 rate), plus any wait in the elastic buffer. The Gardner detector forms its
 differences, products and ``et`` in cycles 11 to 13, and its correction and
 ``W`` in cycle 14, so the correction reaches the NCO five cycles after the
-interpolant. The NCO uses a new ``W`` from the cycle after it is written.
-The error of a symbol taken in cycle 12 is in the FIFO for a take in cycle
-24.
+interpolant. The NCO's steps are registered from ``W``, so a ``W`` written
+in cycle 14 is first used by the NCO in cycle 16, one cycle after the
+correction. The AGC registers the level of an on-time interpolant and its
+error in cycle 11 and updates ``G`` in cycle 12. The gain product of a
+sample (cycle 1) uses ``G`` as it stands after the edge that takes the
+sample, so the sample taken at the edge that writes ``G`` is the first to
+use it. The interpolant gives no update when the acquisition flag, loaded in
+cycle 21 of the symbols before it, is set in that cycle 11. The error of a
+symbol taken in cycle 12 is in the FIFO for a take in cycle 24.
 
 6.2 Carrier loop
 ================
@@ -544,15 +638,18 @@ Stage  Register                  Work in the stage
                                  decision, detector half products
 4      phase detector (``ep``)   sum, shift by ``b - 1`` either way,
                                  saturation, outer points only while
-                                 acquiring
+                                 acquiring, and the 9-bit limit of ``ea``
+                                 for ``F``
 5      loop filter and NCO       shift by the gains, ``F`` and the
                                  three-input sum into ``P``
 6      sine table (``C, S``)     table, quadrant and negation
 =====  ========================  ==========================================
 
 The gains are powers of two, so stage 5 is a shifter and a three-input adder
-and updates ``F`` and ``P`` in one cycle. A symbol entering the derotator is
-turned by the phasor of ``P`` as it stood at the end of the cycle before.
-So the correction from a symbol reaches the symbols that enter the
-derotator six cycles or more after it, which is three symbols at the
-nominal rate. No register may be added to this loop.
+and updates ``F`` and ``P`` in one cycle. Stage 4 loads the input of ``F``
+into a register of its own, ``ep`` while tracking and the limited ``ea``
+while acquiring, so stage 5 does the same work in both modes. A symbol
+entering the derotator is turned by the phasor of ``P`` as it stood at the
+end of the cycle before. So the correction from a symbol reaches the symbols
+that enter the derotator six cycles or more after it, which is three symbols
+at the nominal rate. No register may be added to this loop.

@@ -143,7 +143,7 @@ Offset   Register               Access  Reset        Function
 0x03C    METRIC_PB              RO      0x00000000   protection metric of the last paired frame
 0x040    COUNT_SNAP_DISCARD     WC      0x00000000   discarded records
 0x044    COUNT_FEC_OVERFLOW     WC      0x00000000   symbols lost at the output FIFO
-0x048    COUNT_EB_OVERFLOW      WC      0x00000000   elastic buffer overflows in the demodulator
+0x048    reserved               RO      0x00000000   reads zero
 0x04C    COUNT_WK_FRAME_MISMATCH WC     0x00000000   wk_frame against the correlator
 0x050    PB_AGC_GAIN            RO      0x00000000   demodulator AGC gain
 0x054    PB_CARRIER_FREQ        RO      0x00000000   demodulator carrier frequency word
@@ -152,9 +152,9 @@ Offset   Register               Access  Reset        Function
 
 UW_THRESHOLD holds bits 5:0 and reads other bits as 0, so the largest
 threshold is 63 of the 64 signs. Counts are 16 bits and
-saturate at 0xFFFF. COUNT_EB_OVERFLOW is counted in
-clk_pb and read through the status handshake, and a write to it sends a
-clear request with the next settings handshake.
+saturate at 0xFFFF. Offset 0x048 is reserved and ignores writes. The
+demodulator's elastic buffer can never overflow (demodulator
+specification, section 3), so it has no count there.
 
 3.1 CONFIG
 ==========
@@ -203,6 +203,11 @@ reaches clk_core in the next phase-enable cycle. Reading SWITCH gives bits
 demodulator has not yet reported it), and bit 5 ACTIVE (a switch has been
 accepted since the clk_core reset).
 
+The demodulator reports a seed with the first protection symbol after its
+load, so SEEDING, PB_SEEDED and SWITCH_DONE wait for protection samples. The
+loaded loop state reaches PB_TIMING_FREQ, PB_CARRIER_FREQ and PB_AGC_GAIN
+with the next status transfer, without waiting for samples.
+
 SWITCH_RESULT holds the outcome of the last command. Bit 0 is ACCEPTED.
 Bits 3:1 give the reason of a refusal: bit 1 BUSY (a seed in progress), bit 2
 EMPTY (no valid record), bit 3 CHANNEL (channel 7). Bits 10:8 give the
@@ -233,7 +238,8 @@ Bits     Field             Meaning
 =============================
 
 irq is high while any IRQ_STATUS bit with its IRQ_ENABLE bit is set. The
-bits are listed below.
+bits are listed below. Bit 4 is reserved in both registers, reads zero and
+ignores writes.
 
 =====  ===============  ============================================================
 Bit    Field            Set when
@@ -242,7 +248,7 @@ Bit    Field            Set when
 1      SWITCH_REFUSED   a switch command is refused
 2      SNAP_DISCARD     a snapshot record is discarded
 3      FEC_OVERFLOW     a symbol finds the output FIFO full
-4      EB_OVERFLOW      the demodulator's elastic buffer overflows
+4      reserved         never
 5      PB_LOCK_LOST     the protection branch leaves service other than by a switch
 6      WK_LOCK_LOST     the working correlator loses lock
 7      PB_IN_SERVICE    the protection branch enters service

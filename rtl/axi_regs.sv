@@ -38,7 +38,6 @@ module axi_regs #(
   output logic [5:0]  uw_threshold,
   output logic [23:0] loop_gains,
   output logic [11:0] agc_target,
-  output logic        eb_clear_toggle,
   output logic        settings_changed,
   output logic        switch_strobe,
   output logic [2:0]  switch_channel,
@@ -70,12 +69,9 @@ module axi_regs #(
   input  logic [15:0] count_wk_mismatch,
   input  logic [7:0]  core_events,
 
-  input  logic        status_received,
   input  logic [15:0] pb_agc_gain,
   input  logic [31:0] pb_carrier_freq,
-  input  logic [31:0] pb_timing_freq,
-  input  logic [15:0] pb_eb_overflow_count,
-  input  logic        pb_eb_clear_echo
+  input  logic [31:0] pb_timing_freq
 );
 
   // --------------------------------------------------------------------------
@@ -84,7 +80,7 @@ module axi_regs #(
 
   typedef logic [9:0] word_address_t;
 
-  // Word offsets
+  // Word offsets, with 0x12 reserved
   localparam int ID                 = 'h00;
   localparam int CONFIG             = 'h01;
   localparam int CONTROL            = 'h02;
@@ -103,7 +99,6 @@ module axi_regs #(
   localparam int METRIC_PB          = 'h0F;
   localparam int COUNT_SNAP_DISCARD = 'h10;
   localparam int COUNT_FEC_OVERFLOW = 'h11;
-  localparam int COUNT_EB_OVERFLOW  = 'h12;
   localparam int COUNT_WK_MISMATCH  = 'h13;
   localparam int PB_AGC_GAIN        = 'h14;
   localparam int PB_CARRIER_FREQ    = 'h15;
@@ -189,14 +184,27 @@ module axi_regs #(
     return (current & ~mask) | (data & mask);
   endfunction
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [7:0] without_reserved(logic [8:0] value);
+    return {value[8:5], value[3:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [8:0] with_reserved(logic [7:0] value);
+    return {value[7:4], 1'b0, value[3:0]};
+  endfunction
+
   // --------------------------------------------------------------------------
   // Read-write registers
   // --------------------------------------------------------------------------
 
   logic [5:0]  control;
-  logic [8:0]  irq_enable;
+  logic [7:0]  irq_enable;
+  logic [7:0]  enable_written;
   logic        settings_write;
   logic        settings_clk;
+
+  assign enable_written = without_reserved(9'(merge(32'(with_reserved(irq_enable)), w_data_in, strobe_mask)));
 
   assign settings_write = written[CONTROL] | written[FRAME_LEN] | written[UW_PATTERN]
                         | written[UW_THRESHOLD] | written[LOOP_GAINS] | written[AGC_TARGET]
@@ -236,7 +244,7 @@ module axi_regs #(
       if (written[AGC_TARGET])
         agc_target <= 12'(merge(32'(agc_target), w_data_in, strobe_mask));
       if (written[IRQ_ENABLE])
-        irq_enable <= 9'(merge(32'(irq_enable), w_data_in, strobe_mask));
+        irq_enable <= enable_written;
       if (written[SWITCH])
         switch_channel <= w_data_in[2:0];
     end
@@ -260,16 +268,12 @@ module axi_regs #(
       clear_fec_overflow <= 1'b0;
       clear_wk_mismatch  <= 1'b0;
       settings_changed   <= 1'b0;
-      eb_clear_toggle    <= 1'b0;
     end else begin
       switch_strobe      <= written[SWITCH];
       clear_snap_discard <= written[COUNT_SNAP_DISCARD];
       clear_fec_overflow <= written[COUNT_FEC_OVERFLOW];
       clear_wk_mismatch  <= written[COUNT_WK_MISMATCH];
-      settings_changed   <= written[CONTROL] | written[LOOP_GAINS] | written[AGC_TARGET]
-                          | written[COUNT_EB_OVERFLOW];
-      if (written[COUNT_EB_OVERFLOW])
-        eb_clear_toggle <= ~eb_clear_toggle;
+      settings_changed   <= written[CONTROL] | written[LOOP_GAINS] | written[AGC_TARGET];
     end
   end
 
@@ -312,42 +316,19 @@ module axi_regs #(
   end
 
   // --------------------------------------------------------------------------
-  // Elastic buffer overflow count
-  // --------------------------------------------------------------------------
-
-  // A clear is sent to clk_pb with the settings. Status words whose echo does
-  // not match the clear toggle were taken before the clear and are ignored.
-  logic [15:0] eb_count;
-  logic        eb_status_current;
-  logic        eb_overflow_event;
-
-  assign eb_status_current = status_received & (pb_eb_clear_echo == eb_clear_toggle);
-  assign eb_overflow_event = eb_status_current & (pb_eb_overflow_count > eb_count);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      eb_count <= '0;
-    else if (written[COUNT_EB_OVERFLOW])
-      eb_count <= '0;
-    else if (eb_status_current)
-      eb_count <= pb_eb_overflow_count;
-  end
-
-  // --------------------------------------------------------------------------
   // Interrupts
   // --------------------------------------------------------------------------
 
-  logic [8:0] irq_status;
-  logic [8:0] irq_events;
-  logic [8:0] irq_clear;
-  logic [8:0] irq_status_next;
-  logic [8:0] irq_enable_next;
+  // Bit 4 of IRQ_STATUS and IRQ_ENABLE is reserved, so the eight events
+  // are kept in order without it.
+  logic [7:0] irq_status;
+  logic [7:0] irq_clear;
+  logic [7:0] irq_status_next;
+  logic [7:0] irq_enable_next;
 
-  assign irq_events      = {events_seen[7:4], eb_overflow_event, events_seen[3:0]};
-  assign irq_clear       = written[IRQ_STATUS] ? w_data_in[8:0] & strobe_mask[8:0] : 9'd0;
-  assign irq_status_next = (irq_status & ~irq_clear) | irq_events;
-  assign irq_enable_next = written[IRQ_ENABLE] ? 9'(merge(32'(irq_enable), w_data_in, strobe_mask))
-                                               : irq_enable;
+  assign irq_clear       = written[IRQ_STATUS] ? without_reserved(w_data_in[8:0] & strobe_mask[8:0]) : 8'd0;
+  assign irq_status_next = (irq_status & ~irq_clear) | events_seen;
+  assign irq_enable_next = written[IRQ_ENABLE] ? enable_written : irq_enable;
 
   // An event in the cycle of its W1C write keeps the bit set.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -395,14 +376,13 @@ module axi_regs #(
       SWITCH:             read_value = 32'(switch_seen);
       SWITCH_RESULT:      read_value = 32'(switch_result_seen);
       STATUS:             read_value = 32'(status_seen);
-      IRQ_STATUS:         read_value = 32'(irq_status);
-      IRQ_ENABLE:         read_value = 32'(irq_enable);
+      IRQ_STATUS:         read_value = 32'(with_reserved(irq_status));
+      IRQ_ENABLE:         read_value = 32'(with_reserved(irq_enable));
       ALIGN:              read_value = {15'd0, align_seen[11], 5'd0, align_seen[10:0]};
       METRIC_WK:          read_value = 32'(metric_wk_seen);
       METRIC_PB:          read_value = 32'(metric_pb_seen);
       COUNT_SNAP_DISCARD: read_value = 32'(count_snap_seen);
       COUNT_FEC_OVERFLOW: read_value = 32'(count_fec_seen);
-      COUNT_EB_OVERFLOW:  read_value = 32'(eb_count);
       COUNT_WK_MISMATCH:  read_value = 32'(count_wk_seen);
       PB_AGC_GAIN:        read_value = 32'(pb_agc_gain);
       PB_CARRIER_FREQ:    read_value = pb_carrier_freq;

@@ -20,6 +20,7 @@ module carrier_recovery (
   output logic        symbol_valid,
   output logic [23:0] symbol_data,
   output logic        carrier_lock,
+  output logic        acquiring,
   output logic [31:0] carrier_freq,
   output logic        error_valid,
   output logic [7:0]  error_word
@@ -27,7 +28,6 @@ module carrier_recovery (
 
   logic signed [12:0] cosine;
   logic signed [12:0] sine;
-  logic               acquiring;
 
   // ==========================================================================
   // Loop stage 1: derotator products, as halves of the phasor
@@ -212,12 +212,23 @@ module carrier_recovery (
 
   logic               phase_error_valid;
   logic signed [15:0] phase_error;
-  logic               phase_acquiring;
+  logic signed [15:0] integral_error;
+  logic signed [15:0] integral_source;
+  logic               detector_counts;
+
+  // While acquiring, F takes the detector without the factor 2^(b-1) and
+  // limited to 9 bits, and nothing at QPSK. The limit keeps the large
+  // errors of the first pull-in out of F, which then only follows the
+  // seed's frequency error.
+  assign detector_counts = track_en & (slicer_outer | ~slicer_acquiring);
+  assign integral_source = ~slicer_acquiring   ? saturate_16(detector_scaled)
+                         : (mod_order != 2'd0) ? 16'(saturate_9(detector_sum))
+                         :                       16'sd0;
 
   always_ff @(posedge clk) begin
     if (slicer_valid) begin
-      phase_error     <= (track_en & (slicer_outer | ~slicer_acquiring)) ? saturate_16(detector_scaled) : 16'sd0;
-      phase_acquiring <= slicer_acquiring;
+      phase_error    <= detector_counts ? saturate_16(detector_scaled) : 16'sd0;
+      integral_error <= detector_counts ? integral_source : 16'sd0;
     end
   end
 
@@ -248,17 +259,19 @@ module carrier_recovery (
   // ==========================================================================
 
   logic signed [31:0] phase_error_wide;
+  logic signed [31:0] integral_error_wide;
   logic signed [31:0] proportional_term;
   logic signed [31:0] integral_term;
   logic signed [32:0] frequency_sum;
   logic [31:0]        frequency;
   logic [31:0]        phase;
 
-  assign phase_error_wide  = {phase_error, 16'h0000};
-  assign proportional_term = (carrier_kp == 4'd15) ? 32'sd0 : phase_error_wide >>> carrier_kp;
-  assign integral_term     = phase_error_wide >>> carrier_ki;
-  assign frequency_sum     = 33'($signed(frequency)) + 33'(integral_term);
-  assign carrier_freq      = frequency;
+  assign phase_error_wide    = {phase_error, 16'h0000};
+  assign integral_error_wide = {integral_error, 16'h0000};
+  assign proportional_term   = (carrier_kp == 4'd15) ? 32'sd0 : phase_error_wide >>> carrier_kp;
+  assign integral_term       = integral_error_wide >>> carrier_ki;
+  assign frequency_sum       = 33'($signed(frequency)) + 33'(integral_term);
+  assign carrier_freq        = frequency;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,7 +288,7 @@ module carrier_recovery (
       frequency <= 32'h0000_0000;
     end else if (load) begin
       frequency <= seed_carrier_freq;
-    end else if (phase_error_valid & ~phase_acquiring & (carrier_ki != 4'd15)) begin
+    end else if (phase_error_valid & (carrier_ki != 4'd15)) begin
       if (frequency_sum > 33'sh0_7FFF_FFFF) begin
         frequency <= 32'h7FFF_FFFF;
       end else if (frequency_sum < -33'sh0_8000_0000) begin
@@ -423,6 +436,16 @@ module carrier_recovery (
       return 12'sh800;
     end else begin
       return value[11:0];
+    end
+  endfunction
+
+  function automatic logic signed [8:0] saturate_9(input logic signed [18:0] value);
+    if (value > 19'sd255) begin
+      return 9'sh0FF;
+    end else if (value < -19'sd256) begin
+      return 9'sh100;
+    end else begin
+      return value[8:0];
     end
   endfunction
 

@@ -13,11 +13,9 @@ module elastic_buffer (
   input  logic        interp1_valid,
   input  logic        interp1_on_time,
   input  logic [23:0] interp1_data,
-  input  logic        count_clear,
   output logic        take,
   output logic [23:0] take_midpoint,
-  output logic [23:0] take_on_time,
-  output logic [15:0] overflow_count
+  output logic [23:0] take_on_time
 );
 
   // ==========================================================================
@@ -67,36 +65,36 @@ module elastic_buffer (
   // Four pair entries
   // ==========================================================================
 
-  logic [2:0]  count;
+  logic [1:0]  count;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic        took_last;
   logic        write;
-  logic        overflow;
   logic [47:0] entry [4];
 
-  assign write    = pair_valid & ~flush & (count != 3'd4);
-  assign overflow = pair_valid & ~flush & (count == 3'd4);
+  assign write = pair_valid & ~flush;
 
-  // Two cycles per symbol unless the buffer is above half full
-  assign take = ~flush & (count != 3'd0) & (~took_last | (count > 3'd2));
+  // Two cycles per symbol unless the buffer is above half full. With three
+  // pairs stored a pair is always taken, and at most one arrives in a
+  // cycle, so the count never passes three and nothing can overflow.
+  assign take = ~flush & (count != 2'd0) & (~took_last | (count == 2'd3));
 
   assign take_midpoint = entry[read_pointer][47:24];
   assign take_on_time  = entry[read_pointer][23:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count         <= 3'd0;
+      count         <= 2'd0;
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       took_last     <= 1'b0;
     end else if (flush) begin
-      count         <= 3'd0;
+      count         <= 2'd0;
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       took_last     <= 1'b0;
     end else begin
-      count     <= count + 3'(write) - 3'(take);
+      count     <= count + 2'(write) - 2'(take);
       took_last <= take;
       if (write) begin
         write_pointer <= write_pointer + 2'd1;
@@ -124,20 +122,6 @@ module elastic_buffer (
     end
 
     assign entry[index] = stored;
-  end
-
-  // ==========================================================================
-  // Overflow count
-  // ==========================================================================
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      overflow_count <= 16'd0;
-    end else if (count_clear) begin
-      overflow_count <= {15'd0, overflow};
-    end else if (overflow & (overflow_count != 16'hFFFF)) begin
-      overflow_count <= overflow_count + 16'd1;
-    end
   end
 
 endmodule

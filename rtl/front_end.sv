@@ -15,6 +15,7 @@ module front_end (
   input  logic [31:0] seed_timing_phase,
   input  logic [15:0] seed_agc_gain,
   input  logic        track_en,
+  input  logic        agc_hold,
   input  logic [3:0]  timing_kp,
   input  logic [3:0]  timing_ki,
   input  logic [3:0]  agc_mu,
@@ -510,11 +511,13 @@ module front_end (
   assign level_sample  = (interp0_valid & interp0_on_time) ? interp0_data : interp1_data;
   assign level_sum     = 13'(magnitude_12(level_sample[23:12])) + 13'(magnitude_12(level_sample[11:0]));
 
+  // The level ahead of the derotator moves with the carrier phase, by up to
+  // 6 percent at 256-QAM, so the AGC holds while the carrier loop acquires.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level_valid <= 1'b0;
     end else begin
-      level_valid <= level_present & ~flush & track_en & (agc_mu != 4'd15);
+      level_valid <= level_present & ~flush & track_en & ~agc_hold & (agc_mu != 4'd15);
     end
   end
 

@@ -16,7 +16,6 @@ module protection_demod #(
   input  logic        track_en,
   input  logic [23:0] loop_gains,
   input  logic [11:0] agc_target,
-  input  logic        eb_count_clear,
   input  logic [33:0] seed_word,
   input  logic        seed_valid,
   output logic        seed_read,
@@ -27,8 +26,7 @@ module protection_demod #(
   output logic [1:0]  seed_tag,
   output logic [15:0] agc_gain,
   output logic [31:0] carrier_freq,
-  output logic [31:0] timing_freq,
-  output logic [15:0] eb_overflow_count
+  output logic [31:0] timing_freq
 );
 
   // ==========================================================================
@@ -42,7 +40,6 @@ module protection_demod #(
   logic        track_register;
   logic [23:0] gains_register;
   logic [11:0] target_register;
-  logic        count_clear_register;
   logic        power_on;
 
   always_ff @(posedge clk) begin
@@ -57,7 +54,6 @@ module protection_demod #(
       track_register        <= 1'b1;
       gains_register        <= 24'h8A_A4C6;
       target_register       <= 12'h400;
-      count_clear_register  <= 1'b0;
       power_on              <= 1'b1;
     end else begin
       sample_register_valid <= sample_valid;
@@ -66,7 +62,6 @@ module protection_demod #(
       track_register        <= track_en;
       gains_register        <= loop_gains;
       target_register       <= agc_target;
-      count_clear_register  <= eb_count_clear;
       power_on              <= 1'b0;
     end
   end
@@ -116,6 +111,7 @@ module protection_demod #(
   // Front end
   // ==========================================================================
 
+  logic        acquiring;
   logic        interp0_valid;
   logic        interp0_on_time;
   logic [23:0] interp0_data;
@@ -136,6 +132,7 @@ module protection_demod #(
     .seed_timing_phase (seed_timing_phase),
     .seed_agc_gain     (seed_agc_gain),
     .track_en          (track_register),
+    .agc_hold          (acquiring),
     .timing_kp         (gains_register[3:0]),
     .timing_ki         (gains_register[7:4]),
     .agc_mu            (gains_register[23:20]),
@@ -169,11 +166,9 @@ module protection_demod #(
     .interp1_valid   (interp1_valid),
     .interp1_on_time (interp1_on_time),
     .interp1_data    (interp1_data),
-    .count_clear     (count_clear_register),
     .take            (take),
     .take_midpoint   (take_midpoint),
-    .take_on_time    (take_on_time),
-    .overflow_count  (eb_overflow_count)
+    .take_on_time    (take_on_time)
   );
 
   // ==========================================================================
@@ -231,6 +226,7 @@ module protection_demod #(
     .symbol_valid      (soft_valid),
     .symbol_data       (soft_data),
     .carrier_lock      (carrier_lock),
+    .acquiring         (acquiring),
     .carrier_freq      (carrier_freq),
     .error_valid       (error_valid),
     .error_word        (error_word)

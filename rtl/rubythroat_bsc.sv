@@ -171,7 +171,6 @@ module rubythroat_bsc #(
   logic [5:0]  axi_uw_threshold;
   logic [23:0] axi_loop_gains;
   logic [11:0] axi_agc_target;
-  logic        axi_eb_clear_toggle;
   logic        axi_settings_changed;
   logic        axi_switch_strobe;
   logic [2:0]  axi_switch_channel;
@@ -180,8 +179,7 @@ module rubythroat_bsc #(
   logic        axi_clear_wk_mismatch;
   logic [7:0]  axi_events;
 
-  logic [96:0] axi_status;
-  logic        axi_status_received;
+  logic [79:0] axi_status;
 
   logic        wk_frame_lock;
   logic        pb_frame_lock;
@@ -240,7 +238,6 @@ module rubythroat_bsc #(
     .uw_threshold         (axi_uw_threshold),
     .loop_gains           (axi_loop_gains),
     .agc_target           (axi_agc_target),
-    .eb_clear_toggle      (axi_eb_clear_toggle),
     .settings_changed     (axi_settings_changed),
     .switch_strobe        (axi_switch_strobe),
     .switch_channel       (axi_switch_channel),
@@ -270,12 +267,9 @@ module rubythroat_bsc #(
     .count_fec_overflow   (count_fec_overflow),
     .count_wk_mismatch    (count_wk_mismatch),
     .core_events          (axi_events),
-    .status_received      (axi_status_received),
     .pb_agc_gain          (axi_status[15:0]),
     .pb_carrier_freq      (axi_status[47:16]),
-    .pb_timing_freq       (axi_status[79:48]),
-    .pb_eb_overflow_count (axi_status[95:80]),
-    .pb_eb_clear_echo     (axi_status[96])
+    .pb_timing_freq       (axi_status[79:48])
   );
 
   // --------------------------------------------------------------------------
@@ -333,7 +327,7 @@ module rubythroat_bsc #(
   // Settings and status crossings
   // --------------------------------------------------------------------------
 
-  logic [40:0] pb_settings_data;
+  logic [39:0] pb_settings_data;
   logic        pb_settings_received;
   logic        pb_settings_valid;
   logic        pb_enable;
@@ -341,16 +335,13 @@ module rubythroat_bsc #(
   logic        pb_track_en;
   logic [23:0] pb_loop_gains;
   logic [11:0] pb_agc_target;
-  logic        pb_eb_count_clear;
-  logic        pb_eb_clear_echo;
 
   logic [15:0] pb_agc_gain;
   logic [31:0] pb_carrier_freq;
   logic [31:0] pb_timing_freq;
-  logic [15:0] pb_eb_overflow_count;
 
   handshake #(
-    .WIDTH (41)
+    .WIDTH (40)
   ) u_settings_handshake (
     .scan_en                 (scan_en),
     .send_clk                (axi_clk),
@@ -358,8 +349,8 @@ module rubythroat_bsc #(
     .send_freeze             (axi_freeze),
     .send_receiver_in_reset  (axi_pb_in_reset),
     .send_request            (axi_settings_changed),
-    .send_data               ({axi_eb_clear_toggle, axi_agc_target, axi_loop_gains,
-                               axi_track_en, axi_mod_order, axi_pb_enable}),
+    .send_data               ({axi_agc_target, axi_loop_gains, axi_track_en, axi_mod_order,
+                               axi_pb_enable}),
     .receive_clk             (pb_clk),
     .receive_rst_n           (pb_rst_n),
     .receive_freeze          (pb_freeze),
@@ -378,13 +369,12 @@ module rubythroat_bsc #(
     .mod_order         (pb_mod_order),
     .track_en          (pb_track_en),
     .loop_gains        (pb_loop_gains),
-    .agc_target        (pb_agc_target),
-    .eb_count_clear    (pb_eb_count_clear),
-    .eb_clear_echo     (pb_eb_clear_echo)
+    .agc_target        (pb_agc_target)
   );
 
+  // The status words are read as they stand, so their arrival is not used
   handshake #(
-    .WIDTH (97)
+    .WIDTH (80)
   ) u_status_handshake (
     .scan_en                 (scan_en),
     .send_clk                (pb_clk),
@@ -392,15 +382,15 @@ module rubythroat_bsc #(
     .send_freeze             (pb_freeze),
     .send_receiver_in_reset  (pb_axi_in_reset),
     .send_request            (1'b1),
-    .send_data               ({pb_eb_clear_echo, pb_eb_overflow_count, pb_timing_freq,
-                               pb_carrier_freq, pb_agc_gain}),
+    .send_data               ({pb_timing_freq, pb_carrier_freq, pb_agc_gain}),
     .receive_clk             (axi_clk),
     .receive_rst_n           (axi_rst_n),
     .receive_freeze          (axi_freeze),
     .receive_sender_in_reset (axi_pb_in_reset),
     .receive_data            (axi_status),
-    .receive_valid           (axi_status_received)
+    .receive_valid           ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // --------------------------------------------------------------------------
   // Symbol and seed FIFOs
@@ -494,7 +484,6 @@ module rubythroat_bsc #(
     .track_en          (pb_track_en),
     .loop_gains        (pb_loop_gains),
     .agc_target        (pb_agc_target),
-    .eb_count_clear    (pb_eb_count_clear),
     .seed_word         (pb_seed_word),
     .seed_valid        (pb_seed_valid),
     .seed_read         (pb_seed_read),
@@ -505,8 +494,7 @@ module rubythroat_bsc #(
     .seed_tag          (pb_seed_tag),
     .agc_gain          (pb_agc_gain),
     .carrier_freq      (pb_carrier_freq),
-    .timing_freq       (pb_timing_freq),
-    .eb_overflow_count (pb_eb_overflow_count)
+    .timing_freq       (pb_timing_freq)
   );
 
   // --------------------------------------------------------------------------

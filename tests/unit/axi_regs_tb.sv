@@ -47,7 +47,6 @@ module axi_regs_tb;
   logic [5:0]  uw_threshold;
   logic [23:0] loop_gains;
   logic [11:0] agc_target;
-  logic        eb_clear_toggle;
   logic        settings_changed;
   logic        switch_strobe;
   logic [2:0]  switch_channel;
@@ -72,12 +71,9 @@ module axi_regs_tb;
   logic [15:0] count_wk        = '0;
   logic [7:0]  core_events     = '0;
 
-  logic        status_received = 1'b0;
   logic [15:0] pb_agc_gain     = '0;
   logic [31:0] pb_carrier_freq = '0;
   logic [31:0] pb_timing_freq  = '0;
-  logic [15:0] pb_eb_count     = '0;
-  logic        pb_eb_echo      = 1'b0;
 
   axi_regs #(
     .EQ_TAPS (16)
@@ -113,7 +109,6 @@ module axi_regs_tb;
     .uw_threshold         (uw_threshold),
     .loop_gains           (loop_gains),
     .agc_target           (agc_target),
-    .eb_clear_toggle      (eb_clear_toggle),
     .settings_changed     (settings_changed),
     .switch_strobe        (switch_strobe),
     .switch_channel       (switch_channel),
@@ -143,12 +138,9 @@ module axi_regs_tb;
     .count_fec_overflow   (count_fec),
     .count_wk_mismatch    (count_wk),
     .core_events          (core_events),
-    .status_received      (status_received),
     .pb_agc_gain          (pb_agc_gain),
     .pb_carrier_freq      (pb_carrier_freq),
-    .pb_timing_freq       (pb_timing_freq),
-    .pb_eb_overflow_count (pb_eb_count),
-    .pb_eb_clear_echo     (pb_eb_echo)
+    .pb_timing_freq       (pb_timing_freq)
   );
 
   always #(HALF) clk = ~clk;
@@ -285,7 +277,7 @@ module axi_regs_tb;
     '{"UW_THRESHOLD", 12'h014, 32'h0000_003C, 32'h0000_003F},
     '{"LOOP_GAINS",   12'h018, 32'h008A_A4C6, 32'h00FF_FFFF},
     '{"AGC_TARGET",   12'h01C, 32'h0000_0400, 32'h0000_0FFF},
-    '{"IRQ_ENABLE",   12'h030, 32'h0000_0000, 32'h0000_01FF},
+    '{"IRQ_ENABLE",   12'h030, 32'h0000_0000, 32'h0000_01EF},
     '{"SWITCH",       12'h020, 32'h0000_0000, 32'h0000_0000}
   };
 
@@ -351,6 +343,11 @@ module axi_regs_tb;
     write(12'hFFC, 32'hFFFF_FFFF);
     check_read("unused address", 12'h05C, 32'h0);
     check_read("unused address", 12'hFFC, 32'h0);
+    settings_count = 0;
+    write(12'h048, 32'hFFFF_FFFF);
+    check_read("reserved address", 12'h048, 32'h0);
+    if (settings_count != 0)
+      fail("a write to the reserved address flagged as a demodulator setting");
 
     // Settings changes are flagged only for what goes to clk_pb
     settings_count = 0;
@@ -402,41 +399,16 @@ module axi_regs_tb;
     check_read("COUNT_FEC_OVERFLOW", 12'h044, 32'h0000_2222);
     check_read("COUNT_WK_FRAME_MISMATCH", 12'h04C, 32'h0000_3333);
 
-    // Status from clk_pb
+    // Status from clk_pb, read as it stands
     @(negedge clk);
     pb_agc_gain     = 16'h4321;
     pb_carrier_freq = 32'hDEAD_BEEF;
     pb_timing_freq  = 32'h0BAD_F00D;
-    pb_eb_count     = 16'd3;
-    status_received = 1'b1;
     @(negedge clk);
-    status_received = 1'b0;
     check_read("PB_AGC_GAIN", 12'h050, 32'h0000_4321);
     check_read("PB_CARRIER_FREQ", 12'h054, 32'hDEAD_BEEF);
     check_read("PB_TIMING_FREQ", 12'h058, 32'h0BAD_F00D);
-    check_read("COUNT_EB_OVERFLOW", 12'h048, 32'd3);
-    check_read("IRQ_STATUS after an overflow", 12'h02C, 32'h0000_0010);
-
-    // A count clear zeroes the count and ignores status taken before it
-    write(12'h048, 32'h0, 4'h0);
-    if (eb_clear_toggle !== 1'b1)
-      fail("COUNT_EB_OVERFLOW clear not toggled");
-    check_read("COUNT_EB_OVERFLOW after its clear", 12'h048, 32'd0);
-    @(negedge clk);
-    pb_eb_count     = 16'd5;
-    status_received = 1'b1;
-    @(negedge clk);
-    status_received = 1'b0;
-    check_read("COUNT_EB_OVERFLOW from stale status", 12'h048, 32'd0);
-    @(negedge clk);
-    pb_eb_echo      = 1'b1;
-    pb_eb_count     = 16'd1;
-    status_received = 1'b1;
-    @(negedge clk);
-    status_received = 1'b0;
-    check_read("COUNT_EB_OVERFLOW restarted", 12'h048, 32'd1);
-    write(12'h02C, 32'h0000_01FF);
-    check_read("IRQ_STATUS after W1C", 12'h02C, 32'h0);
+    check_read("IRQ_STATUS with no event", 12'h02C, 32'h0);
 
     // Every event sets its bit, and irq follows IRQ_ENABLE
     write(12'h030, 32'h0000_0000);

@@ -26,7 +26,6 @@ module protection_demod_tb;
   logic        track_en = 1'b1;
   logic [23:0] loop_gains = 24'h8A_A4C6;
   logic [11:0] agc_target = 12'h400;
-  logic        eb_count_clear = 1'b0;
   logic [33:0] seed_word;
   logic        seed_valid;
   logic        seed_read;
@@ -38,7 +37,6 @@ module protection_demod_tb;
   logic [15:0] agc_gain;
   logic [31:0] carrier_freq;
   logic [31:0] timing_freq;
-  logic [15:0] eb_overflow_count;
 
   always #4.464 clk = ~clk;
 
@@ -56,7 +54,6 @@ module protection_demod_tb;
     .track_en          (track_en),
     .loop_gains        (loop_gains),
     .agc_target        (agc_target),
-    .eb_count_clear    (eb_count_clear),
     .seed_word         (seed_word),
     .seed_valid        (seed_valid),
     .seed_read         (seed_read),
@@ -67,8 +64,7 @@ module protection_demod_tb;
     .seed_tag          (seed_tag),
     .agc_gain          (agc_gain),
     .carrier_freq      (carrier_freq),
-    .timing_freq       (timing_freq),
-    .eb_overflow_count (eb_overflow_count)
+    .timing_freq       (timing_freq)
   );
 
   // ==========================================================================
@@ -221,6 +217,7 @@ module protection_demod_tb;
   int          received_distance [MAX_COUNT];
   int          received_average [MAX_COUNT];
   int          seed_index = 0;
+  int          most_pairs = 0;
 
   always @(negedge clk) begin
     cycle <= cycle + 1;
@@ -242,6 +239,9 @@ module protection_demod_tb;
       end
     end
     last_valid <= symbol_valid;
+    if (int'(dut.u_elastic_buffer.count) > most_pairs) begin
+      most_pairs <= int'(dut.u_elastic_buffer.count);
+    end
   end
 
   // Rotation r turns a received symbol by r quarter turns
@@ -286,6 +286,7 @@ module protection_demod_tb;
   // Seed words and the lock average over a run
   logic [31:0] seed_carrier = 32'h0000_0000;
   logic [15:0] seed_gain    = 16'h1000;
+  real         seed_error   = 0.0;
   int          average_low;
   int          average_high;
   real         average_mean;
@@ -408,7 +409,8 @@ module protection_demod_tb;
       end
       // The carrier turns through every angle ahead of the derotator. It
       // starts beyond the pull-in of the decision-directed detector, or at
-      // +phase in radians, and the order comes from +order.
+      // +phase in radians, the order comes from +order, and the seed's
+      // carrier frequency is +error cycles per symbol below the carrier's.
       "qam": begin
         mod_order     = 2'd2;
         symbols       = 6000;
@@ -416,9 +418,10 @@ module protection_demod_tb;
         carrier_phase = 0.5;
         amplitude     = 0.5;
         seed_gain     = 16'h2000;
-        seed_carrier  = 32'($rtoi(2.0e-4 * 4294967296.0 + 0.5));
         void'($value$plusargs("phase=%f", carrier_phase));
         void'($value$plusargs("order=%d", mod_order));
+        void'($value$plusargs("error=%f", seed_error));
+        seed_carrier  = 32'($rtoi((cycles - seed_error) * 4294967296.0 + 0.5));
       end
       // A carrier far outside the pull-in range, at the order from +order
       "unlocked": begin
@@ -543,9 +546,15 @@ module protection_demod_tb;
           average_mean = average_mean + received_average[m];
         end
         average_mean = average_mean / (received_count - received_count / 2);
+        frequency_expected = cycles * 4294967296.0;
+        frequency_seen     = $itor($signed(carrier_freq));
         $display("  lock at symbol %0d, A over the second half: mean %0.0f, largest %0d", lock_symbol,
                  average_mean, average_high);
+        $display("  seed carrier_freq %0d, final %0d against %0.0f", $signed(seed_carrier), $signed(carrier_freq),
+                 frequency_expected);
         check(lock_symbol >= 0 && lock_symbol < 2000, "carrier lock within 2000 symbols");
+        check(frequency_seen > 0.97 * frequency_expected && frequency_seen < 1.03 * frequency_expected,
+              "carrier frequency within 3%");
         check(lock_symbol >= 0 && lock_changes == 0, "carrier lock held to the end");
         check(average_high < 12 * 64, "A below 12 x 64 over the second half at every carrier angle");
         check(best_errors == 0, "symbols slice right after lock, up to a quarter turn");
@@ -595,9 +604,8 @@ module protection_demod_tb;
       default: begin
         frequency_expected = 1073741824.0 / ratio;
         frequency_seen     = timing_sum / timing_count;
-        $display("  mean timing_freq %0.0f against %0.0f (%0.2f ppm), overflow count %0d", frequency_seen,
-                 frequency_expected, (frequency_seen / frequency_expected - 1.0) * 1.0e6, eb_overflow_count);
-        check(eb_overflow_count == 16'd0, "no elastic buffer overflow");
+        $display("  mean timing_freq %0.0f against %0.0f (%0.2f ppm), at most %0d pairs in the elastic buffer",
+                 frequency_seen, frequency_expected, (frequency_seen / frequency_expected - 1.0) * 1.0e6, most_pairs);
         check(received_count >= symbols - 40, "every symbol carried");
         if (test_name == "fast") begin
           check(back_to_back > 0, "the equalizer took symbols on consecutive cycles");

@@ -71,6 +71,9 @@ if build_bench protection_demod_tb demod_16 "${demod_sources[@]}"; then
   run_bench protection_demod_tb demod_16 demod_qam64 +test=qam +order=2
   run_bench protection_demod_tb demod_16 demod_qam64_phase0 +test=qam +order=2 +phase=0
   run_bench protection_demod_tb demod_16 demod_qam256 +test=qam +order=3
+  for order in 2 3; do
+    run_bench protection_demod_tb demod_16 "demod_qam_seed_error_$order" +test=qam "+order=$order" +error=1.5e-4
+  done
   for order in 1 2 3; do
     run_bench protection_demod_tb demod_16 "demod_unlocked_$order" +test=unlocked "+order=$order"
   done
