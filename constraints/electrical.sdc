@@ -18,3 +18,13 @@ set_load 0.015 [all_outputs]
 # the run-time Liberty, because no cell meets it. This design limit holds
 # those pins instead.
 set_max_transition 0.75 [current_design]
+
+# ----------------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------------
+
+# The SRAM views are characterized up to 0.04 ns of input slew, so their
+# figures beyond it are extrapolated. Every SRAM input is held to this
+# limit at the slow corner. The timer takes no slew limit on a pin, so the
+# layout's final report judges these pins against it.
+set sram_input_transition 0.2

@@ -12,9 +12,9 @@ Rubythroat-BSC Floorplan and Clocking
 The block is a 4:1 strip between the working demodulators (north) and the
 protection front end (south). The core holds the eleven macros and the
 standard cells at 55% starting utilization, and a die margin of 5 um is
-added on every side. The die, not the core, must stay within 7.0 mm2. The
-margin was 10 um until the RTL's last changes took the cells, taps
-included, to 0.932 mm2, just over what a 10 um margin allows (0.93 mm2).
+added on every side. The margin was 10 um until the RTL's last changes took
+the cells, taps included, to 0.932 mm2, just over what a 10 um margin
+allows (0.93 mm2).
 
 The macro areas are listed below.
 
@@ -41,8 +41,24 @@ Cell area (mm2)    Core (mm2)   Core W (um)  Core H (um)   Die (mm2)
 
 The synthesized cells, taps included, must therefore stay within about
 0.96 mm2, and EQ_TAPS is set at the first full synthesis to come nearest
-90,000 cells within that area. The floorplan script derives the outline from
-the netlist's cell area and stops if the die exceeds 7.0 mm2.
+90,000 cells within that area.
+
+The outline was frozen with the RTL, and the floorplan script takes it as
+fixed figures rather than from the netlist. They are listed below.
+
+=========================  ======================  =============================
+Figure                     Value                   Rule
+=========================  ======================  =============================
+Die                        5,133.5 x 1,351.4 um    at most 6,937,412 um2
+Core                       5,123.48 x 1,340.96 um  11,138 sites by 493 rows
+Margin                     5 um                    4.96 to 5.44 um on the sites
+Starting utilization       55%                     within 1 point either way
+=========================  ======================  =============================
+
+The floorplan check reports the starting utilization of the netlist in hand
+against 55% and fails beyond the tolerance. One point is about 68,700 um2
+of cells, so synthesis may move by several thousand cells before the
+outline must be revisited.
 
 2. Macro rows
 *************
@@ -67,7 +83,7 @@ South      control region 300, front end about 1,000, gap 60, loop state    abou
            479.8, four 512x32 with gaps 3,032.4
 =========  ==============================================================  ===========
 
-Both fit within the 5,242 um core of section 1. The channel is the core
+Both fit within the 5,123.5 um core of section 1. The channel is the core
 height less one 512x32 macro in each row, about 477 um.
 
 The regions along the strip are listed below.
@@ -158,3 +174,12 @@ register to register.
 An SRAM read has its data after the falling edge at 4.46 ns plus about
 0.6 ns of access (typical view, 10% derate), which leaves about 3.4 ns to
 the register beside the macro.
+
+SRAM timing rests on the kit's typical view alone, whose tables end at
+0.04 ns of input slew. Every SRAM figure at a slower input edge is
+extrapolated beyond the table, so the SRAM setup, hold and access times of
+the layout are estimates. To keep the edges near the table, each SRAM input
+but the clocks is driven by a buffer placed beside its pin, and the
+constraints hold these pins to 0.2 ns at the slow corner. The final stage of
+the layout reports the worst slew of each pin class against that limit, and
+the flow's gate fails on any class above it.

@@ -89,8 +89,12 @@ $(FLOW_DIR)/5_eco.sha: $(FLOW_DIR)/5_views.odb $(FLOW_DIR)/eco_settings.txt flow
                        $(wildcard $(ECO_SPEF_DIR)/*.spef) FORCE
 	$(stamp)
 
+# A second round starts from the first one's extraction, because the
+# router's detours left a few pins of the first round's new buffers over
+# the slew limit.
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.sha
-	$(call back_stage,flow/eco.tcl,5_eco,ECO_SPEF_DIR='$(ECO_SPEF_DIR)' ECO_HOLD_PINS='$(ECO_HOLD_PINS)')
+	$(call back_stage,flow/eco.tcl,5_eco_1,ECO_OUTPUT=5_eco_1 ECO_SPEF_DIR='$(ECO_SPEF_DIR)' ECO_HOLD_PINS='$(ECO_HOLD_PINS)')
+	$(call back_stage,flow/eco.tcl,5_eco,ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco ECO_SPEF_DIR= ECO_HOLD_PINS=)
 
 eco: $(FLOW_DIR)/5_eco.odb
 

@@ -55,10 +55,13 @@ if {$cell_property eq "NULL" || $tap_property eq "NULL"} {
     fail "the database holds no cell area from the floorplan"
 } else {
     set start_util [expr {100.0 * ([$cell_property getValue] + [$tap_property getValue] + $macro_area) / $core_area}]
-    if {abs($start_util - 100.0 * $utilization) > 1.0} {
-        fail [format "utilization at the floorplan %.2f %%, target %.0f %%" $start_util [expr {100.0 * $utilization}]]
+    set target_util [expr {100.0 * $utilization}]
+    set message [format "utilization at the floorplan %.2f %% against %.0f %%, %+.2f points (at most %.1f)" \
+        $start_util $target_util [expr {$start_util - $target_util}] $utilization_tolerance]
+    if {abs($start_util - $target_util) > $utilization_tolerance} {
+        fail $message
     } else {
-        pass [format "utilization at the floorplan %.2f %%" $start_util]
+        pass $message
     }
 }
 set placed_util [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
@@ -67,10 +70,12 @@ if {$placed_util > $max_placed_util} {
 } else {
     pass [format "placed utilization %.2f %%" $placed_util]
 }
-if {$die_area > $max_die_area} {
-    fail [format "die %.0f um2 over %.0f um2" $die_area $max_die_area]
+set die_message [format "die %.2f x %.2f um, %.0f um2 (frozen %.1f x %.1f um, at most %.0f um2)" \
+    [um [$die dx]] [um [$die dy]] $die_area $die_width $die_height $max_die_area]
+if {$die_area > $max_die_area || abs([um [$die dx]] - $die_width) > 0.001 || abs([um [$die dy]] - $die_height) > 0.001} {
+    fail $die_message
 } else {
-    pass [format "die %.1f x %.1f um, %.4f mm2" [um [$die dx]] [um [$die dy]] [expr {$die_area / 1e6}]]
+    pass $die_message
 }
 
 # ============================================================================
@@ -243,6 +248,85 @@ foreach bterm [$block getBTerms] {
 }
 if {$bad_pins == 0} {
     pass "[llength [$block getBTerms]] ports on their edges and layers"
+}
+
+# ============================================================================
+# Port buffers and SRAM drivers
+# ============================================================================
+
+set buffer_reach 40.0
+set driver_reach 15.0
+
+proc distance {box_a box_b} {
+    set dx [expr {max(0, max([$box_a xMin], [$box_b xMin]) - min([$box_a xMax], [$box_b xMax]))}]
+    set dy [expr {max(0, max([$box_a yMin], [$box_b yMin]) - min([$box_a yMax], [$box_b yMax]))}]
+    return [um [expr {max($dx, $dy)}]]
+}
+
+proc is_held_buffer {inst} {
+    return [expr {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]] && [$inst isDoNotTouch]}]
+}
+
+# A port's net reaches exactly one held buffer, near the pin
+set bare {}
+set far {}
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set iterms [$net getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || ![is_held_buffer $inst]} {
+        lappend bare [$bterm getName]
+    } elseif {[distance [$bterm getBBox] [$inst getBBox]] > $buffer_reach} {
+        lappend far [$bterm getName]
+    } else {
+        incr buffered
+    }
+}
+if {[llength $bare] > 0} {
+    fail "[llength $bare] ports without a held buffer of their own: [lrange $bare 0 9]"
+}
+if {[llength $far] > 0} {
+    fail "[llength $far] port buffers over $buffer_reach um from their pins: [lrange $far 0 9]"
+}
+if {[llength $bare] == 0 && [llength $far] == 0} {
+    pass "$buffered ports, each with a held buffer within $buffer_reach um of its pin"
+}
+
+# Every SRAM input but the clocks and the tied pins has a held buffer of
+# its own beside the pin
+set bare {}
+set driven 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [[$iterm getMTerm] getName] in $sram_clock_pins} {
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver ne "" && [[$driver getMaster] getName] eq $tie_cell} {
+            continue
+        }
+        if {$driver eq "" || [llength [$net getITerms]] != 2 || ![is_held_buffer $driver]
+                || [distance [$iterm getBBox] [$driver getBBox]] > $driver_reach} {
+            lappend bare [$inst getName]/[[$iterm getMTerm] getName]
+        } else {
+            incr driven
+        }
+    }
+}
+if {[llength $bare] > 0} {
+    fail "[llength $bare] SRAM inputs without a held driver within $driver_reach um: [lrange $bare 0 4]"
+} else {
+    pass "$driven SRAM inputs, each with a held driver within $driver_reach um"
 }
 
 # ============================================================================

@@ -13,7 +13,6 @@ set hold_pins   [setting ECO_HOLD_PINS ""]
 
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
-set db [ord::get_db]
 
 # ============================================================================
 # Parasitics
@@ -67,6 +66,18 @@ global_route -start_incremental
 set hold_margin   0.05
 set hold_delay    sky130_fd_sc_hd__dlygate4sd3_1
 
+# The tree step sizes the clock cells, so every cell of the trees, clock
+# gates and their copies included, is held against repair here
+set clock_cells {}
+foreach port $clock_pins {
+    foreach inst [lindex [clock_walk [port_net $port]] 0] {
+        lappend clock_cells [$inst getName]
+    }
+}
+set clock_cells [lsort -unique $clock_cells]
+set_dont_touch $clock_cells
+puts "eco: [llength $clock_cells] clock cells held"
+
 # Named pins that repair leaves short of hold get a delay cell of their own
 set index 0
 foreach pin $hold_pins {
@@ -80,45 +91,12 @@ foreach pin $hold_pins {
 # repair leaves constant nets alone, while sign-off judges their slew: the
 # gate copies of the tree joined the scan_en tree's leaves and broke the
 # limit at 497 pins. The case analysis is lifted for these repairs alone.
+# The margin covers the ECO's own detailed route, after which a few pins
+# stood just above the limit.
+set slew_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-# Clock pins must see sharp edges (150 ps at tt, about 0.26 ns at ss). A
-# cluster buffer or gate whose sinks are slower takes the next size up.
-set clock_slew_target 0.22
-set clock_sizes {
-    clkbuf  {1 2 4 8 16}
-    clkinv  {1 2 4 8 16}
-    sdlclkp {1 2 4}
-}
-set clock_resized 0
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {![regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|sdlclkp)_(\d+)$} $master_name -> family size]} {
-        continue
-    }
-    set sizes [dict get $clock_sizes $family]
-    set index [lsearch $sizes $size]
-    if {$index < 0 || $index == [llength $sizes] - 1} {
-        continue
-    }
-    set worst 0.0
-    foreach net [output_nets $inst] {
-        foreach iterm [input_loads $net] {
-            set slew [get_property [get_pins [iterm_name $iterm]] slew_max]
-            set worst [expr {max($worst, $slew)}]
-        }
-    }
-    if {$worst > $clock_slew_target} {
-        # The designed tree is held untouched against repair, not against this
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $inst swapMaster [$db findMaster sky130_fd_sc_hd__${family}_[lindex $sizes $index+1]]
-        $inst setDoNotTouch $held
-        incr clock_resized
-    }
-}
-puts "eco: $clock_resized clock cells one size up for the slew at their sinks"
 
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
@@ -126,9 +104,8 @@ repair_timing -hold -hold_margin $hold_margin
 # Hold cells drive the long wires of the crossings into the register file,
 # so their slew is repaired once more
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-
 
 # Cells that kept their master stay where they are, so only new and resized
 # cells move in legalization.
@@ -172,9 +149,23 @@ puts "eco: [destroy_touched_wires] nets to route again after the edits"
 global_route -end_incremental
 
 # Long nets routed again can break the antenna rules anew, and a diode on
-# a net makes its old wires incomplete.
+# a net makes its old wires incomplete. The trunks and the held nets are
+# dont_touch, which bars diodes too, so the mark is lifted for the repair.
 set diode_cell sky130_fd_sc_hd__diode_2
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+proc repair_antennas_everywhere {} {
+    set held {}
+    foreach net [$::block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+}
+repair_antennas_everywhere
 puts "eco: [destroy_touched_wires] more nets to route again after antenna repair"
 
 set decap_cells {
@@ -196,10 +187,23 @@ check_placement
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
+# The router moves neighbouring wires as well, the trunks among them, so
+# the antennas are checked again and repaired once more where it broke one
+set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+if {$antenna_count > 0} {
+    puts "eco: $antenna_count antenna violations after the first detailed route"
+    remove_fillers
+    repair_antennas_everywhere
+    filler_placement [concat $decap_cells $fill_cells]
+    global_connect
+    check_placement
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+}
+
 write_db  $flow_dir/$eco_output.odb
 write_def $flow_dir/$eco_output.def
 
-set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "eco: antenna violations $antenna_count"
 
 set drc_count 0

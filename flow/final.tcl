@@ -63,3 +63,56 @@ close $summary
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > $reports/${prefix}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $reports/${prefix}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${prefix}_electrical.rpt
+
+# ============================================================================
+# SRAM input slew
+# ============================================================================
+
+# Worst slew of each SRAM pin class against the constraints' own limit.
+# Port 1's pins are tied off, and the timer takes a tie net as constant, so
+# those are only counted.
+set classes   {}
+set pin_count {}
+set tied_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL"} {
+            continue
+        }
+        regexp {^[a-z]+[0-9]*} [[$iterm getMTerm] getName] class
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $tie_cell} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            dict incr tied_pins $class
+            continue
+        }
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set slew [get_property [get_pins $name] slew_max]
+        dict incr pin_count $class
+        if {![dict exists $classes $class] || $slew > [lindex [dict get $classes $class] 0]} {
+            dict set classes $class [list $slew $name]
+        }
+    }
+}
+
+set report [open $reports/${prefix}_sram_slew.txt w]
+puts $report [format "%-7s %5s %9s %9s  %s" class pins worst_ns limit_ns pin]
+foreach class [lsort [dict keys $classes]] {
+    lassign [dict get $classes $class] slew name
+    puts $report [format "%-7s %5d %9.3f %9.3f  %s" $class [dict get $pin_count $class] $slew $sram_input_transition $name]
+}
+foreach class [lsort [dict keys $tied_pins]] {
+    puts $report [format "%-7s %5d %9s %9s  tied" $class [dict get $tied_pins $class] - -]
+}
+close $report
+set report [open $reports/${prefix}_sram_slew.txt]
+puts [read $report]
+close $report

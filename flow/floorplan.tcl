@@ -33,12 +33,6 @@ proc snap_up {value pitch} {
     return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
 
-# Distance of an SRAM top edge from the offset it should have on the grid
-proc grid_error {top} {
-    set offset [expr {fmod($top, $::sram_grid)}]
-    return [expr {abs($offset - $::sram_grid_offset)}]
-}
-
 proc on_sram_grid {top} {
     set offset [expr {fmod($top, $::sram_grid)}]
     lassign $::sram_grid_window low high
@@ -64,44 +58,32 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Taps take a fixed share of the free row area, so they are solved for
-# together with the core rather than added afterwards.
+# The die is fixed. The core starts on the first site and row inside the
+# margin and takes the whole sites and rows nearest the far margin.
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set site_height [um [$tap_master getHeight]]
 set site_width  [um [$tap_master getWidth]]
-set tap_share   [expr {$site_width / (2.0 * $tap_distance)}]
-set core_target [expr {((1.0 - $tap_share) * $macro_area + $cell_area) / ($utilization - $tap_share)}]
 
-# Rows start on a multiple of the row height from the die origin
-set core_lly [snap_up $die_margin $site_height]
+set die_urx  $die_width
+set die_ury  $die_height
+set die_area [expr {$die_urx * $die_ury}]
 
-# Top edge: a whole number of rows near the aspect ratio, chosen so that
-# the north macros, flush with it, meet the SRAM grid
-set rows_target [expr {round(sqrt($core_target / $aspect_ratio) / $site_height)}]
-set rows $rows_target
-for {set step 1} {$step <= 20} {incr step} {
-    foreach candidate [list [expr {$rows_target - $step}] [expr {$rows_target + $step}]] {
-        set top [expr {$core_lly + $candidate * $site_height}]
-        if {[grid_error $top] < [grid_error [expr {$core_lly + $rows * $site_height}]] - 1e-6} {
-            set rows $candidate
-        }
-    }
-}
+set core_llx    [snap_up $die_margin $site_width]
+set core_lly    [snap_up $die_margin $site_height]
+set core_width  [expr {round(($die_urx - $die_margin - $core_llx) / $site_width) * $site_width}]
+set rows        [expr {round(($die_ury - $die_margin - $core_lly) / $site_height)}]
 set core_height [expr {$rows * $site_height}]
+set core_urx    [expr {$core_llx + $core_width}]
 set core_ury    [expr {$core_lly + $core_height}]
 
-set core_llx   [snap_up $die_margin $site_width]
-set core_width [snap_up [expr {$core_target / $core_height}] $site_width]
-set core_urx   [expr {$core_llx + $core_width}]
-set die_urx    [expr {$core_urx + $die_margin}]
-set die_ury    [expr {$core_ury + $die_margin}]
-set die_area   [expr {$die_urx * $die_ury}]
-
-puts [format "Outline: cells %.0f um2 (%d), macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um = %.3f mm2" \
+puts [format "Outline: cells %.0f um2 (%d), macros %.0f um2, core %.2f x %.2f um, die %.1f x %.1f um = %.3f mm2" \
     $cell_area $cell_count $macro_area $core_width $core_height $die_urx $die_ury [expr {$die_area / 1e6}]]
 
 if {$die_area > $max_die_area} {
-    error [format "die area %.0f um2 exceeds %.0f um2: the cells take %.0f um2" $die_area $max_die_area $cell_area]
+    error [format "die area %.0f um2 exceeds %.0f um2" $die_area $max_die_area]
+}
+if {![on_sram_grid $core_ury]} {
+    error [format "core top edge %.2f um is off the SRAM grid" $core_ury]
 }
 
 # ============================================================================
@@ -382,7 +364,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$core_width * $core_height}]
 set floorplan_util [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-puts [format "Taps: %d, %.0f um2. Utilization at the floorplan: %.2f %%" $taps $tap_area $floorplan_util]
+puts [format "Taps: %d, %.0f um2. Utilization at the floorplan: %.2f %% against %.0f %% (within %.1f points)" \
+    $taps $tap_area $floorplan_util [expr {100.0 * $utilization}] $utilization_tolerance]
 
 # Kept in the database for the floorplan check
 odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area

@@ -68,7 +68,7 @@ $(FLOW_DIR)/3_stitch.odb $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/3_stitch.sha
 	grep '^Chain' $(FLOW_LOGS)/3_stitch.log
 
 $(FLOW_DIR)/3_place.sha: $(FLOW_DIR)/3_stitch.odb flow/place.tcl flow/fanout_tree.tcl $(FLOW_SETTINGS) \
-                         $(FUNC_SDC) $(COMMON_SDC) FORCE
+                         $(ESTIMATE_HOOK) $(FUNC_SDC) $(COMMON_SDC) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/3_place.odb $(PLACED_DEF) $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/3_place.sha

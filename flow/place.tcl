@@ -20,9 +20,123 @@ set block [ord::get_db_block]
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_wire_rc -signal -layer $signal_rc_layer
-set_wire_rc -clock  -layer $clock_rc_layer
+
+# Wires are estimated from the kit's maximum rules, through the router's
+# hook, as in every later stage. With met2's values the clk_core reset
+# tree looked 2.5 ns faster here than at the tree step, where recovery
+# then failed by 1.07 ns.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+source $::env(ESTIMATE_HOOK)
+
 set_max_fanout $max_fanout [current_design]
+
+# ============================================================================
+# Port buffers and SRAM drivers
+# ============================================================================
+
+set dbu [$block getDbUnitsPerMicron]
+
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc plain_name {name} {
+    return [string map {[ _ ] {}} $name]
+}
+
+# Each port gets a buffer of its own, inside the core opposite its pin. A
+# clock port gets the tree's pin buffer, which the tree step then keeps.
+# Repair takes out buffers that it did not put in, and buffer_ports skips
+# ports under case analysis, so the buffers are inserted here and held
+# with dont_touch. They stay fixed through global placement.
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set inset [expr {round($port_buffer_inset * $dbu)}]
+set held_cells {}
+set held_nets  {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set port [$bterm getName]
+    set pin [$bterm getBBox]
+    lassign [box_centre $pin] x y
+    if {[$pin xMin] <= [$die xMin]} {
+        set x [expr {double([$core xMin] + $inset) / $dbu}]
+    } elseif {[$pin xMax] >= [$die xMax]} {
+        set x [expr {double([$core xMax] - $inset) / $dbu}]
+    } elseif {[$pin yMin] <= [$die yMin]} {
+        set y [expr {double([$core yMin] + $inset) / $dbu}]
+    } else {
+        set y [expr {double([$core yMax] - $inset) / $dbu}]
+    }
+    if {$port in $clock_pins} {
+        set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_pin_cell -location [list $x $y] \
+                        -buffer_name ${port}_pin -net_name ${port}_pin_net]
+    } elseif {[$bterm getIoType] eq "INPUT"} {
+        set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -location [list $x $y] \
+                        -buffer_name [plain_name $port]_port -net_name [plain_name $port]_port_net]
+    } else {
+        set buffer [insert_buffer -load_pins [get_ports $port] -buffer_cell $port_buffer_cell -location [list $x $y] \
+                        -buffer_name [plain_name $port]_port -net_name [plain_name $port]_port_net]
+    }
+    lappend held_cells [get_name $buffer]
+    lappend held_nets [[$bterm getNet] getName]
+}
+set port_buffers [llength $held_cells]
+puts "Port buffers: $port_buffers"
+
+# Every SRAM input but the clocks and the tied pins of port 1 is driven from
+# a buffer just off the macro edge, so that its slew stays far below the
+# 0.75 ns of the design. The kit's tables end at 0.04 ns.
+set offset [expr {round($sram_driver_offset * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin_name [[$iterm getMTerm] getName]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || $pin_name in $sram_clock_pins} {
+            continue
+        }
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $tie_cell} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        lassign [box_centre $pin] x y
+        if {[$pin yMin] <= [$macro yMin]} {
+            set y [expr {double([$macro yMin] - $offset) / $dbu}]
+        } elseif {[$pin yMax] >= [$macro yMax]} {
+            set y [expr {double([$macro yMax] + $offset) / $dbu}]
+        } elseif {[$pin xMin] <= [$macro xMin]} {
+            set x [expr {double([$macro xMin] - $offset) / $dbu}]
+        } else {
+            set x [expr {double([$macro xMax] + $offset) / $dbu}]
+        }
+        set name [$inst getName]/$pin_name
+        set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell $sram_driver_cell -location [list $x $y] \
+                        -buffer_name sram_driver -net_name sram_driver_net]
+        lappend held_cells [get_name $buffer]
+        lappend held_nets [[$iterm getNet] getName]
+    }
+}
+puts "SRAM drivers: [expr {[llength $held_cells] - $port_buffers}]"
+
+set_dont_touch $held_cells
+set_dont_touch $held_nets
+foreach name $held_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+}
 
 # ============================================================================
 # Control region
@@ -30,8 +144,6 @@ set_max_fanout $max_fanout [current_design]
 
 # Clock controllers, reset synchronizers, the clk_axi mux and the register
 # file are held in the west region, next to their pins and the trunk roots.
-set core [$block getCoreArea]
-set dbu  [$block getDbUnitsPerMicron]
 set region [odb::dbRegion_create $block control]
 odb::dbBox_create $region [$core xMin] [$core yMin] \
     [expr {[$core xMin] + round($west_region * $dbu)}] [$core yMax]
@@ -42,6 +154,37 @@ foreach inst [$block getInsts] {
         incr members
     }
 }
+
+# Port buffers on the west edge join it too, or legalization moves them
+# out of it and 300 um from their pins. So do the cells that feed nothing
+# but such a buffer, the tie and buffer of a constant output for example.
+set edge [expr {[$core xMin] + round($west_region * $dbu)}]
+foreach name $held_cells {
+    set inst [$block findInst $name]
+    if {[lindex [$inst getLocation] 0] >= $edge} {
+        continue
+    }
+    $region addInst $inst
+    incr members
+    for {set net [[$inst findITerm A] getNet]} {[llength [$net getITerms]] == 2} {} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver getRegion] ne "NULL" || [[$driver getMaster] isSequential]} {
+            break
+        }
+        $region addInst $driver
+        incr members
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+}
 puts "Control region: $members cells"
 
 # ============================================================================
@@ -50,6 +193,9 @@ puts "Control region: $members cells"
 
 # The scan placement is the start, so chain neighbours stay close.
 global_placement -incremental -timing_driven -density $place_density -skip_io
+foreach name $held_cells {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 
 # Nets of hundreds of reset or test-enable pins get trees of their own
 source [file join [file dirname [info script]] fanout_tree.tcl]
@@ -93,6 +239,46 @@ repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
+
+# ============================================================================
+# Clock gate enables
+# ============================================================================
+
+# The tree step copies each clock gate onto the enable net of the gate, and
+# the equivalence check pairs a copy with its gate only where both enables
+# come from one cell through buffers and inverters. Repair that clones or
+# rebuilds that cell splits them, so the first cell behind every enable is
+# held from here on. Buffers after it stay free for slew and timing.
+proc enable_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {__(buf|clkbuf|inv|clkinv|bufinv)_} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set enable_sources {}
+foreach inst [$block getInsts] {
+    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set source [enable_source [[$inst findITerm GATE] getNet]]
+    if {$source eq "" || [[$source getMaster] isSequential] || [[$source getMaster] getName] eq $tie_cell} {
+        continue
+    }
+    lappend enable_sources [$source getName]
+}
+set enable_sources [lsort -unique $enable_sources]
+set_dont_touch $enable_sources
+puts "Clock gate enables: [llength $enable_sources] source cells held"
 
 # ============================================================================
 # Results

@@ -121,6 +121,17 @@ set hold_margin 0.15
 # route leaves the overflow where the new cells went.
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Routed wires are longer than the tree step's estimates, and the nets of
+# shared SRAM inputs along the macro rows were left over the slew limit.
+# Sign-off judges the constant scan_en and test_mode nets too, so their
+# case analysis is lifted for this repair. The margin covers detailed
+# routing, after which some pins stood 3 to 6% above the estimate.
+set slew_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 detailed_placement
 file delete $congestion_report
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report

@@ -18,11 +18,15 @@ set macro_libs  $::env(MACRO_LIBS)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set site             unithd
-set utilization      0.55
-set aspect_ratio     4.0
-set die_margin       5.0
-set max_die_area     7.0e6
+# The outline was frozen with the RTL at 55% starting utilization, and the
+# die may not grow past the limit of the specification
+set site                  unithd
+set die_width             5133.5
+set die_height            1351.4
+set die_margin            5.0
+set max_die_area          6937412
+set utilization           0.55
+set utilization_tolerance 1.0
 
 # SRAM rows whose top edge stood 2.5 um or more off this grid overflowed in
 # global routing, so every top edge is held about 0.8 um above a multiple
@@ -61,6 +65,11 @@ set signal_layers        {met1 met4}
 set clock_layers         {met3 met4}
 set clock_pins           {clk_core clk_pb clk_axi scan_clk}
 
+# Every port has a buffer at its pin, a clock port the tree's pin buffer
+set port_buffer_cell     sky130_fd_sc_hd__buf_4
+set clock_pin_cell       sky130_fd_sc_hd__clkbuf_8
+set port_buffer_inset    3.0
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -96,6 +105,11 @@ set max_fanout       24
 set max_placed_util  68.0
 set signal_rc_layer  met2
 set clock_rc_layer   met3
+
+# Each SRAM input but the clocks is driven from a buffer beside its pin
+set sram_driver_cell   sky130_fd_sc_hd__buf_2
+set sram_driver_offset 4.0
+set sram_clock_pins    {clk0 clk1}
 
 set control_pattern  {^(u_core_clock|u_pb_clock|u_axi_clock|u_core_reset|u_pb_reset|u_axi_reset|u_axi_regs)\.}
 

@@ -62,11 +62,32 @@ def timing_figures(summary_path):
     return figures
 
 
+def sram_figures(report_path):
+    figures = {}
+    lines = report_path.read_text().splitlines()
+    if not lines or not lines[0].startswith("class"):
+        raise ValueError(f"{report_path}: no header line")
+    for line in lines[1:]:
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) == 5 and fields[4] == "tied":
+            continue
+        if len(fields) != 5:
+            raise ValueError(f"{report_path}: unparsed line '{line}'")
+        name, _, worst, limit, _ = fields
+        figures[f"flow_sram_slew_{name}"] = (float(worst), float(limit))
+    if not figures:
+        raise ValueError(f"{report_path}: no SRAM pin class")
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--route-log", default="build/flow/logs/5_route.log")
     parser.add_argument("--eco-log", default="build/flow/logs/5_eco.log")
     parser.add_argument("--timing", default="build/flow/reports/final_timing.txt")
+    parser.add_argument("--sram-slew", default="build/flow/reports/final_sram_slew.txt")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
@@ -74,14 +95,21 @@ def main():
         figures = route_figures(Path(arguments.route_log))
         figures.update(eco_figures(Path(arguments.eco_log)))
         figures.update(timing_figures(Path(arguments.timing)))
+        limits = sram_figures(Path(arguments.sram_slew))
     except (OSError, ValueError) as error:
         print(f"FLOW GATE FAIL: {error}")
         return 1
 
     pending = read_pending(Path(arguments.pending))
     failures = 0
+    figures.update({key: value for key, (value, _) in limits.items()})
     for key, value in sorted(figures.items()):
-        missed = value < 0 if key.startswith(("flow_setup", "flow_hold")) else value > 0
+        if key in limits:
+            missed = value > limits[key][1]
+        elif key.startswith(("flow_setup", "flow_hold")):
+            missed = value < 0
+        else:
+            missed = value > 0
         if missed and key in pending:
             verdict = "OPEN"
         elif missed:
@@ -92,7 +120,7 @@ def main():
             failures += 1
         else:
             verdict = "PASS"
-        print(f"{key:18s} {value:10.3f}  {verdict}")
+        print(f"{key:21s} {value:10.3f}  {verdict}")
 
     print("FLOW GATE FAIL" if failures else "FLOW GATE PASS")
     return 1 if failures else 0

@@ -49,7 +49,7 @@ lib  = { typical = "build/macros/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.l
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
-reason = "the kit sets 0.04 ns on these pins, which no cell meets; the SDC limit of 0.75 ns holds them"
+reason = "the kit sets 0.04 ns on these pins, which no cell meets; the SDC limit of 0.75 ns holds them here, and the layout's own report holds every SRAM input to 0.2 ns"
 
 # ----------------------------------------------------------------------------
 # Test-mode port budgets
