@@ -120,19 +120,16 @@ each rail, with 8 mW for each 512x32 macro and 5 mW for each 256x32 macro.
 5. Clocking
 ***********
 
+5.1 Trunks
+==========
+
 Each clock has a trunk from its west pin through its controller. The pin
 buffer and the first trunk cells sit in the west control region beside the
 controllers. The trunk runs east along the centre line of the channel on
 met3 as an express line of single cells (a clkbuf_16, then clkinv_16 stages
 about 1 mm apart), with a double-spacing rule, and carries only hubs. Each
 slice of about 800 to 900 um has one hub, and taps hang off the hubs north
-and south of the trunk. Every register hangs off a clock gate, a copy of
-one, or a cluster buffer, each with at most 10 sinks within 120 um, so no
-buffer level stands below a functional gate. Each SRAM clock pin has a
-buffer of its own. The hubs are padded in 0.25 ns steps and the taps sized
-to one arrival for each clock, judged on global routes. The clk_axi tree is
-delayed at its root to match the mean insertion delay of clk_core, because
-the two must be within 0.7 ns of each other.
+and south of the trunk.
 
 The plan first named paired clkbuf_16 on a wide rule. A pair splits launch
 and capture at the controller for timing, so pessimism removal gave back
@@ -142,20 +139,96 @@ drives 1 mm of met3 in 0.35 to 0.40 ns. With the wide rule the routed
 express nets had 28% more capacitance, and clk_core insertion was 4.67 ns
 against 4.01 ns with double spacing.
 
-The insertion delay at the slow corner along the latest clk_pb path of the
-routed design is listed below.
+5.2 Leaves
+==========
+
+Every register hangs off a clock gate, a copy of one, or a cluster buffer,
+so no buffer level stands below a functional gate. Each SRAM clock pin has
+a buffer of its own. A cluster holds at most 10 sinks within 120 um, and
+is split further until its estimated load is 30 fF or less. The estimate
+counts 1.7 fF for each clock pin and 0.25 fF for each micron of the
+half-perimeter of the sinks, because the routed wire of a cluster carries
+0.18 to 0.25 fF for each micron and is most of its load. The largest gate,
+sdlclkp_4, then drives its sinks in about 120 ps at tt, against 150 ps
+allowed at every clock pin.
+
+The tree step times the slow corner only. The routed clock pins see 1.6 to
+1.7 times their tt slew at ss, so the leaves are held to 0.19 ns at ss.
+Each cluster buffer takes the size nearest the median gate delay among the
+sizes that meet this. A gate's delay follows the slew at its clock input
+more than its load, so the taps are held to 0.25 ns at the gate inputs.
+
+5.3 Balance
+===========
+
+The taps first take their fastest size, and the hubs are then padded in
+0.25 ns steps to the latest hub. The taps of each clock are then sized, or
+given a delay cell, to one output arrival. All of this is judged on global
+routes, which came within 0.04 ns of the routed design.
+
+clk_axi and clk_core must stay within 0.7 ns of each other at every pair
+of registers, in every mode. The clk_axi tree is short, so it is delayed
+at its root until the midpoint of its sink latencies meets that of
+clk_core, which makes the worst pair least. This is the last change to
+either tree in the tree step.
+
+In func each clock enters its root through the functional input of the
+joining cell (the output OR of the clk_core controller, input A0 of the
+clk_axi mux), and in shift both come from scan_clk through the scan
+inputs. In capture clk_core takes the functional input and clk_axi the
+scan input, so both inputs of each joining cell must reach the root at
+the same time. The tree step times the scan inputs with a probe clock on
+scan_clk and puts delay cells on the earlier input. Where the difference
+is below one cell's delay (about 0.17 ns at ss), the later input takes a
+cell as well and the two are sized to the difference. The tree step then
+estimates the worst pair in each mode from the func latencies and the
+offsets at the two roots, and reads 0.331 ns in func, 0.338 ns in shift
+and 0.341 ns in capture. The two joining cells at ss, with the scan input
+against the functional one, are listed below.
+
+=====================  ================  ==================================  ================
+Joining cell           Scan input        Delay cells                         Remaining
+=====================  ================  ==================================  ================
+u_core_clock.u_output  0.004 ns later    none                                0.004 ns later
+u_axi_clock (mux2_4)   0.069 ns later    clkbuf_16 on A0, clkbuf_1 on A1     0.010 ns later
+=====================  ================  ==================================  ================
+
+5.4 Figures
+===========
+
+The routed design before the ECO (``make clock-report CLOCK_STAGE=5_views``)
+gives the figures below at ss. Skew is within each domain, SRAMs included,
+and the pair is the worst clk_core and clk_axi register pair. The limits
+are 4.5 ns, 0.7 ns and 0.7 ns. The clock-pin slew is that of sign-off's
+clock check on the same design, the worst of 13,640 pins at tt, against
+150 ps.
+
+==========================  ==========  ==========  ==========
+Figure                      func        shift       capture
+==========================  ==========  ==========  ==========
+Insertion clk_core (ns)     4.090       4.082       4.090
+Insertion clk_pb (ns)       4.263       4.237       4.263
+Insertion clk_axi (ns)      4.042       4.062       4.062
+Skew clk_core (ns)          0.395       0.395       0.395
+Skew clk_pb (ns)            0.320       0.320       0.320
+Skew clk_axi (ns)           0.278       0.278       0.278
+clk_core/clk_axi pair (ns)  0.348       0.375       0.367
+Clock-pin slew at tt (ps)   114.7       114.7       114.7
+==========================  ==========  ==========  ==========
+
+The insertion delay at ss along the latest clk_pb path of the same design
+is listed below.
 
 =====================================================  ==========
 Stage                                                  Delay (ns)
 =====================================================  ==========
-Port and pin buffer                                    0.37
+Port and pin buffer                                    0.36
 Controller gate and OR                                 0.54
-Express line, three stages                             1.20
-Hub                                                    0.74
-Tap                                                    0.64
-Clock gate                                             0.52
-Total at that register                                 4.00
-Latest sink of clk_pb                                  4.18
+Express line, four stages                              1.44
+Last stage, with its delay cell between two inverters  0.91
+Tap                                                    0.51
+Cluster buffer                                         0.51
+Total at the latest sink of clk_pb                     4.26
 Limit                                                  4.5
 =====================================================  ==========
 

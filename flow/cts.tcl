@@ -18,6 +18,7 @@ set row_height     [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set control_region [$block findRegion control]
 set trunk_cells {}
 set trunk_nets  {}
+set leaf_cells  {}
 
 # ============================================================================
 # Pin buffers
@@ -80,14 +81,29 @@ set cluster_cell  sky130_fd_sc_hd__clkbuf_4
 set cluster_sinks 10
 set cluster_span  120.0
 
+# Cluster load estimate in pF, pins and wire by half-perimeter
+set sink_load     0.0017
+set wire_load     0.00025
+set cluster_load  0.030
+
+# The largest gate (sdlclkp_4) cannot be sized up, so clusters are split by
+# load. Routed gates within 30 fF by this estimate gave 121 ps at most at
+# tt, and those over 40 fF up to 206 ps.
+proc cluster_estimate {count width height} {
+    return [expr {$count * $::sink_load + ($width + $height) * $::wire_load}]
+}
+
 # Sinks {x y pin} split by halves of their bounding box until each group
-# has at most size sinks and spans at most span microns.
+# has at most size sinks, spans at most span microns and stays within the
+# cluster load.
 proc split_by_location {items size span} {
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $items] <= $size && max($width, $height) <= $span || [llength $items] < 2} {
+    set load [cluster_estimate [llength $items] $width $height]
+    if {[llength $items] <= $size && max($width, $height) <= $span && $load <= $::cluster_load ||
+        [llength $items] < 2} {
         return [list $items]
     }
     set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
@@ -171,13 +187,17 @@ foreach {clock root} [list clk_core $core_root clk_pb $pb_root clk_axi $axi_root
 
     set parts [split_by_location [located $registers] $cluster_sinks $cluster_span]
     foreach part $parts {
-        insert_buffer -buffer_cell $cluster_cell -load_pins [get_pins [lmap item $part {lindex $item 2}]] \
-            -location [centre $part] -buffer_name ${clock}_cluster -net_name ${clock}_cluster_net
+        set pins [get_pins [lmap item $part {lindex $item 2}]]
+        set buffer [insert_buffer -buffer_cell $cluster_cell -load_pins $pins -location [centre $part] \
+                        -buffer_name ${clock}_cluster -net_name ${clock}_cluster_net]
+        lappend leaf_cells [get_name $buffer]
     }
     foreach item [located $macros] {
         lassign $item x y pin
-        insert_buffer -buffer_cell $cluster_cell -load_pins [get_pins $pin] -location [list [expr {$x - 8.0}] $y] \
-            -buffer_name ${clock}_macro -net_name ${clock}_macro_net
+        set buffer [insert_buffer -buffer_cell $cluster_cell -load_pins [get_pins $pin] \
+                        -location [list [expr {$x - 8.0}] $y] \
+                        -buffer_name ${clock}_macro -net_name ${clock}_macro_net]
+        lappend leaf_cells [get_name $buffer]
     }
     puts "clusters $clock: $gates gates, [llength $parts] register clusters, [llength $macros] SRAMs,\
           [llength [input_loads $root]] drivers"
@@ -415,84 +435,167 @@ proc median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# Worst slew at the sinks of a cell
+proc sink_slew {inst} {
+    set worst 0.0
+    foreach net [output_nets $inst] {
+        foreach iterm [input_loads $net] {
+            set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
+        }
+    }
+    return $worst
+}
+
 # Each buffer takes the size whose measure at the slow corner comes
-# nearest the target. A size change leaves the wires as they are, so the
-# estimates stand.
-proc size_to_target {insts sizes measure target} {
+# nearest the target, among the sizes that keep its sinks within the slew
+# limit, or else the size with the sharpest edge. A size change leaves the
+# wires as they are, so the estimates stand. Returns the buffers left over
+# the limit.
+proc size_to_target {insts sizes measure target {slew_limit inf}} {
+    set over 0
     foreach inst $insts {
         set best [[$inst getMaster] getName]
         set best_error [expr {abs([{*}$measure $inst] - $target)}]
-        if {$best_error < 0.02} {
+        set best_slew [sink_slew $inst]
+        if {$best_error < 0.02 && $best_slew <= $slew_limit} {
             continue
         }
         foreach size $sizes {
             replace_cell $inst $size
             set error [expr {abs([{*}$measure $inst] - $target)}]
-            if {$error < $best_error} {
+            set slew [sink_slew $inst]
+            set better [expr {$slew <= $slew_limit ? $best_slew > $slew_limit || $error < $best_error
+                                                   : $best_slew > $slew_limit && $slew < $best_slew}]
+            if {$better} {
                 set best $size
                 set best_error $error
+                set best_slew $slew
             }
         }
         replace_cell $inst $best
+        if {$best_slew > $slew_limit} {
+            incr over
+        }
     }
+    return $over
 }
 
+# The tree is timed at ss only. Routed clock pins see 1.6 to 1.7 times
+# their tt slew there, so 0.19 ns keeps them near 120 ps at tt.
+set leaf_slew 0.19
+
 # Cluster buffers are sized to the median delay of the clock gates beside
-# them, so that every cluster adds about the same delay to its tap.
+# them, so that every cluster adds about the same delay to its tap, within
+# the leaf slew.
 foreach {clock tap_nets} [list clk_core $core_taps clk_pb $pb_taps clk_axi $axi_taps] {
     set buffers {}
+    set gates {}
     set gate_delays {}
     foreach net $tap_nets {
         foreach iterm [input_loads [$block findNet $net]] {
             set inst [$iterm getInst]
             if {[regexp $gate_pattern [[$inst getMaster] getName]]} {
+                lappend gates $inst
                 lappend gate_delays [cell_delay $clock $inst]
             } else {
                 lappend buffers $inst
             }
         }
     }
-    if {![llength $gate_delays] || ![llength $buffers]} {
+    if {![llength $buffers]} {
         continue
     }
+    if {![llength $gate_delays]} {
+        set gate_delays [lmap inst $buffers {cell_delay $clock $inst}]
+    }
     set target [median $gate_delays]
-    size_to_target $buffers $cluster_sizes [list cell_delay $clock] $target
-    puts "sizes $clock: [llength $buffers] cluster buffers to [format %.3f $target] ns"
+    set over [size_to_target $buffers $cluster_sizes [list cell_delay $clock] $target $leaf_slew]
+    set gate_slews [lmap inst $gates {sink_slew $inst}]
+    set gates_over 0
+    foreach slew $gate_slews {
+        if {$slew > $leaf_slew} {
+            incr gates_over
+        }
+    }
+    set worst [tcl::mathfunc::max 0.0 {*}$gate_slews {*}[lmap inst $buffers {sink_slew $inst}]]
+    puts "sizes $clock: [llength $buffers] cluster buffers to [format %.3f $target] ns, $over buffers and\
+          $gates_over gates over [format %.2f $leaf_slew] ns, worst sink slew [format %.3f $worst] ns"
 }
 
 # ============================================================================
-# Hub delays, tap sizes and clk_axi root delay
+# Hub delays, tap sizes, controllers and clk_axi root delay
 # ============================================================================
 
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2
     sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s15_2
-    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkbuf_2
 }
-set balance_tolerance 0.1
+set balance_tolerance 0.02
 
-# Delay cells go in front of the given pins until the mean latency of the
-# sinks at the slow corner is within the tolerance of the target. A cell
-# that overshoots is swapped for the next smaller one. Returns the mean
-# reached.
-proc pad_to_target {pins sinks clock target name} {
-    global delay_cells balance_tolerance
+# Delay cell in front of the given pins
+proc add_delay {pins name} {
     set first [[ord::get_db_block] findITerm [lindex $pins 0]]
     set location [lmap value [iterm_location $first] {um $value}]
-    set reached [mean [dict values [sink_latencies $sinks $clock slow]]]
-    for {set index 0} {$index < 16 && $target - $reached >= $balance_tolerance} {incr index} {
-        set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pins] \
-                        -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net]
-        lappend ::trunk_cells [get_name $buffer]
-        foreach cell $delay_cells {
-            replace_cell $buffer $cell
-            estimate_parasitics -global_routing
-            set reached [mean [dict values [sink_latencies $sinks $clock slow]]]
-            if {$reached - $target < $balance_tolerance} {
-                break
+    set buffer [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins [get_pins $pins] \
+                    -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net]
+    lappend ::trunk_cells [get_name $buffer]
+    estimate_parasitics -global_routing
+    return $buffer
+}
+
+# Delay cells sized together, every combination, to bring the measure
+# nearest zero. Returns the measure reached.
+proc size_delays {buffers measure} {
+    set best {}
+    set best_value ""
+    set combinations {{}}
+    foreach buffer $buffers {
+        set longer {}
+        foreach combination $combinations {
+            foreach cell $::delay_cells {
+                lappend longer [concat $combination [list $cell]]
             }
+        }
+        set combinations $longer
+    }
+    foreach combination $combinations {
+        foreach buffer $buffers cell $combination {
+            replace_cell $buffer $cell
+        }
+        set value [{*}$measure]
+        if {$best_value eq "" || abs($value) < abs($best_value)} {
+            set best $combination
+            set best_value $value
+        }
+    }
+    foreach buffer $buffers cell $best {
+        replace_cell $buffer $cell
+    }
+    return [{*}$measure]
+}
+
+# Delay cells go in front of the given pins until the measure, the lead of
+# their side in ns, is within the tolerance. Each new cell is sized with
+# the one before it, so that the last two settle the remainder in steps
+# finer than one cell. Returns the measure reached.
+proc pad_to_zero {pins measure name} {
+    set reached [{*}$measure]
+    if {$reached <= $::balance_tolerance} {
+        return $reached
+    }
+    set buffers {}
+    for {set index 0} {$index < 16 && abs($reached) > $::balance_tolerance} {incr index} {
+        lappend buffers [add_delay $pins $name]
+        set before $reached
+        set reached [size_delays [lrange $buffers end-1 end] $measure]
+        if {$reached < 0 && abs($reached) >= abs($before)} {
+            break
         }
     }
     return $reached
@@ -597,18 +700,132 @@ proc balance_hubs {clock hub_nets} {
     }
 }
 
-# The clk_axi tree is short, so its delay goes in at its root until its mean
-# insertion matches that of clk_core. Run again after any change to the
-# clk_core trunk.
-proc match_axi_root {core_root axi_root} {
-    set core_mean [mean [dict values [sink_latencies [lindex [clock_walk $core_root] 1] clk_core slow]]]
-    set root_loads [lmap iterm [input_loads $axi_root] {iterm_name $iterm}]
-    set reached [pad_to_target $root_loads [lindex [clock_walk $axi_root] 1] clk_axi $core_mean clk_axi_root]
-    puts "clk_axi root: clk_core mean [format %.3f $core_mean] ns, clk_axi mean [format %.3f $reached] ns"
+# ----------------------------------------------------------------------------
+# Clock controllers and clk_axi root
+# ----------------------------------------------------------------------------
+
+# Scan paths are timed by a probe clock on scan_clk. scan_en is released
+# with test_mode and scan_clk, because the timer holds a gate whose enable
+# is constant at a constant output.
+set probe_ports {test_mode scan_en scan_clk}
+
+proc probe_scan_clock {} {
+    unset_case_analysis [get_ports $::probe_ports]
+    create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
+    set_propagated_clock [get_clocks scan_probe]
 }
 
-balance_hubs clk_core $core_hubs
-balance_hubs clk_pb $pb_hubs
+proc remove_scan_probe {} {
+    delete_clock [get_clocks scan_probe]
+    set_case_analysis 0 [get_ports $::probe_ports]
+}
+
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [iterm_name $iterm]
+        }
+    }
+}
+
+proc arrival_gap {pin early_clock late_clock} {
+    return [expr {[late_arrival $pin $late_clock] - [late_arrival $pin $early_clock]}]
+}
+
+# The cell that drives a clock root (a controller's output OR, the clk_axi
+# mux) takes the functional clock on one input and scan_clk on another. In
+# capture clk_core comes through its functional input and clk_axi through
+# its scan input, so both inputs must reach the root at the same time. The
+# early input gets delay cells. Below one cell's delay (0.17 ns at ss) the
+# late input takes one as well, and the two are sized to the difference.
+proc balance_controller {clock root name} {
+    set root_pin [driver_pin $root]
+    set inst [[[ord::get_db_block] findITerm $root_pin] getInst]
+    set sides {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach arrival [pin_arrivals [iterm_name $iterm] slow] {
+            dict set sides [lindex $arrival 0] [iterm_name $iterm]
+        }
+    }
+    set functional_pin [dict get $sides $clock]
+    set scan_pin [dict get $sides scan_probe]
+
+    set before [arrival_gap $root_pin scan_probe $clock]
+    if {abs($before) <= $::balance_tolerance} {
+        puts "controller $clock: functional input [format %+.3f $before] ns on scan_clk at $root_pin"
+        return
+    }
+    if {$before > 0} {
+        lassign [list $scan_pin scan_probe $functional_pin $clock] early_pin early_clock late_pin late_clock
+    } else {
+        lassign [list $functional_pin $clock $scan_pin scan_probe] early_pin early_clock late_pin late_clock
+    }
+    set measure [list arrival_gap $root_pin $early_clock $late_clock]
+    set early [add_delay $early_pin ${name}_early]
+    set after [size_delays [list $early] $measure]
+    if {$after < -$::balance_tolerance} {
+        set late [add_delay $late_pin ${name}_late]
+        set after [size_delays [list $early $late] $measure]
+    } elseif {$after > $::balance_tolerance} {
+        set after [pad_to_zero $early_pin $measure ${name}_early]
+    }
+    puts "controller $clock: functional input [format %+.3f $before] ns on scan_clk at $root_pin,\
+          [format %+.3f [expr {$before > 0 ? $after : -$after}]] ns after delay cells"
+}
+
+# Midpoint of the sink latencies at ss
+proc latency_middle {sinks clock} {
+    set latencies [dict values [sink_latencies $sinks $clock slow]]
+    return [expr {([tcl::mathfunc::max {*}$latencies] + [tcl::mathfunc::min {*}$latencies]) / 2}]
+}
+
+# Worst sink pair of two clocks, the second shifted by offset
+proc family_pair {core_latencies axi_latencies offset} {
+    set core_high [tcl::mathfunc::max {*}$core_latencies]
+    set core_low  [tcl::mathfunc::min {*}$core_latencies]
+    set axi_high  [expr {[tcl::mathfunc::max {*}$axi_latencies] + $offset}]
+    set axi_low   [expr {[tcl::mathfunc::min {*}$axi_latencies] + $offset}]
+    return [expr {max($core_high - $axi_low, $axi_high - $core_low)}]
+}
+
+# The clk_axi tree is short, so its delay goes in at its root. The worst
+# register pair of the family is least where the midpoints of the two
+# clocks' sink latencies meet. The delay is judged at the output of the
+# first clk_axi trunk cell, which stays a fixed time ahead of its sinks.
+proc match_axi_root {core_root axi_root} {
+    set core_sinks [lindex [clock_walk $core_root] 1]
+    set axi_sinks  [lindex [clock_walk $axi_root] 1]
+    set core_middle [latency_middle $core_sinks clk_core]
+    set root_loads [lmap iterm [input_loads $axi_root] {iterm_name $iterm}]
+    set first [[[[ord::get_db_block] findITerm [lindex $root_loads 0]] getInst] getName]
+    set first_pin $first/[lindex [output_pins [[ord::get_db_block] findInst $first]] 0]
+    set behind [expr {[latency_middle $axi_sinks clk_axi] - [late_arrival $first_pin clk_axi]}]
+    set measure [list apply {{pin behind target} {
+        expr {$target - [late_arrival $pin clk_axi] - $behind}
+    }} $first_pin $behind $core_middle]
+    pad_to_zero $root_loads $measure clk_axi_root
+    set axi_middle [latency_middle $axi_sinks clk_axi]
+    puts "clk_axi root: clk_core midpoint [format %.3f $core_middle] ns, clk_axi midpoint\
+          [format %.3f $axi_middle] ns"
+}
+
+# Worst clk_core and clk_axi pair in each mode, from func latencies and
+# the scan inputs' offsets at the two roots
+proc report_family {core_root axi_root} {
+    set core_latencies [dict values [sink_latencies [lindex [clock_walk $core_root] 1] clk_core slow]]
+    set axi_latencies  [dict values [sink_latencies [lindex [clock_walk $axi_root] 1] clk_axi slow]]
+    probe_scan_clock
+    set core_offset [arrival_gap [driver_pin $core_root] clk_core scan_probe]
+    set axi_offset  [arrival_gap [driver_pin $axi_root] clk_axi scan_probe]
+    remove_scan_probe
+    puts [format "family pair at ss: func %.3f ns, shift %.3f ns, capture %.3f ns" \
+              [family_pair $core_latencies $axi_latencies 0.0] \
+              [family_pair $core_latencies $axi_latencies [expr {$axi_offset - $core_offset}]] \
+              [family_pair $core_latencies $axi_latencies $axi_offset]]
+}
 
 set tap_sizes {
     sky130_fd_sc_hd__clkbuf_4
@@ -624,44 +841,78 @@ set tap_delay_cells {
 }
 set tap_step 0.12
 
+# A gate's delay follows the slew at its clock input more than its load.
+# Taps sized small for delay gave up to 0.43 ns at tt at the gates, whose
+# delays then spread from 0.33 to 0.63 ns at ss, so taps are held to
+# 0.25 ns at ss. They take their fastest size before the hubs are
+# balanced, so that a hub whose taps cannot be sped up sets the target.
+set tap_slew 0.25
+foreach {clock tap_nets} [list clk_core $core_taps clk_pb $pb_taps clk_axi $axi_taps] {
+    set taps [lmap net $tap_nets {$block findInst [string range $net 0 end-4]}]
+    size_to_target $taps $tap_sizes [list output_arrival $clock] 0.0 $tap_slew
+}
+
+balance_hubs clk_core $core_hubs
+balance_hubs clk_pb $pb_hubs
+
 # The hub delays come in coarse steps, so the taps of each clock are sized
-# to one output arrival, the median of all. A tap that is still a step
-# early at its slowest size gets the delay cell that brings it nearest.
+# to one output arrival, the median of all, within the tap slew. A tap
+# that is still a step early gets the delay cell that brings it nearest.
+# Each delay cell lightens its hub net, so a second pass sizes the taps and
+# delay cells again.
 foreach {clock tap_nets} [list clk_core $core_taps clk_pb $pb_taps clk_axi $axi_taps] {
     set taps [lmap net $tap_nets {$block findInst [string range $net 0 end-4]}]
     set target [median [lmap inst $taps {output_arrival $clock $inst}]]
-    size_to_target $taps $tap_sizes [list output_arrival $clock] $target
-
-    set padded 0
-    foreach inst $taps {
-        if {$target - [output_arrival $clock $inst] < $tap_step} {
-            continue
-        }
-        set name [$inst getName]
-        set location [lmap value [iterm_location [$inst findITerm A]] {um $value}]
-        set buffer [insert_buffer -buffer_cell [lindex $tap_delay_cells 0] -load_pins [get_pins $name/A] \
-                        -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net]
-        lappend trunk_cells [get_name $buffer]
-        estimate_parasitics -global_routing
-        set best ""
-        foreach cell $tap_delay_cells {
-            replace_cell $buffer $cell
-            set error [expr {abs([output_arrival $clock $inst] - $target)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $cell
-                set best_error $error
+    set delays {}
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set over [size_to_target $taps $tap_sizes [list output_arrival $clock] $target $tap_slew]
+        foreach inst $taps {
+            set name [$inst getName]
+            if {[dict exists $delays $name]} {
+                set buffer [dict get $delays $name]
+            } elseif {$target - [output_arrival $clock $inst] >= $tap_step} {
+                set location [lmap value [iterm_location [$inst findITerm A]] {um $value}]
+                set buffer [insert_buffer -buffer_cell [lindex $tap_delay_cells 0] -load_pins [get_pins $name/A] \
+                                -location $location -buffer_name ${name}_delay \
+                                -net_name ${name}_delay_net]
+                lappend trunk_cells [get_name $buffer]
+                dict set delays $name $buffer
+                estimate_parasitics -global_routing
+            } else {
+                continue
             }
+            set best ""
+            foreach cell $tap_delay_cells {
+                replace_cell $buffer $cell
+                set error [expr {abs([output_arrival $clock $inst] - $target)}]
+                if {$best eq "" || $error < $best_error} {
+                    set best $cell
+                    set best_error $error
+                }
+            }
+            replace_cell $buffer $best
         }
-        replace_cell $buffer $best
-        incr padded
     }
-    puts "sizes $clock: [llength $taps] taps to an arrival of [format %.3f $target] ns, $padded with a delay cell"
+    set arrivals [lmap inst $taps {output_arrival $clock $inst}]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest   [tcl::mathfunc::max {*}$arrivals]
+    puts "sizes $clock: [llength $taps] taps to an arrival of [format %.3f $target] ns, [dict size $delays] with\
+          a delay cell, $over over [format %.2f $tap_slew] ns, arrivals [format %.3f $earliest] to\
+          [format %.3f $latest] ns"
 }
-match_axi_root $core_root $axi_root
 
-# Repair must leave the designed trunks and delays as they are
+# Controller inputs and clk_axi root, after the last change to either tree
+probe_scan_clock
+balance_controller clk_core $core_root clk_core_controller
+balance_controller clk_axi $axi_root clk_axi_controller
+remove_scan_probe
+match_axi_root $core_root $axi_root
+report_family $core_root $axi_root
+
+# Repair must leave the designed trunks, delays and leaf sizes as they are
 hold_in_control_region
 set_dont_touch $trunk_cells
+set_dont_touch $leaf_cells
 set_dont_touch $trunk_nets
 detailed_placement
 
