@@ -46,3 +46,22 @@ ppm-long: cases-long
 	    fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Protection demodulator against the model
+# ----------------------------------------------------------------------------
+
+DEMOD_EXACT_DIR := $(BUILD)/demod_exact
+DEMOD_EXACT_RTL := clock_gate protection_demod seed_loader front_end farrow_evaluator \
+                   elastic_buffer equalizer carrier_recovery sine_table
+
+.PHONY: demod-exact
+
+# The demodulator alone, traced in every cycle and compared with the model's
+# soft symbols, metric, lock flag and loop state
+demod-exact:
+	mkdir -p $(DEMOD_EXACT_DIR)
+	printf '%s\n' $(BENCH_MODELS) $(DEMOD_EXACT_RTL:%=rtl/%.sv) tests/demod_exact_tb.sv \
+	    > $(DEMOD_EXACT_DIR)/files.f
+	python3 tests/demod_exact.py --out $(DEMOD_EXACT_DIR) \
+	    --sim "$(call sim_run,$(DEMOD_EXACT_DIR)/files.f,demod_exact_tb)"

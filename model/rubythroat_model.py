@@ -1,7 +1,7 @@
 # =============================================================================
-# rubythroat_model.py  Reference model of the clk_core datapath and selector
+# rubythroat_model.py  Reference model of datapath, selector and demodulator
 # =============================================================================
-"""Symbol-level reference model of rubythroat_bsc.
+"""Reference model of rubythroat_bsc.
 
 Bit-accurate, from the specification and the interface specification:
 
@@ -13,24 +13,25 @@ Bit-accurate, from the specification and the interface specification:
   loss or repeat while fec_ready keeps its rule, frames paired by their
   starts, frame k taken on the sums over frame k-1 with ties kept (7.3 to 7.6),
 * the record, bank, valid-bit and switch rules of the shadow state manager,
-  the switch outcomes and the seed stream (3.4, 3.5, 5).
+  the switch outcomes and the seed stream (3.4, 3.5, 5),
+* the protection demodulator, cycle by cycle from a restart: soft symbols,
+  symbol error metric, lock flag and loop state (demodulator specification,
+  sections 2 to 6), given the cycle of the restart and of every sample.
 
-Checked only by decisions: the protection demodulator. Its samples are made
-here from the same payload, with differential delay, carrier phase and
-frequency offset, noise and a clk_pb offset in ppm. The testbench takes the
-transmitted points, which every protection symbol must slice to once the
-correlator has corrected its rotation, and an estimate of its metric from
-the noise at the symbol instants. ProtectionDemod follows the demodulator
-arithmetic (demodulator specification, section 2) with the nominal loop
-delays instead of the pipeline's, so its soft symbols are close to the
-design's but not equal. It predicts lock and decisions and the level of the
-error metric, not the cycle of lock, because the seed reaches clk_pb at a
-time that depends on the crossing.
+The protection samples are made here from the same payload, with
+differential delay, carrier phase and frequency offset, noise and a clk_pb
+offset in ppm. The testbench also takes the transmitted points, which every
+protection symbol must slice to once the correlator has corrected its
+rotation, and an estimate of its metric from the noise at the symbol
+instants.
 
-The model is symbol-level, not cycle-level. Where an event on a cycle (a
-reset, a switch, an overflow) starts a new segment of the output stream,
-the testbench finds the segment's first symbol from its own drivers.
+Apart from the protection demodulator the model is symbol-level. Where an
+event on a cycle (a reset, a switch, an overflow) starts a new segment of
+the output stream, the testbench finds the segment's first symbol from its
+own drivers.
 """
+
+from collections import namedtuple
 
 import numpy as np
 
@@ -530,12 +531,17 @@ def expected_metric(mod_order, sigma, rng, count=20000):
 
 
 # -----------------------------------------------------------------------------
-# Protection demodulator, decision level
+# Protection demodulator, cycle by cycle
 # -----------------------------------------------------------------------------
 
 def _sat(value, bits):
     top = (1 << (bits - 1)) - 1
     return max(-top - 1, min(top, value))
+
+
+def _wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
 
 
 def _clamp(value, low, high):
@@ -553,6 +559,15 @@ SINE_TABLE = _sine_table()
 # counts, by MOD_ORDER
 OUTER_LIMIT = (0, 3510, 4200, 5148)
 
+ONE_SAMPLE = 1 << 32
+START_OFFSET = 4 << 32
+TIMING_FREQ_LOW = 0x20000000
+UPDATE_DELAY = 12
+AVERAGE_START = 127 * 64
+LOCK_ENTER = 16 * 64
+LOCK_EXIT = 24 * 64
+RESET_LOOP_WORDS = (0x40000000, 0, 0, 0x1000)
+
 
 def phasor(phase):
     index = (phase >> 22) & 0xFF
@@ -561,182 +576,10 @@ def phasor(phase):
     return ((high, low), (-low, high), (-high, -low), (low, -high))[quadrant]
 
 
-class ProtectionDemod:
-    """The demodulator arithmetic, one sample at a time.
-
-    Every operation follows the demodulator specification, section 2. The
-    loop delays are the nominal ones (carrier correction three symbols late,
-    timing correction on the next sample, tap update twelve symbols late), so
-    the soft symbols are close to the design's but not bit-equal. Use it for
-    lock, decisions and metric levels.
-    """
-
-    def __init__(self, eq_taps, mod_order, seed_words, loop_gains=0x8AA4C6,
-                 agc_target=0x400, track=True):
-        self.taps_count = eq_taps
-        self.mod_order = mod_order
-        self.bits = AXIS_BITS[mod_order]
-        shifts = [(loop_gains >> (4 * k)) & 0xF for k in range(6)]
-        (self.timing_kp, self.timing_ki, self.carrier_kp, self.carrier_ki,
-         self.lms_mu, self.agc_mu) = shifts
-        self.agc_target = agc_target
-        self.track = track
-        taps = seed_words[:eq_taps]
-        loop = seed_words[eq_taps:eq_taps + 4]
-        self.acc = []
-        for word in taps:
-            i = wrap16(word >> 16)
-            q = wrap16(word)
-            self.acc.append([i << 8, q << 8])
-        self.W = loop[0] & 0xFFFFFFFF
-        self.a = (3 << 32) + (loop[1] & 0xFFFFFFFF)
-        self.F = wrap32(loop[2])
-        self.G = (loop[3] & 0xFFFF) << 16
-        self.P = 0
-        self.window = [(0, 0)] * 4
-        self.pending_mu = []
-        self.pending_t = 0
-        self.label = 0
-        self.midpoint = None
-        self.previous_on_time = None
-        self.line = [(0, 0)] * (2 * 11 + eq_taps)
-        self.history = []
-        self.phases = [0, 0, 0]
-        self.errors = []
-        self.symbols = 0
-        self.average = 127 * 64
-        self.below = 0
-        self.lock = False
-        self.output = []
-
-    def _interpolate(self, mu):
-        m = (mu >> 20) & 0xFFF
-        p0, p1, p2, p3 = self.window
-        result = []
-        for axis in range(2):
-            a0, a1, a2, a3 = p0[axis], p1[axis], p2[axis], p3[axis]
-            c0 = 2 * a1
-            c1 = a2 - a0
-            c2 = 2 * a0 - 5 * a1 + 4 * a2 - a3
-            c3 = -a0 + 3 * a1 - 3 * a2 + a3
-            h2 = ((c3 * m) >> 12) + c2
-            h1 = ((h2 * m) >> 12) + c1
-            h0 = ((h1 * m) >> 12) + c0
-            result.append(_sat((h0 + 1) >> 1, 12))
-        return tuple(result)
-
-    def sample(self, word):
-        s_i, s_q = unpack(word)
-        gain = self.G >> 16
-        x = (_sat((s_i * gain + 4096) >> 13, 12),
-             _sat((s_q * gain + 4096) >> 13, 12))
-        self.window = self.window[1:] + [x]
-        for mu in self.pending_mu:
-            self._interpolant(self._interpolate(mu))
-        self.pending_mu = []
-        a0 = self.a + self.pending_t - (1 << 32)
-        self.pending_t = 0
-        w = 4 * self.W
-        if a0 < (1 << 32):
-            self.pending_mu.append(max(a0, 0))
-            a1 = a0 + w
-            if a1 < (1 << 32):
-                self.pending_mu.append(max(a1, 0))
-                self.a = a1 + w
-            else:
-                self.a = a1
-        else:
-            self.a = a0
-
-    def _interpolant(self, v):
-        if self.label == 0:
-            self.midpoint = v
-            self.label = 1
-            return
-        self.label = 0
-        if self.previous_on_time is not None and self.midpoint is not None:
-            u = self.midpoint
-            prior = self.previous_on_time
-            eg = (prior[0] - v[0]) * u[0] + (prior[1] - v[1]) * u[1]
-            et = _sat(eg >> 8, 16) if self.track else 0
-            if self.timing_kp != 15:
-                self.pending_t = _clamp((et << 21) >> self.timing_kp,
-                                        -(1 << 32), 1 << 32)
-            if self.timing_ki != 15:
-                self.W = _clamp(self.W + ((et << 17) >> self.timing_ki),
-                                0x20000000, 0xFFFFFFFF)
-        if self.track and self.agc_mu != 15:
-            level = abs(v[0]) + abs(v[1])
-            self.G = _clamp(self.G + (((self.agc_target - level) << 16)
-                                      >> self.agc_mu), 0, (1 << 32) - 1)
-        self.previous_on_time = v
-        self._symbol(self.midpoint, v)
-
-    def _symbol(self, midpoint, on_time):
-        self.line = [on_time, midpoint] + self.line[:-2]
-        taps = [(acc[0] >> 8, acc[1] >> 8) for acc in self.acc]
-        sum_i = sum(w[0] * r[0] - w[1] * r[1] for w, r in zip(taps, self.line))
-        sum_q = sum(w[0] * r[1] + w[1] * r[0] for w, r in zip(taps, self.line))
-        y = (_sat((sum_i + (1 << 13)) >> 14, 12),
-             _sat((sum_q + (1 << 13)) >> 14, 12))
-        c, s = phasor(self.phases[0])
-        z = (_sat((y[0] * c + y[1] * s + 1024) >> 11, 12),
-             _sat((y[1] * c - y[0] * s + 1024) >> 11, 12))
-        b = self.bits
-        t = (z[0] >> (12 - b), z[1] >> (12 - b))
-        d = (t[0] * (1 << (12 - b)) + (1 << (11 - b)),
-             t[1] * (1 << (12 - b)) + (1 << (11 - b)))
-        m = (2 * t[0] + 1, 2 * t[1] + 1)
-        acquiring = self.average >= 24 * 64
-        if acquiring:
-            coarse = [(value ^ (value >> 11)) >> 4 for value in y]
-            outer = (coarse[0] ** 2 + coarse[1] ** 2
-                     >= OUTER_LIMIT[self.mod_order])
-            m = (1 if z[0] >= 0 else -1, 1 if z[1] >= 0 else -1)
-            ep = _sat((z[1] * m[0] - z[0] * m[1]) << (b - 1), 16)
-            if not outer:
-                ep = 0
-        else:
-            ep = _sat((z[1] * m[0] - z[0] * m[1]) >> (b - 1), 16)
-        err = min(127, (abs(d[0] - z[0]) + abs(d[1] - z[1])) >> (5 - b))
-        if not self.track:
-            ep = 0
-        if self.carrier_ki != 15 and not acquiring:
-            new_f = _sat(self.F + ((ep << 16) >> self.carrier_ki), 32)
-        else:
-            new_f = self.F
-        step = (ep << 16) >> self.carrier_kp if self.carrier_kp != 15 else 0
-        self.P = (self.P + self.F + step) & 0xFFFFFFFF
-        self.F = new_f
-        self.phases = self.phases[1:] + [self.P]
-
-        e8 = [_sat((d[k] - z[k] + (1 << (4 - b))) >> (5 - b), 8)
-              for k in range(2)]
-        er_i = (e8[0] * c - e8[1] * s + 2048) >> 12
-        er_q = (e8[1] * c + e8[0] * s + 2048) >> 12
-        self.errors.append((quantize_error(er_i), quantize_error(er_q),
-                            list(self.line)))
-        if len(self.errors) > 12:
-            q_i, q_q, line = self.errors.pop(0)
-            if self.track and self.lms_mu != 15 and self.symbols >= 12:
-                for k, acc in enumerate(self.acc):
-                    r = line[k]
-                    s_i = (r[0] << 8) >> self.lms_mu
-                    s_q = (r[1] << 8) >> self.lms_mu
-                    acc[0] = _sat(acc[0] + q_i * s_i + q_q * s_q, 24)
-                    acc[1] = _sat(acc[1] + q_q * s_i - q_i * s_q, 24)
-        self.symbols += 1
-
-        self.average = self.average + err - (self.average >> 6)
-        if self.average < 16 * 64:
-            self.below += 1
-            if self.below >= 256:
-                self.lock = True
-        else:
-            self.below = 0
-        if self.average >= 24 * 64:
-            self.lock = False
-        self.output.append((pack(*z), err, self.lock))
+def reset_seed(eq_taps):
+    """Tap and loop words of the state after a reset: the unity filter."""
+    taps = [(0x4000 << 16) if k == eq_taps // 2 else 0 for k in range(eq_taps)]
+    return taps + list(RESET_LOOP_WORDS)
 
 
 def wrap16(value):
@@ -752,13 +595,564 @@ def wrap32(value):
 def quantize_error(value):
     if abs(value) < 2:
         return 0
-    power = min(3, int(np.floor(np.log2(abs(value)))) - 1)
+    power = min(3, abs(value).bit_length() - 2)
     return (1 << power) if value > 0 else -(1 << power)
 
 
-def demodulate(samples, eq_taps, mod_order, seed_words, start=0, **options):
-    """Soft symbols, errors and lock flags from sample start onwards."""
+def interpolate(window, mu):
+    """Cubic Farrow interpolant between window[1] and window[2]."""
+    p0, p1, p2, p3 = window
+    result = []
+    for axis in range(2):
+        a0, a1, a2, a3 = p0[axis], p1[axis], p2[axis], p3[axis]
+        c1 = a2 - a0
+        c2 = 2 * a0 - 5 * a1 + 4 * a2 - a3
+        c3 = -a0 + 3 * a1 - 3 * a2 + a3
+        h2 = ((c3 * mu) >> 12) + c2
+        h1 = ((h2 * mu) >> 12) + c1
+        h0 = ((h1 * mu) >> 12) + 2 * a1
+        result.append(_sat((h0 + 1) >> 1, 12))
+    return tuple(result)
+
+
+# One protection symbol and the state after the edge that puts it out. cycle
+# counts edges from the one that takes sample 0, z is the soft symbol (I in
+# bits 23:12), err the symbol error metric and lock the carrier_lock bit of
+# symbol_word. The tap words have I in bits 31:16.
+Symbol = namedtuple("Symbol", ["cycle", "z", "err", "lock", "timing_freq",
+                               "carrier_freq", "agc_gain", "taps"])
+
+
+class ProtectionDemod:
+    """The protection demodulator, one clk_pb cycle at a time.
+
+    The arithmetic is that of the demodulator specification, section 2, and
+    every register of the loops is loaded in the cycle that the pipeline
+    gives, so the soft symbols, the metric, the lock flag and the loop state
+    match the design bit for bit. The object starts in the state that a
+    restart leaves (after the edge at which load or the reset's restart
+    acts). Each clock() is one edge: the first takes sample 0.
+
+    Loop gains, AGC target, MOD_ORDER and track are the registered settings
+    and may be changed between edges.
+    """
+
+    def __init__(self, eq_taps, mod_order, seed_words=None,
+                 loop_gains=0x8AA4C6, agc_target=0x400, track=True):
+        if seed_words is None:
+            seed_words = reset_seed(eq_taps)
+        self.eq_taps = eq_taps
+        self.mod_order = mod_order
+        self.loop_gains = loop_gains
+        self.agc_target = agc_target
+        self.track = track
+        self.cycle = -1
+        self.output = []
+
+        taps = seed_words[:eq_taps]
+        loop = seed_words[eq_taps:eq_taps + LOOP_WORDS]
+        self.acc_i = [wrap16(word >> 16) << 8 for word in taps]
+        self.acc_q = [wrap16(word) << 8 for word in taps]
+        self.W = max(loop[0] & 0xFFFFFFFF, TIMING_FREQ_LOW)
+        self.position = START_OFFSET + (loop[1] & 0xFFFFFFFF)
+        self.F = wrap32(loop[2])
+        self.G = (loop[3] & 0xFFFF) << 16
+        self.P = 0
+
+        # Input registers
+        self.run = True
+        self.restarted = True
+        self.sample_word = 0
+        self.sample_valid = False
+
+        # AGC and NCO
+        self.agc_product = (0, 0)
+        self.agc_product_valid = False
+        self.agc_out = (0, 0)
+        self.agc_out_valid = False
+        self.step_less_one = 4 * self.W - ONE_SAMPLE
+        self.double_step_less_one = 8 * self.W - ONE_SAMPLE
+        self.correction = 0
+        self.correction_valid = False
+        self.parity = 0
+        self.window = [(0, 0)] * 4
+        self.nco_valid_first = False
+        self.nco_valid_second = False
+        self.nco_on_time = 0
+        self.nco_mu_first = 0
+        self.nco_mu_second = 0
+        self.coefficient_valid_first = False
+        self.coefficient_valid_second = False
+        self.coefficient_on_time = 0
+        self.coefficient_first = (0, 0)
+        self.coefficient_second = (0, 0)
+        # Horner pipelines: (valid, on time, interpolant) per stage
+        self.evaluators = [[(False, 0, (0, 0))] * 6, [(False, 0, (0, 0))] * 6]
+
+        # Gardner detector and AGC loop
+        self.previous_valid = False
+        self.midpoint_valid = False
+        self.previous_on_time = (0, 0)
+        self.midpoint = (0, 0)
+        self.difference_valid = False
+        self.difference = 0
+        self.detector_product_valid = False
+        self.detector_product = 0
+        self.detector_valid = False
+        self.detector_error = 0
+        self.level_valid = False
+        self.level_error = 0
+
+        # Elastic buffer
+        self.held_valid = False
+        self.held_midpoint = (0, 0)
+        self.count = 0
+        self.write_pointer = 0
+        self.read_pointer = 0
+        self.took_last = False
+        self.entries = [((0, 0), (0, 0))] * 4
+
+        # Equalizer
+        raw_entries = 2 * (UPDATE_DELAY - 1)
+        self.raw = [(0, 0)] * raw_entries
+        self.scaled = [(0, 0)] * eq_taps
+        self.errors = []
+        self.symbol_count = 0
+        self.step_valid = False
+        self.step_i = [0] * eq_taps
+        self.step_q = [0] * eq_taps
+        self.line_valid = False
+        self.filter_stages = [(False, (0, 0))] * 4
+
+        # Carrier recovery
+        self.cosine, self.sine = phasor(0)
+        self.rotate_valid = False
+        self.rotate = ((0, 0), 0, 0)
+        self.derotated_valid = False
+        self.derotated = ((0, 0), 0, 0, False)
+        self.slicer_valid = False
+        self.slicer = (0, (0, 0), (0, 0), 0, 0, False, False)
+        self.phase_error_valid = False
+        self.phase_error = 0
+        self.integral_error = 0
+        self.scaled_error = ((0, 0), 0, 0)
+        self.symbol_metric = 0
+        self.back_valid = False
+        self.back = (0, 0)
+        self.error_valid = False
+        self.error_word = (0, 0)
+        self.average = AVERAGE_START
+        self.acquiring = True
+        self.lock_count = 0
+        self.carrier_lock = False
+        self.symbol_z = 0
+        self.symbol_lock = False
+
+    # -------------------------------------------------------------------------
+
+    def taps(self):
+        return [((acc_i >> 8) & 0xFFFF) << 16 | ((acc_q >> 8) & 0xFFFF)
+                for acc_i, acc_q in zip(self.acc_i, self.acc_q)]
+
+    def state(self):
+        """Status outputs after the last edge."""
+        return {"timing_freq": self.W, "carrier_freq": self.F & 0xFFFFFFFF,
+                "agc_gain": self.G >> 16, "taps": self.taps(),
+                "carrier_lock": self.carrier_lock}
+
+    def clock(self, word=None, run=True, header=False):
+        """One clk_pb edge. word is the sample at the pins (None: no valid),
+        run the pins' settings_valid and pb_enable, header the seed loader's
+        header flag in the cycle before the edge. Gives the Symbol that the
+        edge puts out, or None."""
+        self.cycle += 1
+        flush = not self.run
+        gains = self.loop_gains
+        timing_kp = gains & 0xF
+        timing_ki = (gains >> 4) & 0xF
+        carrier_kp = (gains >> 8) & 0xF
+        carrier_ki = (gains >> 12) & 0xF
+        lms_mu = (gains >> 16) & 0xF
+        agc_mu = (gains >> 20) & 0xF
+        mod_order = self.mod_order
+        bits = mod_order + 1
+        track = self.track
+
+        # Stages run from the output back to the input, so that each reads
+        # the stage before it as it stood before the edge. These registers
+        # feed stages upstream of their own and are read first.
+        cosine, sine = self.cosine, self.sine
+        acquiring = self.acquiring
+        error_valid, error_word = self.error_valid, self.error_word
+        correction_valid, correction = self.correction_valid, self.correction
+        frequency = self.W
+        gain = self.G >> 16
+
+        # Symbol output
+        symbol = None
+        symbol_valid = self.slicer_valid and not flush
+        if self.slicer_valid:
+            self.symbol_z = self.slicer[0]
+            self.symbol_lock = self.carrier_lock
+
+        # Lock detector
+        if header:
+            self.average = AVERAGE_START
+            self.acquiring = True
+            self.lock_count = 0
+            self.carrier_lock = False
+        elif self.phase_error_valid and not flush:
+            average = self.average + self.symbol_metric - (self.average >> 6)
+            self.average = average
+            self.acquiring = average >= LOCK_EXIT
+            if average < LOCK_ENTER:
+                if self.lock_count == 255:
+                    self.carrier_lock = True
+                else:
+                    self.lock_count += 1
+            else:
+                self.lock_count = 0
+                if average >= LOCK_EXIT:
+                    self.carrier_lock = False
+
+        # Error for the equalizer
+        if self.back_valid:
+            self.error_word = (quantize_error(self.back[0]),
+                               quantize_error(self.back[1]))
+        self.error_valid = self.back_valid and not flush
+
+        # Error rotated back by the phasor
+        if self.phase_error_valid:
+            (e8_i, e8_q), c, s = self.scaled_error
+            self.back = ((e8_i * c - e8_q * s + 2048) >> 12,
+                         (e8_q * c + e8_i * s + 2048) >> 12)
+        self.back_valid = self.phase_error_valid and not flush
+
+        # Sine table, loop filter and NCO
+        self.cosine, self.sine = phasor(self.P)
+        if self.phase_error_valid:
+            wide = self.phase_error << 16
+            proportional = 0 if carrier_kp == 15 else wide >> carrier_kp
+            self.P = (self.P + self.F + proportional) & 0xFFFFFFFF
+            if carrier_ki != 15:
+                self.F = _sat(self.F + ((self.integral_error << 16)
+                                        >> carrier_ki), 32)
+
+        # Phase detector, scaled error and metric
+        if self.slicer_valid:
+            _, detector_sum, error, c, s, slicer_acquiring, outer = self.slicer
+            if not track or not (outer or not slicer_acquiring):
+                self.phase_error = 0
+                self.integral_error = 0
+            elif slicer_acquiring:
+                self.phase_error = _sat(detector_sum << mod_order, 16)
+                self.integral_error = (_sat(detector_sum, 9)
+                                       if mod_order != 0 else 0)
+            else:
+                self.phase_error = _sat(detector_sum >> mod_order, 16)
+                self.integral_error = self.phase_error
+            shift = 4 - mod_order
+            half = 1 << (shift - 1)
+            self.scaled_error = ((_sat((error[0] + half) >> shift, 8),
+                                  _sat((error[1] + half) >> shift, 8)), c, s)
+            self.symbol_metric = min(127, (abs(error[0]) + abs(error[1]))
+                                     >> shift)
+        self.phase_error_valid = self.slicer_valid and not flush
+
+        # Slicer
+        if self.derotated_valid:
+            (z_i, z_q), c, s, outer = self.derotated
+            t_i = z_i >> (12 - bits)
+            t_q = z_q >> (12 - bits)
+            step = 1 << (12 - bits)
+            error = (t_i * step + (step >> 1) - z_i,
+                     t_q * step + (step >> 1) - z_q)
+            if acquiring:
+                m_i = -1 if z_i < 0 else 1
+                m_q = -1 if z_q < 0 else 1
+            else:
+                m_i = 2 * t_i + 1
+                m_q = 2 * t_q + 1
+            detector_sum = z_q * m_i - z_i * m_q
+            self.slicer = (((z_i & 0xFFF) << 12) | (z_q & 0xFFF),
+                           detector_sum, error, c, s, acquiring, outer)
+        self.slicer_valid = self.derotated_valid and not flush
+
+        # Derotator sums
+        if self.rotate_valid:
+            (y_i, y_q), c, s = self.rotate
+            z_i = _sat((y_i * c + y_q * s + 1024) >> 11, 12)
+            z_q = _sat((y_q * c - y_i * s + 1024) >> 11, 12)
+            u_i = (y_i ^ (y_i >> 11)) >> 4 & 0x7F
+            u_q = (y_q ^ (y_q >> 11)) >> 4 & 0x7F
+            outer = u_i * u_i + u_q * u_q >= OUTER_LIMIT[mod_order]
+            self.derotated = ((z_i, z_q), c, s, outer)
+        self.derotated_valid = self.rotate_valid and not flush
+
+        # Derotator products
+        out_valid, out_data = self.filter_stages[3]
+        if out_valid:
+            self.rotate = (out_data, cosine, sine)
+        self.rotate_valid = out_valid and not flush
+
+        # Equalizer filter pipeline
+        stages = self.filter_stages
+        new_stages = [None] * 4
+        for index in (3, 2, 1):
+            valid, data = stages[index - 1]
+            new_stages[index] = (valid and not flush,
+                                 data if valid else stages[index][1])
+        if self.line_valid:
+            sum_i = 0
+            sum_q = 0
+            for acc_i, acc_q, (r_i, r_q) in zip(self.acc_i, self.acc_q,
+                                                self.raw):
+                v_i = acc_i >> 12
+                v_q = acc_q >> 12
+                sum_i += v_i * r_i - v_q * r_q
+                sum_q += v_i * r_q + v_q * r_i
+            y = (_sat((sum_i + 512) >> 10, 12), _sat((sum_q + 512) >> 10, 12))
+        else:
+            y = stages[0][1]
+        new_stages[0] = (self.line_valid and not flush, y)
+        self.filter_stages = new_stages
+
+        # Tap accumulators
+        if self.step_valid:
+            for k in range(self.eq_taps):
+                self.acc_i[k] = _sat(self.acc_i[k] + self.step_i[k], 24)
+                self.acc_q[k] = _sat(self.acc_q[k] + self.step_q[k], 24)
+
+        # Elastic buffer take
+        count = self.count
+        take = (not flush and count != 0
+                and (not self.took_last or count == 3))
+        take_midpoint, take_on_time = self.entries[self.read_pointer]
+
+        # Update products
+        pop = (take and self.symbol_count == UPDATE_DELAY
+               and len(self.errors) != 0)
+        update = pop and track and lms_mu != 15
+        if update:
+            q_i, q_q = self.errors[0]
+            self.step_i = [q_i * s_i + q_q * s_q for s_i, s_q in self.scaled]
+            self.step_q = [q_q * s_i - q_i * s_q for s_i, s_q in self.scaled]
+            # At LMS_MU 0 a step can reach 2^23, which wraps in its register
+            if lms_mu == 0:
+                self.step_i = [_wrap(step, 24) for step in self.step_i]
+                self.step_q = [_wrap(step, 24) for step in self.step_q]
+        self.step_valid = update and not flush
+
+        # Error FIFO
+        if flush:
+            self.errors = []
+        else:
+            if pop:
+                self.errors.pop(0)
+            if error_valid:
+                self.errors.append(error_word)
+
+        # Line of interpolants
+        if flush:
+            self.symbol_count = 0
+        elif take and self.symbol_count != UPDATE_DELAY:
+            self.symbol_count += 1
+        if take:
+            raw = self.raw
+            last = len(raw)
+            entering = [((r_i << 8) >> lms_mu, (r_q << 8) >> lms_mu)
+                        for r_i, r_q in (raw[last - 2], raw[last - 1])]
+            self.scaled = entering + self.scaled[:-2]
+            self.raw = [take_on_time, take_midpoint] + raw[:-2]
+        self.line_valid = take and not flush
+
+        # Interpolants of this cycle
+        valid_0, on_time_0, data_0 = self.evaluators[0][5]
+        valid_1, on_time_1, data_1 = self.evaluators[1][5]
+
+        # Elastic buffer pairs and entries
+        pair_valid = False
+        pair_midpoint = self.held_midpoint
+        pair_on_time = data_0
+        if valid_0 and on_time_0:
+            pair_valid = self.held_valid
+        elif valid_0 and valid_1 and on_time_1:
+            pair_valid = True
+            pair_midpoint = data_0
+            pair_on_time = data_1
+        write = pair_valid and not flush
+        if valid_1 and not on_time_1:
+            self.held_midpoint = data_1
+        elif valid_0 and not on_time_0 and not valid_1:
+            self.held_midpoint = data_0
+        if flush:
+            self.held_valid = False
+            self.count = 0
+            self.write_pointer = 0
+            self.read_pointer = 0
+            self.took_last = False
+        else:
+            if valid_0:
+                self.held_valid = not (on_time_1 if valid_1 else on_time_0)
+            if write:
+                entries = list(self.entries)
+                entries[self.write_pointer] = (pair_midpoint, pair_on_time)
+                self.entries = entries
+                self.write_pointer = (self.write_pointer + 1) & 3
+            if take:
+                self.read_pointer = (self.read_pointer + 1) & 3
+            self.count = count + int(write) - int(take)
+            self.took_last = take
+
+        # Timing loop filter
+        if self.detector_valid and not flush and timing_ki != 15:
+            step = (self.detector_error << 17) >> timing_ki
+            self.W = _clamp(self.W + step, TIMING_FREQ_LOW, 0xFFFFFFFF)
+        self.correction = _clamp((self.detector_error << 21) >> timing_kp,
+                                 -ONE_SAMPLE, ONE_SAMPLE)
+        self.correction_valid = (self.detector_valid and not flush
+                                 and timing_kp != 15)
+
+        # Gardner detector
+        if self.detector_product_valid:
+            self.detector_error = _sat(self.detector_product >> 8, 16)
+        self.detector_valid = (self.detector_product_valid and not flush
+                               and track)
+        if self.difference_valid:
+            self.detector_product = self.difference
+        self.detector_product_valid = self.difference_valid and not flush
+        detect = False
+        detect_on_time = data_0
+        detect_midpoint = self.midpoint
+        if valid_0 and on_time_0:
+            detect = self.previous_valid and self.midpoint_valid
+        elif valid_1 and on_time_1:
+            detect = self.previous_valid
+            detect_on_time = data_1
+            detect_midpoint = data_0
+        if detect:
+            prior = self.previous_on_time
+            self.difference = (
+                (prior[0] - detect_on_time[0]) * detect_midpoint[0]
+                + (prior[1] - detect_on_time[1]) * detect_midpoint[1])
+        self.difference_valid = detect and not flush
+        if flush:
+            self.previous_valid = False
+            self.midpoint_valid = False
+        elif valid_0:
+            if on_time_0 or (valid_1 and on_time_1):
+                self.previous_valid = True
+            self.midpoint_valid = not (on_time_1 if valid_1 else on_time_0)
+        if valid_0 and on_time_0:
+            self.previous_on_time = data_0
+        elif valid_1 and on_time_1:
+            self.previous_on_time = data_1
+        if valid_1 and not on_time_1:
+            self.midpoint = data_1
+        elif valid_0 and not on_time_0 and not valid_1:
+            self.midpoint = data_0
+
+        # AGC loop
+        if self.level_valid and not flush:
+            self.G = _clamp(self.G + ((self.level_error << 16) >> agc_mu),
+                            0, 0xFFFFFFFF)
+        level_present = (valid_0 and on_time_0) or (valid_1 and on_time_1)
+        if level_present:
+            level = data_0 if (valid_0 and on_time_0) else data_1
+            self.level_error = (self.agc_target
+                                - (abs(level[0]) + abs(level[1])))
+        self.level_valid = (level_present and not flush and track
+                            and not acquiring and agc_mu != 15)
+
+        # Horner pipelines
+        for evaluator, valid, on_time, value in (
+                (0, self.coefficient_valid_first, self.coefficient_on_time,
+                 self.coefficient_first),
+                (1, self.coefficient_valid_second,
+                 1 - self.coefficient_on_time, self.coefficient_second)):
+            stages = self.evaluators[evaluator]
+            if flush:
+                self.evaluators[evaluator] = [(False, on_time, value)] + [
+                    (False, entry[1], entry[2]) for entry in stages[:5]]
+            else:
+                self.evaluators[evaluator] = ([(valid, on_time, value)]
+                                              + stages[:5])
+
+        # Farrow coefficients and interpolants
+        if self.nco_valid_first:
+            self.coefficient_first = interpolate(self.window,
+                                                 self.nco_mu_first)
+            if self.nco_valid_second:
+                self.coefficient_second = interpolate(self.window,
+                                                      self.nco_mu_second)
+            self.coefficient_on_time = self.nco_on_time
+        self.coefficient_valid_first = self.nco_valid_first and not flush
+        self.coefficient_valid_second = self.nco_valid_second and not flush
+
+        # Timing NCO and window
+        # The position register has six whole bits and wraps
+        applied = correction if correction_valid else 0
+        base = _wrap(self.position + applied, 38)
+        first = _wrap(base - ONE_SAMPLE, 38)
+        second = _wrap(base + self.step_less_one, 38)
+        emit_first = self.agc_out_valid and first < ONE_SAMPLE
+        emit_second = emit_first and second < ONE_SAMPLE
+        self.nco_valid_first = emit_first and not flush
+        self.nco_valid_second = emit_second and not flush
+        self.nco_on_time = self.parity
+        self.nco_mu_first = 0 if first < 0 else (first >> 20) & 0xFFF
+        self.nco_mu_second = 0 if second < 0 else (second >> 20) & 0xFFF
+        if not self.agc_out_valid:
+            self.position = base
+        else:
+            if emit_second:
+                self.position = _wrap(base + self.double_step_less_one, 38)
+            elif emit_first:
+                self.position = second
+            else:
+                self.position = first
+            self.parity ^= int(emit_first) ^ int(emit_second)
+            self.window = self.window[1:] + [self.agc_out]
+        self.step_less_one = 4 * frequency - ONE_SAMPLE
+        self.double_step_less_one = 8 * frequency - ONE_SAMPLE
+
+        # AGC
+        if self.agc_product_valid:
+            self.agc_out = self.agc_product
+        self.agc_out_valid = self.agc_product_valid and not flush
+        if self.sample_valid:
+            s_i, s_q = unpack(self.sample_word)
+            self.agc_product = (_sat((s_i * gain + 4096) >> 13, 12),
+                                _sat((s_q * gain + 4096) >> 13, 12))
+        self.agc_product_valid = (self.sample_valid and not flush
+                                  and not self.restarted)
+
+        # Input registers
+        self.restarted = False
+        self.sample_valid = word is not None
+        if word is not None:
+            self.sample_word = word
+        self.run = run
+
+        if symbol_valid:
+            symbol = Symbol(self.cycle, self.symbol_z, self.symbol_metric,
+                            self.symbol_lock, self.W, self.F & 0xFFFFFFFF,
+                            self.G >> 16, self.taps())
+            self.output.append(symbol)
+        return symbol
+
+
+def demodulate(samples, eq_taps, mod_order, seed_words=None, start=0,
+               stop=None, header_at=None, **options):
+    """Symbols from a restart whose sample 0 is samples[start].
+
+    One sample is taken in every cycle up to samples[stop - 1]. header_at is
+    the index of the sample taken at the edge at which a header of the next
+    seed restarts the lock detector, if any. A sample of None is a cycle
+    without sample_valid.
+    """
     demod = ProtectionDemod(eq_taps, mod_order, seed_words, **options)
-    for word in samples[start:]:
-        demod.sample(word)
+    end = len(samples) if stop is None else stop
+    for index in range(start, end):
+        demod.clock(samples[index], header=index == header_at)
     return demod.output

@@ -88,7 +88,7 @@ module rubythroat_bsc_tb;
   localparam logic [11:0] REG_METRIC_PB               = 12'h03C;
   localparam logic [11:0] REG_COUNT_SNAP_DISCARD      = 12'h040;
   localparam logic [11:0] REG_COUNT_FEC_OVERFLOW      = 12'h044;
-  localparam logic [11:0] REG_COUNT_EB_OVERFLOW       = 12'h048;
+  localparam logic [11:0] REG_RESERVED                = 12'h048;
   localparam logic [11:0] REG_COUNT_WK_FRAME_MISMATCH = 12'h04C;
   localparam logic [11:0] REG_PB_AGC_GAIN             = 12'h050;
   localparam logic [11:0] REG_PB_CARRIER_FREQ         = 12'h054;
@@ -107,7 +107,6 @@ module rubythroat_bsc_tb;
   localparam int IRQ_SWITCH_REFUSED = 1;
   localparam int IRQ_SNAP_DISCARD   = 2;
   localparam int IRQ_FEC_OVERFLOW   = 3;
-  localparam int IRQ_EB_OVERFLOW    = 4;
   localparam int IRQ_PB_LOCK_LOST   = 5;
   localparam int IRQ_WK_LOCK_LOST   = 6;
   localparam int IRQ_PB_IN_SERVICE  = 7;
@@ -125,11 +124,12 @@ module rubythroat_bsc_tb;
   localparam logic [31:0] CONTROL_ENABLE   = 32'h00000001;
   localparam logic [31:0] GAINS_HELD       = 32'h008AF0F6;
   localparam logic [31:0] CARRIER_STEP     = 32'd7000000;
+  localparam logic [31:0] IRQ_ALL          = 32'h000001EF;
 
   localparam int SYMBOL_DEPTH = 1 << 17;
   localparam int SAMPLE_DEPTH = 1 << 18;
   localparam int FRAME_DEPTH  = 4096;
-  localparam int CFG_WORDS    = 96;
+  localparam int CFG_WORDS    = 128;
   localparam int RECORD_WORDS = 2048;
   localparam int WINDOW       = 24;
   localparam int MAX_ERRORS   = 25;
@@ -137,6 +137,21 @@ module rubythroat_bsc_tb;
   localparam real DRIVE        = 1.0;
   localparam real RESET_MIN_NS = 250.0;
   localparam int  WK_READY_EDGE = 6;
+  localparam int  LOCK_LATENCY  = 80;
+
+  // clk_core cycles after the working stream resumes in the fec_stall run.
+  // The first try meets a full joining buffer near 12,300 cycles in. The
+  // throttle then leaves the second try, near 20,250, a surplus of about
+  // 100 words, which the protection read pointer drains before the
+  // joining buffer fills, so pairing comes near 20,350. Pairing at the
+  // first try or a frame after the second is wrong.
+  localparam int  JOIN_THROTTLE = 17800;
+  localparam int  JOIN_EARLIEST = 16000;
+  localparam int  JOIN_LATEST   = 24000;
+
+  // Pairing after the protection pause comes near 4,400 cycles from its
+  // start, and a frame later near 12,600
+  localparam int  SURPLUS_PAIRING = 8000;
 
   // ==========================================================================
   // Run settings and reporting
@@ -231,9 +246,10 @@ module rubythroat_bsc_tb;
 
   logic [24:0] wk_mem  [SYMBOL_DEPTH];
   logic [71:0] exp_mem [SYMBOL_DEPTH];
-  logic [24:0] tx_mem  [SYMBOL_DEPTH];
+  logic [49:0] tx_mem  [SYMBOL_DEPTH];
   logic [23:0] pb_mem  [SAMPLE_DEPTH];
   logic [31:0] sel_mem [FRAME_DEPTH];
+  logic [24:0] pbs_mem [FRAME_DEPTH];
   logic [31:0] cfg     [CFG_WORDS];
   logic [31:0] rec_mem [RECORD_WORDS];
   longint      wk_accept_cycle [SYMBOL_DEPTH];
@@ -246,6 +262,7 @@ module rubythroat_bsc_tb;
     prefix = {case_dir, "/", name};
     for (int k = 0; k < CFG_WORDS; k++) cfg[k] = '0;
     for (int k = 0; k < FRAME_DEPTH; k++) sel_mem[k] = 32'hFFFFFF03;
+    for (int k = 0; k < FRAME_DEPTH; k++) pbs_mem[k] = '0;
     for (int k = 0; k < RECORD_WORDS; k++) rec_mem[k] = '0;
     $readmemh({prefix, "_cfg.hex"}, cfg);
     if (cfg[0] != ID_VALUE) begin
@@ -257,6 +274,7 @@ module rubythroat_bsc_tb;
     $readmemh({prefix, "_tx.hex"}, tx_mem);
     $readmemh({prefix, "_pb.hex"}, pb_mem);
     $readmemh({prefix, "_sel.hex"}, sel_mem);
+    $readmemh({prefix, "_pbs.hex"}, pbs_mem);
     $readmemh({prefix, "_rec.hex"}, rec_mem);
     pb_ppm = $itor($signed(cfg[6]));
   endtask
@@ -284,6 +302,18 @@ module rubythroat_bsc_tb;
     return seg_wk_base(s) + seg_first_start(s) + (frame - 1) * seg_frame_len(s);
   endfunction
 
+  // Exact protection data of a segment whose seed acts before its first
+  // sample: word 0 is 3 where the model's stream is known, then the samples
+  // given, the loop words after them and the first clk_pb edge of lock
+  function automatic logic [31:0] exact_field(input int s, input int field);
+    return cfg[96 + 8 * s + field];
+  endfunction
+
+  function automatic bit seg_exact(input int s);           return exact_field(s, 0) == 32'd3; endfunction
+  function automatic int exact_stop(input int s);          return int'(exact_field(s, 1));    endfunction
+  function automatic int exact_lock_edge(input int s);     return int'(exact_field(s, 5));    endfunction
+  function automatic int exact_slot(input int s);          return int'(exact_field(s, 7));    endfunction
+
   // ==========================================================================
   // Soft-symbol arithmetic
   // ==========================================================================
@@ -298,8 +328,14 @@ module rubythroat_bsc_tb;
     return {slice_axis(word[23:12], mod_order + 1), slice_axis(word[11:0], mod_order + 1)};
   endfunction
 
-  function automatic bit protection_matches(input logic [23:0] data, input logic [24:0] point,
+  // Bits 48:25 of a point hold the model's soft symbol, where bit 49 is set,
+  // after the correlator's correction
+  bit pb_exact = 0;
+
+  function automatic bit protection_matches(input logic [23:0] data, input logic [49:0] point,
                                             input int mod_order);
+    if (pb_exact && point[49])
+      return data == point[48:25];
     if (point[24])
       return data[23] == point[23] && data[11] == point[11];
     return slice_symbol(data, mod_order) == point[23:0];
@@ -585,18 +621,24 @@ module rubythroat_bsc_tb;
   // Protection sample driver
   // ==========================================================================
 
-  bit pb_run = 0;
-  int pb_base = 0;
-  int pb_count = 0;
-  int pb_next = 0;
+  bit     pb_run = 0;
+  int     pb_base = 0;
+  int     pb_count = 0;
+  int     pb_next = 0;
+  longint pb_edges = 0;
+  longint pb_zero_edge = 0;
 
+  // pb_zero_edge is the clk_pb edge that takes the segment's sample 0, the
+  // model's cycle 0
   initial begin : protection_driver
     pb_valid = 0;
     pb_data  = '0;
     forever begin
       @(posedge clk_pb);
+      pb_edges++;
       #(DRIVE);
       if (pb_run && pb_next < pb_count) begin
+        if (pb_next == 0) pb_zero_edge = pb_edges + 1;
         pb_data  = pb_mem[pb_base + pb_next];
         pb_valid = 1;
         pb_next++;
@@ -865,6 +907,15 @@ module rubythroat_bsc_tb;
                      choice ? "protection" : "working"));
   endfunction
 
+  function automatic void report_mismatch(input int index, input logic [23:0] data);
+    if (pb_exact && tx_mem[index][49])
+      fail($sformatf("symbol %0d is %06h, expected %06h from the working branch or %06h from the model's demodulator",
+                     index, data, exp_mem[index][23:0], tx_mem[index][48:25]));
+    else
+      fail($sformatf("symbol %0d is %06h, expected %06h from the working branch or the point %06h",
+                     index, data, exp_mem[index][23:0], tx_mem[index][23:0]));
+  endfunction
+
   function automatic void check_symbol(input observed_t item, input bit relaxed);
     logic [71:0] expected;
     bit          w_ok;
@@ -879,8 +930,7 @@ module rubythroat_bsc_tb;
     w_ok     = working_matches(sb_index, item.data, relaxed);
     p_ok     = protection_matches(item.data, tx_mem[sb_index], sb_mod_order);
     if (!w_ok && !p_ok)
-      fail($sformatf("symbol %0d is %06h, expected %06h from the working branch or the point %06h",
-                     sb_index, item.data, expected[23:0], tx_mem[sb_index][23:0]));
+      report_mismatch(sb_index, item.data);
     if (item.start && sb_index < sb_lock_earliest)
       fail($sformatf("frame start on symbol %0d, before the correlator can lock again from symbol %0d",
                      sb_index, sb_lock_earliest - sb_frame_len - 1));
@@ -1026,6 +1076,7 @@ module rubythroat_bsc_tb;
     end
     fail($sformatf("output %06h (start %0d) at cycle %0d does not continue symbol %0d",
                    item.data, item.start, item.cycle, sb_index));
+    report_mismatch(sb_index, item.data);
     if (errors > MAX_ERRORS) sb_on = 0;
   endfunction
 
@@ -1102,6 +1153,7 @@ module rubythroat_bsc_tb;
   logic [31:0] status_seen = '0;
   bit          watch_service = 0;
   bit          poll_metrics = 0;
+  int          pb_metric_checks = 0;
   int          metric_frames = 0;
   longint      metric_wk_sum = 0;
   longint      metric_pb_sum = 0;
@@ -1146,21 +1198,31 @@ module rubythroat_bsc_tb;
     end
   end
 
-  // METRIC_WK must be the model's sum of a frame near the output
+  // METRIC_WK must be the model's sum of a frame near the output, and
+  // METRIC_PB the sum of that frame's exact protection symbols
   function automatic void check_metric(input logic [31:0] metric_wk, input logic [31:0] metric_pb);
     bit found;
     int frame;
-    found = 0;
-    frame = -1;
+    int hits;
+    found   = 0;
+    frame   = -1;
+    hits = 0;
     for (int f = current_frame - 4; f <= current_frame + 2; f++) begin
       if (f < 0) continue;
       if (sel_mem[f % FRAME_DEPTH][31:8] == metric_wk[23:0] && sel_mem[f % FRAME_DEPTH][31:8] != 24'hFFFFFF) begin
         found = 1;
         frame = f;
+        hits++;
       end
     end
     if (!found && metric_wk != 0)
       fail($sformatf("METRIC_WK %0d is no frame sum of the model near frame %0d", metric_wk, current_frame));
+    if (pb_exact && hits == 1 && pbs_mem[frame % FRAME_DEPTH][24]) begin
+      pb_metric_checks++;
+      if (metric_pb[23:0] != pbs_mem[frame % FRAME_DEPTH][23:0])
+        fail($sformatf("METRIC_PB %0d for frame %0d, the model's protection symbols sum to %0d",
+                       metric_pb, frame, pbs_mem[frame % FRAME_DEPTH][23:0]));
+    end
     if (metric_equal_window && found && frame >= int'(cfg[10]) && frame < int'(cfg[11])) begin
       metric_frames++;
       metric_wk_sum += metric_wk;
@@ -1269,13 +1331,10 @@ module rubythroat_bsc_tb;
     logic [31:0] gain;
     logic [31:0] carrier;
     logic [31:0] timing;
-    logic [31:0] overflows;
     axi_read(REG_PB_AGC_GAIN, gain);
     axi_read(REG_PB_CARRIER_FREQ, carrier);
     axi_read(REG_PB_TIMING_FREQ, timing);
-    axi_read(REG_COUNT_EB_OVERFLOW, overflows);
-    note($sformatf("demodulator AGC gain 0x%04h, carrier 0x%08h, timing 0x%08h, elastic buffer overflows %0d",
-                   gain, carrier, timing, overflows));
+    note($sformatf("demodulator AGC gain 0x%04h, carrier 0x%08h, timing 0x%08h", gain, carrier, timing));
   endtask
 
   task automatic clear_irq();
@@ -1283,10 +1342,10 @@ module rubythroat_bsc_tb;
     irq_flowing = '0;
   endtask
 
-  // Carrier recovery acquires after a restart with its frequency held, and
-  // the lock average needs more than 100 symbols to reach the tracking
-  // level. Reads soon after SWITCH_DONE must therefore give the seed's
-  // carrier frequency.
+  // At QPSK carrier recovery acquires after a restart with its frequency
+  // held, and the lock average needs more than 100 symbols to reach the
+  // tracking level. Reads soon after SWITCH_DONE must therefore give the
+  // seed's carrier frequency. The runs that use this are QPSK.
   task automatic check_frequency_held(input int slot, input string what);
     logic [31:0] value;
     logic [31:0] seeded;
@@ -1323,12 +1382,103 @@ module rubythroat_bsc_tb;
     wait_status(ST_PAIRED, 1, timeout_cycles, "branches paired");
   endtask
 
+  // Seed segment s from its record while no protection sample flows, so
+  // that the model's stream from sample 0 applies. Each copy of the record
+  // flips the channel's bank, and two copies seed from bank A. The seed's
+  // tag reaches clk_core only with a symbol, so the load is seen in the
+  // loop words instead.
+  task automatic seed_idle(input int s, input int copies);
+    logic [31:0] timing;
+    logic [31:0] carrier;
+    logic [31:0] gain;
+    longint      limit;
+    int          slot;
+    slot = exact_slot(s);
+    if (pb_run && pb_next < pb_count) fail("protection samples flow at an exact seed");
+    if (int'(cfg[4]) != eq_taps)
+      fail($sformatf("case %s is exact for %0d taps, CONFIG gives %0d (run make cases)",
+                     case_name, cfg[4], eq_taps));
+    repeat (80) @(posedge clk_pb);
+    for (int k = 0; k < copies; k++) send_record(slot, seg_channel(s));
+    expect_switch(seg_channel(s), RESULT_ACCEPTED, 32'hF, "exact seed");
+    limit = core_cycle + 4000;
+    do begin
+      axi_read(REG_PB_TIMING_FREQ, timing);
+      axi_read(REG_PB_CARRIER_FREQ, carrier);
+      axi_read(REG_PB_AGC_GAIN, gain);
+    end while ((timing != record_word(slot, eq_taps) || carrier != record_word(slot, eq_taps + 2)
+                || gain != (record_word(slot, eq_taps + 3) & 32'hFFFF)) && core_cycle < limit);
+    if (core_cycle >= limit)
+      fail($sformatf("loop words 0x%08h 0x%08h 0x%04h after the exact seed, the record holds 0x%08h 0x%08h 0x%04h",
+                     timing, carrier, gain, record_word(slot, eq_taps), record_word(slot, eq_taps + 2),
+                     record_word(slot, eq_taps + 3) & 32'hFFFF));
+    repeat (16) @(posedge clk_pb);
+    pb_exact = seg_exact(s);
+    if (!pb_exact) fail($sformatf("case %s has no exact stream for segment %0d", case_name, s));
+  endtask
+
+  // STATUS.PB_CARRIER_LOCK must rise with the model's first locked symbol,
+  // plus the crossing and the read
+  task automatic check_lock_edge(input int s);
+    logic [31:0] value;
+    longint      limit;
+    int          seen;
+    int          expected;
+    expected = exact_lock_edge(s);
+    limit = core_cycle + 40000;
+    do axi_read(REG_STATUS, value);
+    while (!value[ST_PB_CARRIER_LOCK] && core_cycle < limit);
+    seen = int'(pb_edges - pb_zero_edge);
+    if (!value[ST_PB_CARRIER_LOCK])
+      fail($sformatf("no carrier lock in segment %0d, the model locks at clk_pb edge %0d", s, expected));
+    else if (seen < expected || seen > expected + LOCK_LATENCY)
+      fail($sformatf("carrier lock seen at clk_pb edge %0d of segment %0d, the model locks at %0d",
+                     seen, s, expected));
+    note($sformatf("carrier lock seen at clk_pb edge %0d, the model locks at %0d", seen, expected));
+  endtask
+
+  // With the samples stopped the loop words settle, and must equal the
+  // model's after the same samples
+  task automatic check_loop_state(input int s, input int settle = 200);
+    logic [31:0] value;
+    longint      limit;
+    limit = core_cycle + 20000;
+    while (pb_next < exact_stop(s) && core_cycle < limit) @(posedge clk_core);
+    if (pb_next != exact_stop(s))
+      fail($sformatf("%0d protection samples given, the model's loop state is after %0d", pb_next, exact_stop(s)));
+    repeat (settle) @(posedge clk_pb);
+    axi_read(REG_PB_TIMING_FREQ, value);
+    if (value != exact_field(s, 2))
+      fail($sformatf("PB_TIMING_FREQ 0x%08h, the model gives 0x%08h", value, exact_field(s, 2)));
+    axi_read(REG_PB_CARRIER_FREQ, value);
+    if (value != exact_field(s, 3))
+      fail($sformatf("PB_CARRIER_FREQ 0x%08h, the model gives 0x%08h", value, exact_field(s, 3)));
+    axi_read(REG_PB_AGC_GAIN, value);
+    if (value != exact_field(s, 4))
+      fail($sformatf("PB_AGC_GAIN 0x%08h, the model gives 0x%08h", value, exact_field(s, 4)));
+  endtask
+
+  // Bring the protection branch of segment s into service from an exact
+  // seed, with the segment's streams started after the load
+  task automatic exact_up(input int s, input int symbols = 0);
+    seed_idle(s, 2);
+    start_segment(s, symbols);
+    poll_on      = 1;
+    poll_metrics = 1;
+    check_lock_edge(s);
+    wait_status(ST_PB_IN_SERVICE, 1, 40000, "protection into service");
+    wait_status(ST_PAIRED, 1, 40000, "branches paired");
+  endtask
+
   // Let the working stream end, the output drain, and check the counters
   task automatic end_traffic(input int s);
     logic [31:0] value;
+    longint      limit;
     wait_working_done(4 * seg_wk_count(s) + 20000);
     wait_output(wk_base + wk_count - 1, 12000, "end of the working stream");
     repeat (200) @(posedge clk_core);
+    limit = core_cycle + 8000;
+    while (pb_exact && pb_next < pb_count && core_cycle < limit) @(posedge clk_core);
     pb_run = 0;
     repeat (400) @(posedge clk_core);
     scoreboard_flush();
@@ -1337,7 +1487,7 @@ module rubythroat_bsc_tb;
 
   task automatic check_quiet_counters();
     expect_register(REG_COUNT_FEC_OVERFLOW, 32'h0);
-    expect_register(REG_COUNT_EB_OVERFLOW, 32'h0);
+    expect_register(REG_RESERVED, 32'h0);
   endtask
 
   // ==========================================================================
@@ -1353,9 +1503,7 @@ module rubythroat_bsc_tb;
     read_build();
     program_registers(0);
     scoreboard_start(0);
-    start_segment(0);
-    poll_on = 1;
-    protection_up(0, 0, 40000);
+    exact_up(0);
     choice_check = 1;
     first = frame_first_index(0, int'(cfg[7]));
     measure_low  = first;
@@ -1367,6 +1515,8 @@ module rubythroat_bsc_tb;
     end_traffic(0);
     watch_service = 0;
     poll_on = 0;
+    check_loop_state(0);
+    pb_exact = 0;
     if (measure_count < 2) begin
       fail("no sustained window measured");
     end else begin
@@ -1399,9 +1549,7 @@ module rubythroat_bsc_tb;
     read_build();
     program_registers(0);
     scoreboard_start(0);
-    start_segment(0, symbols_override);
-    poll_on = 1;
-    protection_up(0, 0, 40000);
+    exact_up(0, symbols_override);
     choice_check = 1;
     wait_output(frame_first_index(0, seg_paired_by(0)), 40000, "paired frame");
     if (paired_frame > seg_paired_by(0))
@@ -1412,15 +1560,73 @@ module rubythroat_bsc_tb;
     end_traffic(0);
     watch_service = 0;
     poll_on = 0;
+    if (symbols_override == 0) check_loop_state(0);
+    pb_exact = 0;
     check_quiet_counters();
     nominal    = 1073741824.0;
     offset_ppm = ($itor(value) - nominal) / nominal * 1.0e6;
     note($sformatf("timing frequency %0.1f ppm against clk_pb at %0.1f ppm", offset_ppm, pb_ppm));
     axi_read(REG_IRQ_STATUS, value);
-    if (value[IRQ_EB_OVERFLOW] || irq_flowing[IRQ_PB_LOCK_LOST])
-      fail($sformatf("IRQ_STATUS 0x%08h shows an overflow or a lock loss", value));
+    if (irq_flowing[IRQ_PB_LOCK_LOST] || (value & ~IRQ_ALL) != 0)
+      fail($sformatf("IRQ_STATUS 0x%08h shows a lock loss or a reserved bit", value));
     if (frames_p == 0) fail("no frame came from the protection branch");
     note($sformatf("%0d symbols, %0d frames from protection", symbols_checked, frames_p));
+  endtask
+
+  // ==========================================================================
+  // Modulation order run
+  // ==========================================================================
+
+  task automatic qam_segment(input int s, input string what);
+    scoreboard_start(s);
+    seed_idle(s, 2);
+    start_segment(s);
+    poll_on      = 1;
+    poll_metrics = 1;
+    check_lock_edge(s);
+    wait_status(ST_PB_IN_SERVICE, 1, 40000, {what, " protection in service"});
+    wait_status(ST_PAIRED, 1, 40000, {what, " branches paired"});
+    choice_check = 1;
+    wait_output(frame_first_index(s, seg_paired_by(s) - seg_frame_base(s)), 40000, {what, " paired frame"});
+    if (paired_frame > seg_paired_by(s))
+      fail($sformatf("%s branches paired at frame %0d, the case needs frame %0d", what, paired_frame,
+                     seg_paired_by(s)));
+    watch_service = 1;
+    end_traffic(s);
+    watch_service = 0;
+    poll_on = 0;
+    choice_check = 0;
+    check_loop_state(s);
+    pb_exact = 0;
+  endtask
+
+  // 64-QAM, then a switch to a 256-QAM channel whose record is 1.5e-4
+  // cycles per symbol off the carrier
+  task automatic run_qam();
+    logic [31:0] value;
+    int          frames_first;
+    load_case("qam");
+    power_on();
+    read_build();
+    program_registers(0);
+    qam_segment(0, "64-QAM");
+    frames_first = frames_p;
+    if (frames_first == 0) fail("no 64-QAM frame came from the protection branch");
+    axi_read(REG_IRQ_STATUS, value);
+    if (irq_flowing[IRQ_PB_LOCK_LOST] || (value & ~IRQ_ALL) != 0)
+      fail($sformatf("IRQ_STATUS 0x%08h shows a lock loss or a reserved bit", value));
+
+    clear_irq();
+    axi_write(REG_CONTROL, control_value(1));
+    axi_write(REG_FRAME_LEN, 32'(seg_frame_len(1)));
+    qam_segment(1, "256-QAM");
+    if (frames_p == frames_first) fail("no 256-QAM frame came from the protection branch");
+    check_quiet_counters();
+    axi_read(REG_IRQ_STATUS, value);
+    if (irq_flowing[IRQ_PB_LOCK_LOST])
+      fail($sformatf("256-QAM protection lost lock, IRQ_STATUS 0x%08h", value));
+    note($sformatf("%0d symbols, %0d frames from protection at 64-QAM and %0d at 256-QAM",
+                   symbols_checked, frames_first, frames_p - frames_first));
   endtask
 
   // ==========================================================================
@@ -1667,10 +1873,12 @@ module rubythroat_bsc_tb;
   // transfer, which carries the reset state, starts on exactly the third
   // clk_pb edge.
   task automatic run_test_mode();
+    logic [31:0] value;
     logic [31:0] earlier [3];
     logic [31:0] words [3];
     bit          changed;
     for (int k = 0; k < 3; k++) earlier[k] = '0;
+    clear_irq();
     axi_read(REG_PB_AGC_GAIN, earlier[0]);
     axi_read(REG_PB_CARRIER_FREQ, earlier[1]);
     axi_read(REG_PB_TIMING_FREQ, earlier[2]);
@@ -1719,11 +1927,15 @@ module rubythroat_bsc_tb;
     if (!changed)
       fail("clk_pb status unchanged after three capture pulses");
 
-    // back to functional mode from capture
+    // Back to functional mode from capture. The test-mode clk_pb reset
+    // reached clk_core in the first capture and its end in the last, so
+    // the end must have been reported.
     @(negedge clk_axi);
     test_mode = 0;
     repeat (8) @(posedge clk_axi);
     expect_register(REG_ID, ID_VALUE);
+    axi_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_PB_RESET]) fail("IRQ_STATUS.PB_RESET not set by the clk_pb reset in test mode");
   endtask
 
   task automatic run_reset_axi();
@@ -1755,7 +1967,13 @@ module rubythroat_bsc_tb;
     expect_register(REG_UW_THRESHOLD, 32'h3C);
     expect_register(REG_LOOP_GAINS, LOOP_GAINS_RESET);
     expect_register(REG_AGC_TARGET, 32'h400);
-    expect_register(REG_IRQ_ENABLE, 32'h1FF);
+    expect_register(REG_IRQ_ENABLE, IRQ_ALL);
+
+    // the reserved word and IRQ bit ignore writes
+    axi_write(REG_RESERVED, 32'hFFFFFFFF);
+    expect_register(REG_RESERVED, 32'h0);
+    clear_irq();
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'h10);
 
     // software restores the settings
     program_registers(0);
@@ -1848,6 +2066,78 @@ module rubythroat_bsc_tb;
   // FEC stall run
   // ==========================================================================
 
+  // The protection samples pause 150 symbols before a working frame start,
+  // long enough for the protection branch to leave service, and the working
+  // branch carries alone with the protection's lag as surplus, under a
+  // throttled output. The branches must pair again from that frame start,
+  // not a frame later, with no symbol lost. The pause also adds 60 symbols
+  // to the lag, which the next check is tuned to.
+  task automatic check_join_with_surplus();
+    logic [31:0] value;
+    longint      start_at;
+    choice_check = 0;
+    sb_mixed_ok  = 1;
+    sb_gap_total = 0;
+    while (exp_mem[wk_base + wk_next + 150][50] != 1'b1) @(posedge clk_core);
+    start_at  = core_cycle;
+    fec_phase = 0;
+    fec_mode  = 1;
+    pb_run    = 0;
+    repeat (120) @(posedge clk_core);
+    pb_run = 1;
+    wait_status(ST_PAIRED, 0, 2000, "protection out of service in the pause");
+    wait_status(ST_PAIRED, 1, 30000, "pairing with a surplus");
+    fec_mode = 0;
+    note($sformatf("paired again %0d cycles after the pause", core_cycle - start_at));
+    if (core_cycle > start_at + SURPLUS_PAIRING)
+      fail("branches paired a frame late after a pause with a surplus");
+    if (sb_gap_total != 0) fail("symbols lost in the alignment with a surplus");
+    repeat (1000) @(posedge clk_core);
+    sb_mixed_ok = 0;
+  endtask
+
+  // The joining buffer fills before pairing. The working stream pauses just
+  // after a frame start, so the protection branch carries alone and meets
+  // its own frame start first when the working branch returns. That
+  // candidate lapses at 2,047 words and leaves a surplus in the protection
+  // buffer, which a throttled output drains slowly, while the working
+  // branch's frame start leads the next try by about 1,875 symbols. The
+  // working buffer then reaches 2,048 words before the protection's read
+  // pointer reaches its frame start, so the alignment must wait for the
+  // next frames, with no symbol lost and no lock loss.
+  task automatic check_joining_full();
+    logic [31:0] value;
+    longint      resumed_at;
+    choice_check = 0;
+    sb_mixed_ok  = 1;
+    while (exp_mem[wk_base + wk_next][50] != 1'b1) @(posedge clk_core);
+    repeat (20) @(posedge clk_core);
+    stop_working();
+    repeat (200) @(posedge clk_core);
+    axi_read(REG_STATUS, value);
+    if (!value[ST_PB_IN_SERVICE] || value[ST_WK_IN_SERVICE] || value[ST_PAIRED])
+      fail($sformatf("STATUS 0x%08h in the pause, the protection branch is not alone in service", value));
+    clear_irq();
+    sb_gap_total = 0;
+    wk_run     = 1;
+    resumed_at = core_cycle;
+    fec_phase  = 0;
+    fec_mode   = 1;
+    while (core_cycle < resumed_at + JOIN_THROTTLE) @(posedge clk_core);
+    fec_mode = 0;
+    wait_status(ST_PAIRED, 1, 30000, "pairing after the joining buffer filled");
+    note($sformatf("paired again %0d cycles after the working stream resumed", core_cycle - resumed_at));
+    if (core_cycle < resumed_at + JOIN_EARLIEST)
+      fail("branches paired on the first try, which should meet a full joining buffer");
+    if (core_cycle > resumed_at + JOIN_LATEST)
+      fail("branches paired a frame late, after a try with a surplus short of full");
+    axi_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_PB_LOCK_LOST]) fail("protection branch left service when the joining buffer filled");
+    if (sb_gap_total != 0) fail("symbols lost in the alignment after the joining buffer filled");
+    repeat (2000) @(posedge clk_core);
+    sb_mixed_ok = 0;
+  endtask
+
   task automatic run_fec_stall();
     logic [31:0] value;
     int          paired_at;
@@ -1896,6 +2186,37 @@ module rubythroat_bsc_tb;
     repeat (8) @(posedge clk_axi);
     expect_register(REG_COUNT_FEC_OVERFLOW, 32'h0);
 
+    check_join_with_surplus();
+    check_joining_full();
+
+    // The protection branch alone, once beyond the rule. Its buffer is read
+    // as its words arrive, whatever the output FIFO holds, so the FIFO
+    // overflows as it does for a pair. It carries the lagging frames after
+    // the working stream ends, and that frame mixes the branches.
+    wait_working_done(4 * seg_wk_count(0) + 20000);
+    choice_check = 0;
+    sb_mixed_ok  = 1;
+    repeat (300) @(posedge clk_core);
+    axi_read(REG_STATUS, value);
+    if (!value[ST_PB_IN_SERVICE] || value[ST_WK_IN_SERVICE] || value[ST_PAIRED])
+      fail($sformatf("STATUS 0x%08h, the protection branch is not alone in service", value));
+    clear_irq();
+    sb_gap_total = 0;
+    scoreboard_jump(sb_index + 1, sb_index + 1200, 0);
+    fec_rule_waived = 1;
+    stall_length    = 400;
+    fec_mode        = 2;
+    wait (fec_mode == 0);
+    repeat (600) @(posedge clk_core);
+    fec_rule_waived = 0;
+    axi_read(REG_COUNT_FEC_OVERFLOW, value);
+    note($sformatf("%0d symbols lost in the long stall with the protection branch alone, COUNT_FEC_OVERFLOW %0d",
+                   sb_gap_total, value));
+    if (sb_gap_total == 0) fail("no symbol lost in a stall beyond the rule with the protection branch alone");
+    if (value != 32'(sb_gap_total))
+      fail($sformatf("COUNT_FEC_OVERFLOW %0d for %0d lost symbols", value, sb_gap_total));
+    sb_jump_armed = 0;
+
     end_traffic(0);
     poll_on = 0;
   endtask
@@ -1912,9 +2233,7 @@ module rubythroat_bsc_tb;
     read_build();
     program_registers(0);
     scoreboard_start(0);
-    start_segment(0);
-    poll_on = 1;
-    protection_up(0, 0, 40000);
+    exact_up(0);
     choice_check = 1;
     poll_metrics = 1;
     wait_output(frame_first_index(0, seg_paired_by(0)), 40000, "paired frame");
@@ -1939,6 +2258,8 @@ module rubythroat_bsc_tb;
     end_traffic(0);
     watch_service = 0;
     poll_on = 0;
+    check_loop_state(0);
+    pb_exact = 0;
     axi_read(REG_IRQ_STATUS, value);
     if (irq_flowing[IRQ_PB_LOCK_LOST]) fail("protection lost lock in the fades");
     note($sformatf("%0d frames from working, %0d from protection", frames_w, frames_p));
@@ -2017,15 +2338,23 @@ module rubythroat_bsc_tb;
     axi_read(REG_STATUS, value);
     if (!value[ST_SELECTED_PB]) fail("protection not selected on channel A");
 
-    // switch to channel B while protection is in service and selected
+    // Switch to channel B while protection is in service and selected. The
+    // samples wait until the seed has loaded, so that the model's stream
+    // applies, and pause once for the loop words.
     choice_check = 0;
     sb_mixed_ok  = 1;
-    move_sources(1);
-    expect_switch(channel_b, RESULT_ACCEPTED, 32'hF, "channel B");
+    stop_working();
+    pb_run = 0;
+    scoreboard_jump(seg_wk_base(1), seg_wk_base(1) + 800, 1);
+    sb_mod_order = seg_mod_order(1);
+    sb_frame_len = seg_frame_len(1);
+    seed_idle(1, 1);
     axi_read(REG_STATUS, value);
     if (value[ST_PB_IN_SERVICE] || value[ST_PAIRED])
       fail($sformatf("protection still in service after the switch, STATUS 0x%08h", value));
-    repeat (400) @(posedge clk_core);
+    start_segment(1);
+    pb_count = exact_stop(1);
+    check_lock_edge(1);
     sb_mixed_ok = 0;
     wait_status(ST_PB_IN_SERVICE, 1, 40000, "channel B in service");
     wait_status(ST_PAIRED, 1, 20000, "channel B paired");
@@ -2034,10 +2363,13 @@ module rubythroat_bsc_tb;
     if (!value[16]) fail("ALIGN does not show the protection branch leading on channel B");
     choice_check = 1;
     repeat (2000) @(posedge clk_core);
-
-    // a switch while a record of its channel is being written
     choice_check = 0;
     sb_mixed_ok  = 1;
+    check_loop_state(1, 64);
+    pb_count = seg_pb_count(1);
+
+    // a switch while a record of its channel is being written
+    pb_exact = 0;
     good_carrier = record_word(1, eq_taps + 2);
     bad_carrier  = record_word(6, eq_taps + 2);
     axi_write(REG_CONTROL, control_value(1, 1, 0, 0, 0));
@@ -2120,6 +2452,34 @@ module rubythroat_bsc_tb;
     end
     snap_valid = 0;
     snap_last  = 0;
+  endtask
+
+  // The second segment's unique words agree in 62 of 64 signs in each
+  // branch, one wrong on each axis. With the threshold at 63 neither
+  // correlator may find them, and at 62 both must lock.
+  task automatic check_threshold_edge();
+    logic [31:0] value;
+    longint      limit;
+    stop_working();
+    send_record(1, seg_channel(1));
+    expect_switch(seg_channel(1), RESULT_ACCEPTED, 32'hF, "two wrong signs");
+    start_segment(1);
+    wait_status(ST_PB_CARRIER_LOCK, 1, 20000, "carrier lock, two wrong signs");
+    wait_status(ST_WK_FRAME_LOCK, 0, 20000, "working lock lost to the new frame phase");
+    limit = core_cycle + 8 * seg_frame_len(1);
+    while (core_cycle < limit) begin
+      axi_read(REG_STATUS, value);
+      if (value[ST_WK_FRAME_LOCK] || value[ST_PB_FRAME_LOCK]) begin
+        fail($sformatf("frame lock on 62 of 64 signs with a threshold of 63, STATUS 0x%08h", value));
+        break;
+      end
+    end
+    axi_write(REG_UW_THRESHOLD, 32'd62);
+    wait_status(ST_WK_FRAME_LOCK, 1, 4 * seg_frame_len(1), "working lock on 62 of 64 signs");
+    wait_status(ST_PB_FRAME_LOCK, 1, 4 * seg_frame_len(1), "protection lock on 62 of 64 signs");
+    wait_working_done(4 * seg_wk_count(1));
+    pb_run = 0;
+    axi_write(REG_UW_THRESHOLD, cfg[3]);
   endtask
 
   task automatic run_phase();
@@ -2229,16 +2589,16 @@ module rubythroat_bsc_tb;
       s_axi_rready = 0;
       if (!response_done || !data_done) fail("concurrent write and read did not complete");
       else if (write_at == read_at) begin
-        if (value != 32'h1FF)
+        if (value != IRQ_ALL)
           fail($sformatf("read in the cycle of the write returned 0x%08h, not the old value", value));
       end else begin
         note($sformatf("write taken at clk_axi edge %0d and read at %0d", write_at, read_at));
-        if ((read_at < write_at && value != 32'h1FF) || (read_at > write_at && value != 32'h0F0))
+        if ((read_at < write_at && value != IRQ_ALL) || (read_at > write_at && value != 32'h0E0))
           fail($sformatf("read returned 0x%08h", value));
       end
     end
     axi_unlock();
-    expect_register(REG_IRQ_ENABLE, 32'h0F0);
+    expect_register(REG_IRQ_ENABLE, 32'h0E0);
 
     // W1C against the event it clears
     axi_write(REG_IRQ_ENABLE, 32'h002);
@@ -2329,6 +2689,8 @@ module rubythroat_bsc_tb;
     axi_write(REG_COUNT_WK_FRAME_MISMATCH, 32'h0);
     expect_register(REG_COUNT_WK_FRAME_MISMATCH, 32'h0, 32'hFFFF);
 
+    check_threshold_edge();
+
     // discard count saturates
     axi_write(REG_COUNT_SNAP_DISCARD, 32'h0);
     short_record_at(0, 65537);
@@ -2372,6 +2734,7 @@ module rubythroat_bsc_tb;
     if (test_name == "switch") watchdog_cycles = 140000;
     if (test_name == "reset_min") watchdog_cycles = 80000;
     if (test_name == "phase") watchdog_cycles = 120000;
+    if (test_name == "fec_stall") watchdog_cycles = 120000;
     fork
       begin
         #(period_ns * watchdog_cycles);
@@ -2384,7 +2747,7 @@ module rubythroat_bsc_tb;
       "workload":   run_workload();
       "ppm_plus":   run_ppm("ppm_plus");
       "ppm_minus":  run_ppm("ppm_minus");
-      "qam":        run_ppm("qam");
+      "qam":        run_qam();
       "reset_core": run_reset_core();
       "reset_pb":   run_reset_pb();
       "reset_axi":  run_reset_axi();
@@ -2396,6 +2759,7 @@ module rubythroat_bsc_tb;
       default:      fail($sformatf("no run named %s", test_name));
     endcase
     note($sformatf("%s done at clk_core cycle %0d", test_name, core_cycle));
+    if (pb_metric_checks > 0) note($sformatf("METRIC_PB equal to the model's in %0d readings", pb_metric_checks));
     if (wk_dropped > 0) note($sformatf("%0d working symbols lost at the port in clk_core resets", wk_dropped));
     if (sb_resumes != core_resets)
       fail($sformatf("output resumed after %0d of %0d clk_core resets", sb_resumes, core_resets));
