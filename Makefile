@@ -151,6 +151,7 @@ bench:
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	$(MAKE) demod-exact
 	$(MAKE) synth
 	$(MAKE) $(FLOW_CI_TARGETS) route final
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
@@ -177,5 +178,6 @@ signoff:
 	$(MAKE) clock-controller-sim || status=1; \
 	$(MAKE) ppm-long || status=1; \
 	bash tests/unit/run_demod_units.sh $(abspath $(BUILD))/unit/demod || status=1; \
+	$(MAKE) demod-exact || status=1; \
 	python3 scripts/flow_gate.py || status=1; \
 	exit $$status

@@ -254,7 +254,9 @@ if {$bad_pins == 0} {
 # Port buffers and SRAM drivers
 # ============================================================================
 
-set buffer_reach 40.0
+# Up to 45 pins share a channel between north SRAMs with the SRAMs' own
+# drivers, so their buffers stack about one channel width deep
+set buffer_reach 60.0
 set driver_reach 15.0
 
 proc distance {box_a box_b} {

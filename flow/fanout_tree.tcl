@@ -24,7 +24,11 @@ proc fanout_groups {items size span} {
 # are small and the buffers strong, so that each wire stays short. Left to
 # repair, a net of thousands of reset pins became a chain of 45 slew
 # buffers (9 ns), and with leaf groups alone the reset recovery slack at
-# placement was 1.58 ns against 3.14 ns with this tree.
+# placement was 1.58 ns against 3.14 ns with this tree. A buffer above the
+# leaves stands at the corner of its group nearest the driver, so that no
+# wire runs out past its sinks and back. From group centres, the clk_core
+# reset reached registers beside its driver through a chain of about 20
+# slew buffers to the middle of the die.
 proc build_fanout_tree {net_name} {
     global fanout_cell fanout_size fanout_span fanout_span_step fanout_upper_size fanout_upper_cell
     set block [ord::get_db_block]
@@ -40,6 +44,15 @@ proc build_fanout_tree {net_name} {
                             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
                             "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
+    set driver_x 0.0
+    set driver_y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+    }
     set span  $fanout_span
     set size  $fanout_size
     set cell  $fanout_cell
@@ -47,8 +60,15 @@ proc build_fanout_tree {net_name} {
     while {[llength $items] > $size} {
         set next {}
         foreach group [fanout_groups $items $size $span] {
-            set x [expr {[tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
-            set y [expr {[tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set xs [lmap item $group {lindex $item 0}]
+            set ys [lmap item $group {lindex $item 1}]
+            if {$level == 0} {
+                set x [expr {[tcl::mathop::+ 0.0 {*}$xs] / [llength $group]}]
+                set y [expr {[tcl::mathop::+ 0.0 {*}$ys] / [llength $group]}]
+            } else {
+                set x [expr {min(max($driver_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+                set y [expr {min(max($driver_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+            }
             set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap item $group {lindex $item 2}]] \
                             -location [list $x $y] -buffer_name ${net_name}_fanout_$level \
                             -net_name ${net_name}_fanout_${level}_net]

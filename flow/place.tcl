@@ -142,8 +142,12 @@ foreach name $held_cells {
 # Control region
 # ============================================================================
 
-# Clock controllers, reset synchronizers, the clk_axi mux and the register
-# file are held in the west region, next to their pins and the trunk roots.
+# Clock controllers, reset synchronizers, the clk_axi mux, the register
+# file and its clk_core transfer are held in the west region, next to their
+# pins and the trunk roots. Left free, the transfer sat 2.8 mm east, and the
+# switch command registers that it feeds went with it, 2.3 mm from the seed
+# queue that an accepted command starts in the same cycle (0.66 ns late
+# after the tree).
 set region [odb::dbRegion_create $block control]
 odb::dbBox_create $region [$core xMin] [$core yMin] \
     [expr {[$core xMin] + round($west_region * $dbu)}] [$core yMax]

@@ -111,7 +111,7 @@ set sram_driver_cell   sky130_fd_sc_hd__buf_2
 set sram_driver_offset 4.0
 set sram_clock_pins    {clk0 clk1}
 
-set control_pattern  {^(u_core_clock|u_pb_clock|u_axi_clock|u_core_reset|u_pb_reset|u_axi_reset|u_axi_regs)\.}
+set control_pattern  {^(u_core_clock|u_pb_clock|u_axi_clock|u_core_reset|u_pb_reset|u_axi_reset|u_axi_regs|u_axi_core_transfer)\.}
 
 # and2_0 beside other cells breaks the kit's npc.2 spacing rule
 set dont_use_cells {
