@@ -98,13 +98,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# The second round starts from the first round's routing and mends what
-# the router left, so it only sizes cells. Buffering there rebuilt 1,400
-# buffers and 7,200 sizes, and the new routes lost 1.9 ns on one net.
+# The second round starts from the first round's routing and mends only
+# the slew that the router's detours left. Setup repair there, with or
+# without buffering, touched thousands of nets, and their new routes lost
+# 1.7 to 1.9 ns on single nets.
 if {$stage_input eq "5_views"} {
     repair_timing -setup -setup_margin 0.05
-} else {
-    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap
 }
 repair_timing -hold -hold_margin $hold_margin
 
