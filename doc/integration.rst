@@ -9,7 +9,7 @@ Rubythroat-BSC Integration Datasheet
 1. Block
 ********
 
-rubythroat_bsc is one flat hard block in sky130hd, 5136.3 x 1351.4 um,
+rubythroat_bsc is one flat hard block in sky130hd, 5133.5 x 1351.4 um,
 with its signal pins on met2 and met3 at the die edge and its supply on
 met5 straps. It is placed between the working demodulators, which face its
 north edge, and the protection front end, which faces its south edge. The
@@ -47,7 +47,7 @@ holds no cells.
 ********
 
 The supply pins are the grid's met5 straps, 12 of vccd1 and 13 of vssd1,
-each 1.6 um wide and running from x = 5.06 um to x = 5131.3 um. The straps
+each 1.6 um wide and running from x = 5.06 um to x = 5128.54 um. The straps
 of the two nets alternate 51.75 um apart, so each net repeats every
 103.5 um. The chip joins them at their west and east ends with met5 of its
 own, in line with each strap.
@@ -87,47 +87,46 @@ The port budgets of section 6 count from the clock at the block's
 registers. The chip balances the clock of each register that talks to a
 pin to the block's insertion delay, which is given as the early and late
 arrival at the register that the budgets name. The delays of each mode and
-corner are listed below (figures from the closing run).
+corner are listed below (figures from run D at commit 37b7a77).
 
 =======  ==========  =============  =============  =============
 Mode     Clock       ss (ns)        tt (ns)        ff (ns)
 =======  ==========  =============  =============  =============
-func     clk_core    3.389, 3.745   1.846, 2.040   1.220, 1.348
-func     clk_axi     3.394, 3.752   1.854, 2.049   1.231, 1.361
-func     clk_pb      3.450, 3.813   1.875, 2.073   1.241, 1.371
-shift    scan_clk    3.429, 3.790   1.864, 2.060   1.232, 1.362
-capture  clk_core    3.389, 3.745   1.846, 2.040   1.220, 1.348
-capture  clk_pb      3.450, 3.813   1.875, 2.073   1.241, 1.371
-capture  scan_clk    3.458, 3.822   1.891, 2.090   1.254, 1.386
+func     clk_core    3.586, 3.963   1.963, 2.170   1.296, 1.432
+func     clk_axi     3.426, 3.787   1.864, 2.060   1.227, 1.356
+func     clk_pb      3.858, 4.264   2.100, 2.321   1.383, 1.528
+shift    scan_clk    3.773, 4.170   2.055, 2.271   1.353, 1.496
+capture  clk_core    3.586, 3.963   1.963, 2.170   1.296, 1.432
+capture  clk_pb      3.858, 4.264   2.100, 2.321   1.383, 1.528
+capture  scan_clk    3.442, 3.804   1.869, 2.066   1.227, 1.356
 =======  ==========  =============  =============  =============
 
 In shift the functional clocks reach only the capture sequencers, at
-0.21 to 0.24 ns behind the pin at ss, and no port is timed on them.
+0.20 to 0.23 ns behind the pin at ss, and no port is timed on them.
 
 3.2 clk_axi and clk_core
 ========================
 
 clk_axi and clk_core are one family, and every path between them is timed
 in one clk_core period. The block delays the clk_axi tree so that both
-reach their registers together (3.394 against 3.389 ns early at ss), which
+reach their registers together (the midpoints of their sink latencies are matched in the tree step), which
 leaves the chip to align the rising edges at the pins. A difference at the
 pins adds to the skew of the block's own paths between the two clocks, and
 the Liberty views do not see it, because those paths lie inside the block.
 
-The worst slack between the two clocks in func is listed below (figures
-from the closing run).
+The worst slack between the two clocks in func is listed below (figures from run D at commit 37b7a77).
 
 =========  ==========================  ==========================
 Corner     clk_axi to clk_core (ns)    clk_core to clk_axi (ns)
 =========  ==========================  ==========================
-ss         setup 5.434, hold 0.655     setup 2.108, hold 1.021
-tt         setup 7.085, hold 0.335     setup 5.253, hold 0.424
-ff         setup 7.676, hold 0.219     setup 6.516, hold 0.211
+ss         setup 6.600, hold 0.713     setup 0.430, hold 0.777
+tt         setup 7.813, hold 0.317     setup 4.352, hold 0.363
+ff         setup 8.259, hold 0.165     setup 6.003, hold 0.203
 =========  ==========================  ==========================
 
 A late clk_axi edge eats the clk_core to clk_axi hold slack, and an early
 one the clk_axi to clk_core hold slack. The rising edge of clk_axi must
-therefore reach its pin within 0.21 ns of the clk_core edge at every
+therefore reach its pin within 0.16 ns of the clk_core edge at every
 corner, with the chip's own skew and uncertainty counted in.
 
 4. Resets
@@ -176,14 +175,14 @@ capture    1          0        one or two pulses of clk_core and clk_pb,
 
 Eight chains shift on scan_clk at up to 25 MHz from scan_in[7:0] to
 scan_out[7:0]. scan_clk must be low while scan_en changes. The chains are
-listed below (figures from the closing run).
+listed below (figures from run D at commit 37b7a77).
 
 =======  =========  =====
 Chain    Domain     Flops
 =======  =========  =====
-0 to 4   clk_pb     1856 or 1857 each
+0 to 4   clk_pb     1851 each
 5, 6     clk_core   1888 each
-7        clk_axi    542
+7        clk_axi    504
 =======  =========  =====
 
 A capture starts when scan_en falls. Each clock controller synchronizes the
@@ -338,17 +337,18 @@ shares part of its clock path with that register. Flat timing takes back
 the early-to-late spread of the shared part, and a view cannot, since it
 has no clock network. The view is therefore pessimistic at the outputs by
 up to the late less early arrival of the clock (section 3.1), which is
-0.369 ns at ss, 0.179 ns at tt and 0.120 ns at ff on the worst pin
-(figures from the closing run). The check compares the view with flat
+0.319 ns at ss, 0.176 ns at tt and 0.111 ns at ff on the worst pin
+(figures from run D at commit 37b7a77). The check compares the view with flat
 timing read without that credit, and checks the credit against the spread
 apart.
 
 What is left comes from reading the view's tables between their index
 points and from the pin capacitance that stands for each input's net. It
-was at most 0.023 ns at ss (snap_data[5] setup), 0.013 ns at tt and
-0.008 ns at ff, at any pin, mode and corner (figures from the closing run).
-The tolerance is 0.03 ns, which is that figure rounded up to the next
-10 ps. It is below 1% of the tightest budget (3.6 ns), so a view that
+was at most 0.008 ns at ss (s_axi_rdata[15] setup), 0.006 ns at tt and
+0.002 ns at ff, at any pin, mode and corner (figures from run D at commit 37b7a77).
+The tolerance is 0.03 ns, the worst such figure of the views of the
+layout at commit 9283661 (0.023 ns, snap_data[5] setup) rounded up to the
+next 10 ps. It is below 1% of the tightest budget (3.6 ns), so a view that
 agrees within it keeps the budgets' margin.
 
 The flat top is held to the tolerance inside the block only. Read under
@@ -359,23 +359,22 @@ but not judged.
 8.2 Results
 ===========
 
-The results of the check on the final views are listed below (figures from
-the closing run).
+The results of the check on the final views are listed below (figures from run D at commit 37b7a77).
 
 ==========  =============================================  ===================================
 Check       Result                                         Runtime
 ==========  =============================================  ===================================
 Layout      pass, 258 pins, 25 met5 straps                 4 s
 Pin order   pass, 256 signal pins                          with layout
-Files       pass, 114,513 cells, 122,619 nets each SPEF    6 s
+Files       pass, 122,377 cells, 130,542 nets each SPEF    6 s
 Test top    pass, 9 sessions each in router and timer,     with Liberty
             256 pins routed with no violation
-Liberty     pass, worst -0.023 ns, within 0.03 ns          about 95 s for all sessions
+Liberty     pass, worst -0.008 ns, within 0.03 ns          about 70 s for all sessions
 Flat top    pass, internal slack equal in all 9 sessions   with Liberty
 ==========  =============================================  ===================================
 
-``make handoff`` took 1 min 52 s and ``make check-handoff`` 1 min 47 s at
-four layout threads, one session at a time.
+``make handoff`` took 1 min 43 s and ``make check-handoff`` 1 min 22 s at
+eight layout threads, one session at a time, in run D.
 
 8.3 Checks seen to fail
 =======================

@@ -27,6 +27,10 @@ ab236db, ECO             detailed route   -0.048      -0.45      +0.153 ff   0  
 3096918                  detailed route   +0.079      0.000      +0.136 ff   0           0         0      0.866
 709657b                  detailed route   +0.037      0.000      +0.126 ff   0           0         0      0.864
 9283661                  detailed route   +0.038      0.000      +0.127 ff   0           0         0      0.864
+59c63f4 RTL, int1        detailed route   -0.663      -64.5      +0.143 ff   0           0         0      n/a
+int3 (transfer west)     detailed route   -2.286      -103.1     +0.141 ff   0           0         0      n/a
+int7 (trees held)        detailed route   -1.803      -697.4     +0.144 ff   0           0         0      n/a
+37b7a77, run D           detailed route   -0.978      -17.5      +0.141 ff   0           0         0      n/a
 =======================  ===============  ==========  =========  ==========  ==========  ========  =====  ==========
 
 The records are listed below.
@@ -38,5 +42,6 @@ Record                     Decision
 ``placement_timing.rst``   RTL stages split until placed WNS was within 5%
 ``routing.rst``            layer adjustments, clock insertion, first sign-off
 ``closing.rst``            placement repair, clock trees, reset trees, ECO, runs A to C
-``signoff.csv``            figures of sign-off run A, written by ``signoff run --record``
+``closure.rst``            function fixes, layout classes, reset trees, run D
+``signoff.csv``            figures of sign-off run D, written by ``signoff run --record``
 =========================  =====================================================

@@ -268,7 +268,8 @@ module four_state_tb;
     axi_write(CONTROL_ADDRESS, CONTROL_RUN);
     axi_write(IRQ_ENABLE_ADDRESS, 32'h0000_01FF);
     axi_read(IRQ_ENABLE_ADDRESS, data);
-    if (data !== 32'h0000_01FF) begin
+    // Bit 4 is reserved and reads zero
+    if (data !== 32'h0000_01EF) begin
       errors++;
       $error("%0.3f ns, %s: IRQ_ENABLE reads 0x%08h", $realtime, phase, data);
     end
