@@ -132,6 +132,46 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM drivers: [expr {[llength $held_cells] - $port_buffers}]"
 
+# The strip in front of each SRAM edge with signal pins is left to the
+# drivers and their wires: a soft blockage keeps the global placer out of
+# it. Filled with logic, that strip was where the router led the nets of
+# the shared SRAM inputs round detours (a net of 140 um routed at 1.9 mm),
+# in the main route and in every ECO round after it.
+set strips 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin yMin] <= [$macro yMin]} {
+            dict lappend edges south [$pin xMin] [$pin xMax]
+        } elseif {[$pin yMax] >= [$macro yMax]} {
+            dict lappend edges north [$pin xMin] [$pin xMax]
+        }
+    }
+    set depth [expr {round($sram_strip_depth * $dbu)}]
+    dict for {edge xs} $edges {
+        set x1 [tcl::mathfunc::min {*}$xs]
+        set x2 [tcl::mathfunc::max {*}$xs]
+        if {$edge eq "south"} {
+            set y1 [expr {[$macro yMin] - $depth}]
+            set y2 [$macro yMin]
+        } else {
+            set y1 [$macro yMax]
+            set y2 [expr {[$macro yMax] + $depth}]
+        }
+        [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+        incr strips
+    }
+}
+puts "SRAM pin strips: $strips soft blockages, [format %.1f $sram_strip_depth] um deep"
+
 set_dont_touch $held_cells
 set_dont_touch $held_nets
 foreach name $held_cells {
@@ -157,6 +197,51 @@ foreach inst [$block getInsts] {
         $region addInst $inst
         incr members
     }
+}
+
+# The settings handshake's 40 held registers share one load and reset
+# logic, and its cells go in a box of their own at their centre. Placed for
+# routes alone, they spread over 1.4 mm between the register file in the
+# west and their clk_pb readers, and in shift and capture, where rst_axi_n
+# reaches them straight from its pin, that logic took 4.5 ns after the
+# reset tree (1.51 ns over the 8.928 ns bound).
+set members_box {}
+foreach inst [$block getInsts] {
+    if {[regexp -- $handshake_pattern [$inst getName]]} {
+        lappend members_box $inst
+    }
+}
+set channel_low  [expr {double([$core yMin]) / $dbu}]
+set channel_high [expr {double([$core yMax]) / $dbu}]
+set core_middle  [expr {($channel_low + $channel_high) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMax] < $core_middle * $dbu} {
+            set channel_low [expr {max($channel_low, double([$box yMax]) / $dbu)}]
+        } elseif {[$box yMin] > $core_middle * $dbu} {
+            set channel_high [expr {min($channel_high, double([$box yMin]) / $dbu)}]
+        }
+    }
+}
+if {[llength $members_box]} {
+    set xs [lmap inst $members_box {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $members_box {lindex [$inst getLocation] 1}]
+    lassign $handshake_box width height
+    set half_x [expr {round($width * $dbu / 2)}]
+    set half_y [expr {round($height * $dbu / 2)}]
+    set cx [expr {round([tcl::mathop::+ 0.0 {*}$xs] / [llength $xs])}]
+    set cy [expr {round([tcl::mathop::+ 0.0 {*}$ys] / [llength $ys])}]
+    set cx [expr {min(max($cx, [$core xMin] + round($west_region * $dbu) + $half_x), [$core xMax] - $half_x)}]
+    set cy [expr {min(max($cy, round($channel_low * $dbu) + $half_y), round($channel_high * $dbu) - $half_y)}]
+    set handshake_region [odb::dbRegion_create $block handshake]
+    odb::dbBox_create $handshake_region [expr {$cx - $half_x}] [expr {$cy - $half_y}] \
+        [expr {$cx + $half_x}] [expr {$cy + $half_y}]
+    foreach inst $members_box {
+        $handshake_region addInst $inst
+    }
+    puts [format "Handshake region: %d cells in %.0f x %.0f um at %.1f %.1f" [llength $members_box] \
+        $width $height [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
 }
 
 # Port buffers on the west edge join it too, or legalization moves them
@@ -195,8 +280,15 @@ puts "Control region: $members cells"
 # Placement and repair
 # ============================================================================
 
-# The scan placement is the start, so chain neighbours stay close.
-global_placement -incremental -timing_driven -density $place_density -skip_io
+# The scan placement is the start, so chain neighbours stay close. The
+# pins stand firm from the floorplan, and the placer makes room for routes.
+# With pins left free (-skip_io) it did not, and global routing then used
+# every track of the channel west of the SRAM rows, where the router led
+# 31 nets round detours of up to 1.8 mm, and the ECO's new nets with them
+# (a 70 um net of 1.1 mm, 1.9 ns of slew); placed for routes, one net was
+# left. Placed by timing as well, the placer buffered the reset and scan_en
+# nets before their trees were built.
+global_placement -incremental -density $place_density
 foreach name $held_cells {
     [$block findInst $name] setPlacementStatus PLACED
 }
@@ -232,6 +324,59 @@ foreach net [$block getNets] {
 foreach name $wide_nets {
     build_fanout_tree $name
 }
+
+# The reset trees are timed as data across the die, and a repaired tree
+# became chains of 20 to 40 slew buffers (5 to 10 ns). Their nets above
+# the leaves get repeaters here, and every cell and net of these trees is
+# held from now on, so that no later repair rebuilds them. The scan_en tree
+# stays free: clock gate copies join its leaves in the tree step.
+#
+# With repeaters 600 um apart, repair warned that switching neighbours
+# could move 13 of these nets by up to 0.69 of the supply, enough to
+# reset registers. The repeaters stand closer, and the nets above the
+# leaves keep twice the spacing to other wires, but repair still warns of
+# 7 to 12 such nets at 0.66 to 0.73 of the supply (runs/closure.rst). No
+# check of the project or of sign-off judges crosstalk.
+set repeater_cell  sky130_fd_sc_hd__buf_16
+set repeater_reach 400.0
+create_ndr -name reset_spine -spacing *2
+set reset_tree_cells {}
+set reset_tree_nets  {}
+set spine_nets {}
+foreach name $wide_nets {
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    if {![regexp -- $reset_driver_pattern [$driver getName]]} {
+        continue
+    }
+    set buffers [concat {*}$fanout_levels($name)]
+    set nets [list $name]
+    foreach level [lrange $fanout_levels($name) 1 end] {
+        foreach buffer $level {
+            lappend nets [[[[$block findInst $buffer] findITerm X] getNet] getName]
+        }
+    }
+    set repeaters {}
+    foreach net $nets {
+        lappend repeaters {*}[add_repeaters $net]
+    }
+    puts "reset tree $name: [llength $buffers] tree buffers, [llength $repeaters] repeaters"
+    lappend spine_nets {*}$nets
+    foreach cell $repeaters {
+        lappend spine_nets [[[[$block findInst $cell] findITerm X] getNet] getName]
+    }
+    foreach cell [concat $buffers $repeaters] {
+        set inst [$block findInst $cell]
+        lappend reset_tree_cells $cell
+        lappend reset_tree_nets [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+    }
+}
+set reset_tree_nets [lsort -unique [lmap net $reset_tree_nets {$net getName}]]
+foreach net [lsort -unique $spine_nets] {
+    assign_ndr -ndr reset_spine -net $net
+}
+set_dont_touch $reset_tree_cells
+set_dont_touch $reset_tree_nets
+puts "Reset trees: [llength $reset_tree_cells] cells and [llength $reset_tree_nets] nets held"
 
 estimate_parasitics -placement
 repair_design

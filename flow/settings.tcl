@@ -109,9 +109,17 @@ set clock_rc_layer   met3
 # Each SRAM input but the clocks is driven from a buffer beside its pin
 set sram_driver_cell   sky130_fd_sc_hd__buf_2
 set sram_driver_offset 4.0
+set sram_strip_depth   12.0
 set sram_clock_pins    {clk0 clk1}
 
+# Drivers of the reset trees, which are built with repeaters and held
+set reset_driver_pattern {^u_(core|pb|axi)_reset\.u_reset_mux\.}
+
 set control_pattern  {^(u_core_clock|u_pb_clock|u_axi_clock|u_core_reset|u_pb_reset|u_axi_reset|u_axi_regs|u_axi_core_transfer)\.}
+
+# The settings handshake is held in a box of this size (um), x by y
+set handshake_pattern {^u_settings_handshake\.}
+set handshake_box     {400.0 200.0}
 
 # and2_0 beside other cells breaks the kit's npc.2 spacing rule
 set dont_use_cells {
