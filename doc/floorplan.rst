@@ -128,8 +128,10 @@ buffer and the first trunk cells sit in the west control region beside the
 controllers. The trunk runs east along the centre line of the channel on
 met3 as an express line of single cells (a clkbuf_16, then clkinv_16 stages
 about 1 mm apart), with a double-spacing rule, and carries only hubs. Each
-slice of about 800 to 900 um has one hub, and taps hang off the hubs north
-and south of the trunk.
+slice of about 800 to 900 um (about 540 um for clk_pb, which has 1,959
+cluster drivers against 837 for clk_core) has one hub, and taps hang off
+the hubs north and south of the trunk. With 900 um slices the clk_pb hubs
+drove up to 54 taps each, and its latest register came at 4.53 to 4.59 ns.
 
 The plan first named paired clkbuf_16 on a wide rule. A pair splits launch
 and capture at the controller for timing, so pessimism removal gave back
@@ -161,10 +163,22 @@ more than its load, so the taps are held to 0.25 ns at the gate inputs.
 5.3 Balance
 ===========
 
-The taps first take their fastest size, and the hubs are then padded in
-0.25 ns steps to the latest hub. The taps of each clock are then sized, or
-given a delay cell, to one output arrival. All of this is judged on global
-routes, which came within 0.04 ns of the routed design.
+The taps first take their fastest size, and the hubs of each clock are
+then padded in 0.25 ns steps to the latest hub: the mean of each hub's
+sinks is balanced for clk_core and clk_axi, and the latest sink for
+clk_pb, whose insertion limit binds first. The target is the latest hub
+before any pad goes in, and a pad whose shortest cell leaves its hub later
+past the target than it was early comes out again. The taps of each clock
+are then sized, or given a delay cell, to one output arrival. All of this
+is judged on global routes, which came within 0.04 ns of the routed
+design.
+
+Before clk_axi's hubs were balanced, its taps arrived from 1.96 to 2.83 ns
+once placement made room for routes and spread its registers over 3 mm,
+and the tree step read the clk_core and clk_axi pair at 0.71 ns. With a
+target that each pass raised to the latest padded hub, one 0.02 ns
+overshoot once moved the clk_core target from 4.057 to 4.233 ns and its
+latest register to 4.60 ns.
 
 clk_axi and clk_core must stay within 0.7 ns of each other at every pair
 of registers, in every mode. The clk_axi tree is short, so it is delayed
@@ -178,9 +192,12 @@ clk_axi mux), and in shift both come from scan_clk through the scan
 inputs. In capture clk_core takes the functional input and clk_axi the
 scan input, so both inputs of each joining cell must reach the root at
 the same time. The tree step times the scan inputs with a probe clock on
-scan_clk and puts delay cells on the earlier input. Where the difference
-is below one cell's delay (about 0.17 ns at ss), the later input takes a
-cell as well and the two are sized to the difference. The tree step then
+scan_clk and puts delay cells on the earlier input where the inputs differ
+by more than 0.06 ns. Where the difference is below one cell's delay
+(about 0.17 ns at ss), the later input takes a cell as well and the two are
+sized to the difference. Balancing 0.020 ns so put 0.21 ns ahead of every
+clk_core register, so smaller differences are left, for the pair has the
+margin. The tree step then
 estimates the worst pair in each mode from the func latencies and the
 offsets at the two roots, and reads 0.331 ns in func, 0.338 ns in shift
 and 0.341 ns in capture. The two joining cells at ss, with the scan input

@@ -210,7 +210,11 @@ foreach {clock root} [list clk_core $core_root clk_pb $pb_root clk_axi $axi_root
 set first_cell     sky130_fd_sc_hd__clkbuf_16
 set express_cell   sky130_fd_sc_hd__clkinv_16
 set express_pitch  1150.0
-set hub_span       900.0
+# Slice of the strip that one hub drives. clk_pb has more than twice the
+# cluster drivers of clk_core (1,959 against 837), and with 900 um slices
+# its hubs drove up to 54 taps, so that the domain's latest register came
+# at 4.53 to 4.59 ns against the limit of 4.5 ns; its slices are narrower.
+set hub_spans      {clk_core 900.0 clk_pb 600.0 clk_axi 900.0}
 set hub_cells      {true sky130_fd_sc_hd__clkbuf_16 inverted sky130_fd_sc_hd__clkinv_16}
 set tap_cell       sky130_fd_sc_hd__clkbuf_8
 set tap_drivers    12
@@ -276,7 +280,8 @@ proc group_by_x {indices xs size pitch} {
 # millimetre of met3 in 0.35 to 0.40 ns, where the paired clkbuf_16 of
 # the fishbone trunk took 0.50 to 0.80 ns with its taps on the same net.
 proc build_trunk {name root y} {
-    global first_cell express_cell express_pitch hub_span hub_cells tap_cell tap_drivers tap_pitch row_height
+    global first_cell express_cell express_pitch hub_spans hub_cells tap_cell tap_drivers tap_pitch row_height
+    set hub_span [dict get $hub_spans $name]
 
     set loads [input_loads $root]
     set xs [lmap iterm $loads {um [lindex [iterm_location $iterm] 0]}]
@@ -538,6 +543,14 @@ set delay_cells {
 }
 set balance_tolerance 0.02
 
+# A controller's inputs are balanced only where they differ by more than
+# this. Under one delay cell (0.17 ns at ss) both inputs take one, and at
+# a difference of 0.020 ns that put 0.21 ns ahead of every clk_core
+# register in func (latest 4.406 against 4.273 ns before), while the
+# clk_core and clk_axi pair, which the difference moves in capture, stood
+# at 0.46 to 0.50 ns against 0.7 ns.
+set controller_tolerance 0.06
+
 # Delay cell in front of the given pins
 proc add_delay {pins name} {
     set first [[ord::get_db_block] findITerm [lindex $pins 0]]
@@ -611,6 +624,14 @@ set hub_delay_cells {
 }
 set hub_step 0.25
 
+# Hubs are balanced by the mean of their sinks, or for clk_pb by the latest
+# of them, since its insertion limit binds first. Balanced by means, the
+# clk_pb hub with the widest spread, whose latest sinks sit behind clock
+# gate copies, was padded 0.58 ns and gave the latest sink of the domain
+# (4.593 ns against 4.5 ns at ss), while the domain's skew stood at
+# 0.387 ns against 0.7 ns.
+set hub_balance {clk_core mean clk_pb latest clk_axi mean}
+
 # A new inverter in front of the given pin, placed beside it
 proc invert_ahead {pin name} {
     set block [ord::get_db_block]
@@ -626,10 +647,24 @@ proc invert_ahead {pin name} {
     lappend ::trunk_cells $name
 }
 
+# Takes out a single-input cell that drives only the given pin, which then
+# takes the cell's input net again
+proc remove_pad {cell pin} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst $cell]
+    set input [[$inst findITerm A] getNet]
+    set output [[[$block findITerm $pin] getNet] getName]
+    disconnect_pin $output $pin
+    connect_pin [$input getName] $pin
+    delete_instance $cell
+    delete_net $output
+    set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $cell]
+}
+
 # A hub near the controller comes early by the express delay beyond it,
 # so delay cells go in front of every hub but the latest. The delay from
-# a hub's output to the mean of its sinks is measured once, and each cell
-# is judged by the hub's output arrival. A delay cell takes the hub input
+# a hub's output to the mean (or latest) of its sinks is measured once, and
+# each cell is judged by the hub's output arrival. A delay cell takes the hub input
 # off the express line, which moves the hubs east of it, so the passes
 # repeat until no hub is a step early.
 #
@@ -648,27 +683,43 @@ proc balance_hubs {clock hub_nets} {
         if {![llength $sinks]} {
             continue
         }
-        set mean [mean [dict values [sink_latencies $sinks $clock slow]]]
+        set latencies [dict values [sink_latencies $sinks $clock slow]]
+        if {[dict get $::hub_balance $clock] eq "latest"} {
+            set mean [tcl::mathfunc::max {*}$latencies]
+        } else {
+            set mean [mean $latencies]
+        }
         lappend hubs $inst
         dict set behind [$inst getName] [expr {$mean - [output_arrival $clock $inst]}]
     }
+    # The target is the latest hub before any delay goes in. Raised by each
+    # pass to the latest padded hub, it once rose for clk_core from 4.057
+    # to 4.233 ns: one delay overshot by 0.02 ns, and the next hub, now a
+    # step early, took the shortest pad of an inverting hub (0.43 ns). The
+    # latest clk_core register then came at 4.60 ns.
+    set target ""
     for {set pass 0} {$pass < 3} {incr pass} {
         set means {}
         foreach inst $hubs {
             dict set means [$inst getName] [expr {[output_arrival $clock $inst] + [dict get $behind [$inst getName]]}]
         }
-        set target [tcl::mathfunc::max {*}[dict values $means]]
+        if {$target eq ""} {
+            set target [tcl::mathfunc::max {*}[dict values $means]]
+        }
         set padded 0
         foreach inst $hubs {
             set name [$inst getName]
-            if {$target - [dict get $means $name] < $hub_step} {
+            set early [expr {$target - [dict get $means $name]}]
+            if {$early < $hub_step} {
                 continue
             }
             set pin $name/A
+            set new_pair 0
             if {[is_inverter [[$inst getMaster] getName]]} {
                 if {[$block findInst ${name}_invert_b] eq "NULL"} {
                     invert_ahead $name/A ${name}_invert_b
                     invert_ahead ${name}_invert_b/A ${name}_invert_a
+                    set new_pair 1
                 }
                 set pin ${name}_invert_b/A
             }
@@ -690,6 +741,25 @@ proc balance_hubs {clock hub_nets} {
             }
             replace_cell $buffer $chosen
             set reached [expr {[output_arrival $clock $inst] + [dict get $behind $name]}]
+
+            # A pad that leaves the hub later than a tenth of a step past the
+            # target comes out again, with the inverters put in for it. The
+            # taps below an early hub take delay cells, but nothing speeds
+            # up a late one: a clk_core hub 0.299 ns early, padded 0.067 ns
+            # past the target, put the latest clk_core register at 4.504 ns
+            # and its skew at 0.583 ns.
+            set late [expr {$reached - $target}]
+            if {$late > $hub_step / 10} {
+                remove_pad [get_name $buffer] $pin
+                if {$new_pair} {
+                    remove_pad ${name}_invert_b $name/A
+                    remove_pad ${name}_invert_a $name/A
+                }
+                estimate_parasitics -global_routing
+                puts "$clock $name: mean [format %.3f [dict get $means $name]] ns, left unpadded: the shortest\
+                      pad reached [format %.3f $reached] ns, target [format %.3f $target] ns"
+                continue
+            }
             puts "$clock $name: mean [format %.3f [dict get $means $name]] ns, [string range $chosen 16 end]\
                   to [format %.3f $reached] ns, target [format %.3f $target] ns"
             incr padded
@@ -754,7 +824,7 @@ proc balance_controller {clock root name} {
     set scan_pin [dict get $sides scan_probe]
 
     set before [arrival_gap $root_pin scan_probe $clock]
-    if {abs($before) <= $::balance_tolerance} {
+    if {abs($before) <= $::controller_tolerance} {
         puts "controller $clock: functional input [format %+.3f $before] ns on scan_clk at $root_pin"
         return
     }
@@ -854,6 +924,12 @@ foreach {clock tap_nets} [list clk_core $core_taps clk_pb $pb_taps clk_axi $axi_
 
 balance_hubs clk_core $core_hubs
 balance_hubs clk_pb $pb_hubs
+
+# clk_axi's registers spread over 3 mm once placement made room for routes,
+# and its taps, sized to their median without balanced hubs, arrived from
+# 1.96 to 2.83 ns: the clk_core and clk_axi pair came to 0.71 ns at the
+# tree step. Its hubs are balanced as well.
+balance_hubs clk_axi $axi_hubs
 
 # The hub delays come in coarse steps, so the taps of each clock are sized
 # to one output arrival, the median of all, within the tap slew. A tap
