@@ -48,7 +48,7 @@ $(FLOW_DIR)/4_hold.sha: $(FLOW_DIR)/4_cts.odb flow/mode_hold.tcl $(BACK_COMMON) 
 
 $(FLOW_DIR)/4_hold.odb: $(FLOW_DIR)/4_hold.sha
 	$(call back_stage,flow/mode_hold.tcl,4_hold_shift,HOLD_INPUT=4_cts HOLD_OUTPUT=4_hold_shift SDC_FILE=$(SHIFT_SDC))
-	$(call back_stage,flow/mode_hold.tcl,4_hold_capture,HOLD_INPUT=4_hold_shift HOLD_OUTPUT=4_hold SDC_FILE=$(CAPTURE_SDC))
+	$(call back_stage,flow/mode_hold.tcl,4_hold_capture,HOLD_INPUT=4_hold_shift HOLD_OUTPUT=4_hold SDC_FILE=$(CAPTURE_SDC) MODE_SETUP_MARGIN=0.3)
 
 hold: $(FLOW_DIR)/4_hold.odb
 
@@ -89,12 +89,31 @@ $(FLOW_DIR)/5_eco.sha: $(FLOW_DIR)/5_views.odb $(FLOW_DIR)/eco_settings.txt flow
                        $(wildcard $(ECO_SPEF_DIR)/*.spef) FORCE
 	$(stamp)
 
-# A second round starts from the first one's extraction, because the
-# router's detours left a few pins of the first round's new buffers over
-# the slew limit.
+# Later rounds start from the round before and its extraction, because
+# the router's detours leave some pins of a round's new buffers over the
+# slew limit. They repair slew and hold only, and follow while the flow's
+# extraction shows any pin over the slew or capacitance limit, up to
+# ECO_ROUNDS in all. The last round's results become 5_eco.
+ECO_ROUNDS ?= 4
+
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.sha
 	$(call back_stage,flow/eco.tcl,5_eco_1,ECO_OUTPUT=5_eco_1 ECO_SPEF_DIR='$(ECO_SPEF_DIR)' ECO_HOLD_PINS='$(ECO_HOLD_PINS)')
-	$(call back_stage,flow/eco.tcl,5_eco,ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco ECO_SPEF_DIR= ECO_HOLD_PINS=)
+	@round=1; \
+	while [ $$round -lt $(ECO_ROUNDS) ] && \
+	      ! grep -q '^eco: pins over the limits: slew 0 capacitance 0$$' $(BACK_LOGS)/5_eco_$$round.log; do \
+	    next=$$((round + 1)); start=$$(date +%s); \
+	    echo "5_eco_$$next: flow/eco.tcl, log in $(BACK_LOGS)/5_eco_$$next.log"; \
+	    $(BACK_ENV) ECO_INPUT=5_eco_$$round ECO_OUTPUT=5_eco_$$next ECO_SPEF_DIR= ECO_HOLD_PINS= \
+	        $(ROUTER) flow/eco.tcl > $(BACK_LOGS)/5_eco_$$next.log 2>&1 \
+	        || { tail -30 $(BACK_LOGS)/5_eco_$$next.log; exit 1; }; \
+	    echo "5_eco_$$next: $$(( $$(date +%s) - start )) s"; \
+	    round=$$next; \
+	done; \
+	grep '^eco: pins over the limits' $(BACK_LOGS)/5_eco_$$round.log; \
+	for suffix in .odb .def _slow.spef _fast.spef; do \
+	    cp $(FLOW_DIR)/5_eco_$$round$$suffix $(FLOW_DIR)/5_eco$$suffix || exit 1; \
+	done; \
+	cp $(BACK_LOGS)/5_eco_$$round.log $(BACK_LOGS)/5_eco.log
 
 eco: $(FLOW_DIR)/5_eco.odb
 

@@ -94,9 +94,24 @@ foreach pin $hold_pins {
 # The margin covers the ECO's own detailed route, after which a few pins
 # stood just above the limit.
 set slew_margin 10
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports -slew_margin $slew_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set small_buffers {
+    sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+}
+
+# Slew repair with strong buffers only. The router led some new nets of
+# 70 to 140 um round detours of 0.8 to 1.9 mm beside the SRAM edges, and
+# each round's buf_2 and buf_4 on them broke the slew limit again (7, then
+# 2 to 10 pins over, round after round).
+proc repair_slew {} {
+    set_dont_use $::small_buffers
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -case_ports -slew_margin $::slew_margin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    unset_dont_use $::small_buffers
+    set_dont_use $::dont_use_cells
+}
+repair_slew
 
 # The second round starts from the first round's routing and mends only
 # the slew that the router's detours left. Setup repair there, with or
@@ -109,9 +124,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold cells drive the long wires of the crossings into the register file,
 # so their slew is repaired once more
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports -slew_margin $slew_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_slew
 
 # Cells that kept their master stay where they are, so only new and resized
 # cells move in legalization.
@@ -151,7 +164,21 @@ proc destroy_touched_wires {} {
     return $touched
 }
 
-puts "eco: [destroy_touched_wires] nets to route again after the edits"
+# Repair can take a net's wires even where the net ends as it was
+proc unrouted_nets {} {
+    set count 0
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set touched [destroy_touched_wires]
+puts "eco: $touched nets to route again after the edits"
+set touched [unrouted_nets]
 global_route -end_incremental
 
 # Long nets routed again can break the antenna rules anew, and a diode on
@@ -171,8 +198,10 @@ proc repair_antennas_everywhere {} {
         $net setDoNotTouch 1
     }
 }
-repair_antennas_everywhere
-puts "eco: [destroy_touched_wires] more nets to route again after antenna repair"
+if {$touched} {
+    repair_antennas_everywhere
+    puts "eco: [destroy_touched_wires] more nets to route again after antenna repair"
+}
 
 set decap_cells {
     sky130_fd_sc_hd__decap_12
@@ -191,7 +220,11 @@ filler_placement [concat $decap_cells $fill_cells]
 global_connect
 check_placement
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# A round that changed nothing keeps its wires, and the router's report of
+# the round before stands
+if {$touched} {
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
 
 # The router moves neighbouring wires as well, the trunks among them, so
 # the antennas are checked again and repaired once more where it broke one
@@ -232,3 +265,10 @@ foreach corner {slow fast} {
             [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
     }
 }
+
+# Pins over the slew and capacitance limits on this extraction, constant
+# nets included as at sign-off. The make file starts another round while
+# any remain.
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "eco: pins over the limits: slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -1,5 +1,5 @@
 # ============================================================================
-# mode_hold.tcl  Hold repair of one test mode after the tree
+# mode_hold.tcl  Hold and capture setup repair of a test mode after the tree
 # ============================================================================
 
 set stage_input  $::env(HOLD_INPUT)
@@ -11,6 +11,16 @@ source [file join [file dirname [info script]] session.tcl]
 # which the functional repair never sees.
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
+
+# Setup is repaired in func everywhere else. In capture (and shift, whose
+# reset paths are the same) the reset pins reach every reset directly, and
+# their paths through the clk_axi reset logic into the settings handshake
+# stood 0.94 to 2.6 ns over their 8.928 ns bound at sign-off while func
+# met, so the capture stage repairs setup too, with a margin for routing.
+if {[info exists ::env(MODE_SETUP_MARGIN)] && $::env(MODE_SETUP_MARGIN) ne ""} {
+    report_worst_slack -max -digits 3
+    repair_timing -setup -setup_margin $::env(MODE_SETUP_MARGIN)
+}
 
 set hold_margin 0.15
 repair_timing -hold -hold_margin $hold_margin
