@@ -17,6 +17,10 @@ report_worst_slack -min -digits 3
 # their paths through the clk_axi reset logic into the settings handshake
 # stood 0.94 to 2.6 ns over their 8.928 ns bound at sign-off while func
 # met, so the capture stage repairs setup too, with a margin for routing.
+# At 0.3 ns, rst_pb_n paths into the seed FIFO still ended 0.21 ns short
+# at sign-off, and the shift stage's hold repair, which runs first, was
+# undone at the status handshake (0.029 ns short at ff): see
+# runs/closure.rst for the run with capture first and 0.5 ns.
 if {[info exists ::env(MODE_SETUP_MARGIN)] && $::env(MODE_SETUP_MARGIN) ne ""} {
     report_worst_slack -max -digits 3
     repair_timing -setup -setup_margin $::env(MODE_SETUP_MARGIN)
