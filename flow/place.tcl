@@ -136,8 +136,10 @@ puts "SRAM drivers: [expr {[llength $held_cells] - $port_buffers}]"
 # drivers and their wires: a soft blockage keeps the global placer out of
 # it. Filled with logic, that strip was where the router led the nets of
 # the shared SRAM inputs round detours (a net of 140 um routed at 1.9 mm),
-# in the main route and in every ECO round after it.
-set strips 0
+# in the main route and in every ECO round after it. The blockages go
+# again after global placement: the detailed placer keeps cells out of
+# them too, and moved three SRAM drivers 17 um from their pins.
+set strips {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -166,11 +168,12 @@ foreach inst [$block getInsts] {
             set y1 [$macro yMax]
             set y2 [expr {[$macro yMax] + $depth}]
         }
-        [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
-        incr strips
+        set strip [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+        $strip setSoft
+        lappend strips $strip
     }
 }
-puts "SRAM pin strips: $strips soft blockages, [format %.1f $sram_strip_depth] um deep"
+puts "SRAM pin strips: [llength $strips] soft blockages, [format %.1f $sram_strip_depth] um deep"
 
 set_dont_touch $held_cells
 set_dont_touch $held_nets
@@ -292,6 +295,9 @@ global_placement -incremental -density $place_density
 foreach name $held_cells {
     [$block findInst $name] setPlacementStatus PLACED
 }
+foreach strip $strips {
+    odb::dbBlockage_destroy $strip
+}
 
 # Nets of hundreds of reset or test-enable pins get trees of their own
 source [file join [file dirname [info script]] fanout_tree.tcl]
@@ -335,7 +341,7 @@ foreach name $wide_nets {
 # could move 13 of these nets by up to 0.69 of the supply, enough to
 # reset registers. The repeaters stand closer, and the nets above the
 # leaves keep twice the spacing to other wires, but repair still warns of
-# 7 to 12 such nets at 0.66 to 0.73 of the supply (runs/closure.rst). No
+# 4 to 12 such nets at 0.66 to 0.73 of the supply (runs/closure.rst). No
 # check of the project or of sign-off judges crosstalk.
 set repeater_cell  sky130_fd_sc_hd__buf_16
 set repeater_reach 400.0
