@@ -128,10 +128,11 @@ buffer and the first trunk cells sit in the west control region beside the
 controllers. The trunk runs east along the centre line of the channel on
 met3 as an express line of single cells (a clkbuf_16, then clkinv_16 stages
 about 1 mm apart), with a double-spacing rule, and carries only hubs. Each
-slice of about 800 to 900 um (about 540 um for clk_pb, which has 1,959
-cluster drivers against 837 for clk_core) has one hub, and taps hang off
-the hubs north and south of the trunk. With 900 um slices the clk_pb hubs
-drove up to 54 taps each, and its latest register came at 4.53 to 4.59 ns.
+slice of about 800 to 900 um (about 575 um for clk_pb, which has 2,166
+cluster drivers against 862 for clk_core in run F) has one hub, and taps
+hang off the hubs north and south of the trunk. With 900 um slices the
+clk_pb hubs drove up to 54 taps each, and its latest register came at
+4.53 to 4.59 ns.
 
 The plan first named paired clkbuf_16 on a wide rule. A pair splits launch
 and capture at the controller for timing, so pessimism removal gave back
@@ -197,40 +198,40 @@ by more than 0.06 ns. Where the difference is below one cell's delay
 (about 0.17 ns at ss), the later input takes a cell as well and the two are
 sized to the difference. Balancing 0.020 ns so put 0.21 ns ahead of every
 clk_core register, so smaller differences are left, for the pair has the
-margin. The tree step then
-estimates the worst pair in each mode from the func latencies and the
-offsets at the two roots, and reads 0.331 ns in func, 0.338 ns in shift
-and 0.341 ns in capture. The two joining cells at ss, with the scan input
-against the functional one, are listed below.
+margin. The tree step then estimates the worst pair in each mode from the
+func latencies and the offsets at the two roots, and reads 0.340 ns in
+func, 0.362 ns in shift and 0.353 ns in capture (run F). The two joining
+cells at ss, with the scan input against the functional one, are listed
+below (run F).
 
 =====================  ================  ==================================  ================
 Joining cell           Scan input        Delay cells                         Remaining
 =====================  ================  ==================================  ================
-u_core_clock.u_output  0.004 ns later    none                                0.004 ns later
-u_axi_clock (mux2_4)   0.069 ns later    clkbuf_16 on A0, clkbuf_1 on A1     0.010 ns later
+u_core_clock.u_output  0.007 ns earlier  none                                0.007 ns earlier
+u_axi_clock (mux2_4)   0.097 ns later    on the earlier input                0.013 ns earlier
 =====================  ================  ==================================  ================
 
 5.4 Figures
 ===========
 
-The routed design before the ECO (``make clock-report CLOCK_STAGE=5_views``)
-gives the figures below at ss. Skew is within each domain, SRAMs included,
-and the pair is the worst clk_core and clk_axi register pair. The limits
-are 4.5 ns, 0.7 ns and 0.7 ns. The clock-pin slew is that of sign-off's
-clock check on the same design, the worst of 13,640 pins at tt, against
-150 ps.
+The final design of run F (``make clock-report``, on the flow's own
+extraction) gives the figures below at ss. Skew is within each domain,
+SRAMs included, and the pair is the worst clk_core and clk_axi register
+pair. The limits are 4.5 ns, 0.7 ns and 0.7 ns. The clock-pin slew is that
+of sign-off's clock check on the same design, the worst of its clock pins
+at tt, against 150 ps.
 
 ==========================  ==========  ==========  ==========
 Figure                      func        shift       capture
 ==========================  ==========  ==========  ==========
-Insertion clk_core (ns)     4.090       4.082       4.090
-Insertion clk_pb (ns)       4.263       4.237       4.263
-Insertion clk_axi (ns)      4.042       4.062       4.062
-Skew clk_core (ns)          0.395       0.395       0.395
-Skew clk_pb (ns)            0.320       0.320       0.320
-Skew clk_axi (ns)           0.278       0.278       0.278
-clk_core/clk_axi pair (ns)  0.348       0.375       0.367
-Clock-pin slew at tt (ps)   114.7       114.7       114.7
+Insertion clk_core (ns)     4.350       4.359       4.350
+Insertion clk_pb (ns)       4.134       4.136       4.134
+Insertion clk_axi (ns)      4.317       4.297       4.297
+Skew clk_core (ns)          0.360       0.360       0.360
+Skew clk_pb (ns)            0.489       0.489       0.489
+Skew clk_axi (ns)           0.348       0.348       0.348
+clk_core/clk_axi pair (ns)  0.381       0.410       0.401
+Clock-pin slew at tt (ps)   138.7       138.7       138.7
 ==========================  ==========  ==========  ==========
 
 The insertion delay at ss along the latest clk_pb path of the same design
@@ -239,15 +240,31 @@ is listed below.
 =====================================================  ==========
 Stage                                                  Delay (ns)
 =====================================================  ==========
-Port and pin buffer                                    0.36
+Port and pin buffer                                    0.38
 Controller gate and OR                                 0.54
-Express line, four stages                              1.44
-Last stage, with its delay cell between two inverters  0.91
-Tap                                                    0.51
-Cluster buffer                                         0.51
-Total at the latest sink of clk_pb                     4.26
+Express line, one stage                                0.91
+Hub delay cell between two inverters                   0.88
+Hub                                                    0.34
+Tap                                                    0.53
+Clock gate copy                                        0.55
+Total at the latest sink of clk_pb                     4.13
 Limit                                                  4.5
 =====================================================  ==========
+
+5.5 Reset trees
+===============
+
+The three synchronized resets leave the west region through their reset
+muxes, and each drives a tree built at placement: leaf buffers (buf_8) at
+the centre of groups of up to 16 sinks within 150 um, and upper buffers
+(buf_16) at the corner of their group nearest the driver. Every net above
+the leaves takes buf_16 repeaters at most 400 um apart, its first ones
+close to the driver, on a double-spacing rule, and every cell and net of
+the trees is held, so that no repair rebuilds them. In run F the clk_axi
+reset reaches the settings handshake 3.9 ns after its mux, and recovery and
+removal pass in every mode. Repair still warns that switching neighbours
+could move some of the repeater nets by up to 0.73 of the supply; no check
+judges crosstalk (``runs/closure.rst``, section 5).
 
 6. Timing budget
 ****************

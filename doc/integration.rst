@@ -56,10 +56,10 @@ The LEF closes met5 on the straps only. The chip may route met5 across the
 block in the 50.15 um between two straps, and must keep the kit's met5
 spacing to the straps themselves.
 
-The block's own static drop was 0.149% (2.68 mV) of each rail in sign-off
-run A, against a limit of 3%. The drops of the two levels add, so the
+The block's own static drop in sign-off run F was 0.15% (2.68 mV) on
+vssd1 and 0.07% (1.32 mV) on vccd1, against a limit of 3%. The drops of the two levels add, so the
 chip's grid must hold its own drop at the strap ends within what the chip's
-budget leaves above that figure. The block's power in run A was 251.8 mW,
+budget leaves above that figure. The block's power in run F was 267.2 mW,
 which is an estimate because the SRAMs are counted at 8 mW and 5 mW each.
 
 3. Clocks
@@ -87,22 +87,22 @@ The port budgets of section 6 count from the clock at the block's
 registers. The chip balances the clock of each register that talks to a
 pin to the block's insertion delay, which is given as the early and late
 arrival at the register that the budgets name. The delays of each mode and
-corner are listed below (figures from run D at commit 37b7a77).
+corner are listed below (figures from run F at commit 94e70c8).
 
 =======  ==========  =============  =============  =============
 Mode     Clock       ss (ns)        tt (ns)        ff (ns)
 =======  ==========  =============  =============  =============
-func     clk_core    3.586, 3.963   1.963, 2.170   1.296, 1.432
-func     clk_axi     3.426, 3.787   1.864, 2.060   1.227, 1.356
-func     clk_pb      3.858, 4.264   2.100, 2.321   1.383, 1.528
-shift    scan_clk    3.773, 4.170   2.055, 2.271   1.353, 1.496
-capture  clk_core    3.586, 3.963   1.963, 2.170   1.296, 1.432
-capture  clk_pb      3.858, 4.264   2.100, 2.321   1.383, 1.528
-capture  scan_clk    3.442, 3.804   1.869, 2.066   1.227, 1.356
+func     clk_core    3.618, 3.999   1.982, 2.191   1.315, 1.454
+func     clk_axi     3.576, 3.952   1.950, 2.155   1.295, 1.432
+func     clk_pb      3.380, 3.736   1.838, 2.031   1.218, 1.347
+shift    scan_clk    3.459, 3.823   1.885, 2.083   1.250, 1.381
+capture  clk_core    3.618, 3.999   1.982, 2.191   1.315, 1.454
+capture  clk_pb      3.380, 3.736   1.838, 2.031   1.218, 1.347
+capture  scan_clk    3.557, 3.932   1.931, 2.135   1.285, 1.420
 =======  ==========  =============  =============  =============
 
 In shift the functional clocks reach only the capture sequencers, at
-0.20 to 0.23 ns behind the pin at ss, and no port is timed on them.
+0.22 to 0.25 ns behind the pin at ss, and no port is timed on them.
 
 3.2 clk_axi and clk_core
 ========================
@@ -114,14 +114,16 @@ leaves the chip to align the rising edges at the pins. A difference at the
 pins adds to the skew of the block's own paths between the two clocks, and
 the Liberty views do not see it, because those paths lie inside the block.
 
-The worst slack between the two clocks in func is listed below (figures from run D at commit 37b7a77).
+The worst slack between the two clocks in func is listed below (figures
+from run F at commit 94e70c8, read by the router's timer with sign-off's
+parasitics, one corner a session).
 
 =========  ==========================  ==========================
 Corner     clk_axi to clk_core (ns)    clk_core to clk_axi (ns)
 =========  ==========================  ==========================
-ss         setup 6.600, hold 0.713     setup 0.430, hold 0.777
-tt         setup 7.813, hold 0.317     setup 4.352, hold 0.363
-ff         setup 8.259, hold 0.165     setup 6.003, hold 0.203
+ss         setup 7.011, hold 0.762     setup 1.842, hold 0.693
+tt         setup 7.963, hold 0.369     setup 5.079, hold 0.314
+ff         setup 8.340, hold 0.212     setup 6.438, hold 0.160
 =========  ==========================  ==========================
 
 A late clk_axi edge eats the clk_core to clk_axi hold slack, and an early
@@ -175,7 +177,7 @@ capture    1          0        one or two pulses of clk_core and clk_pb,
 
 Eight chains shift on scan_clk at up to 25 MHz from scan_in[7:0] to
 scan_out[7:0]. scan_clk must be low while scan_en changes. The chains are
-listed below (figures from run D at commit 37b7a77).
+listed below (figures from run F at commit 94e70c8).
 
 =======  =========  =====
 Chain    Domain     Flops
@@ -337,15 +339,16 @@ shares part of its clock path with that register. Flat timing takes back
 the early-to-late spread of the shared part, and a view cannot, since it
 has no clock network. The view is therefore pessimistic at the outputs by
 up to the late less early arrival of the clock (section 3.1), which is
-0.319 ns at ss, 0.176 ns at tt and 0.111 ns at ff on the worst pin
-(figures from run D at commit 37b7a77). The check compares the view with flat
+0.294 ns at ss, 0.167 ns at tt and 0.087 ns at ff on the worst pin
+(figures from run F at commit 94e70c8). The check compares the view with flat
 timing read without that credit, and checks the credit against the spread
 apart.
 
 What is left comes from reading the view's tables between their index
 points and from the pin capacitance that stands for each input's net. It
-was at most 0.008 ns at ss (s_axi_rdata[15] setup), 0.006 ns at tt and
-0.002 ns at ff, at any pin, mode and corner (figures from run D at commit 37b7a77).
+was at most 0.008 ns at ss (s_axi_rdata[12] setup), 0.006 ns at tt and
+0.002 ns at ff, at any pin, mode and corner (figures from run F at commit
+94e70c8).
 The tolerance is 0.03 ns, the worst such figure of the views of the
 layout at commit 9283661 (0.023 ns, snap_data[5] setup) rounded up to the
 next 10 ps. It is below 1% of the tightest budget (3.6 ns), so a view that
@@ -353,28 +356,30 @@ agrees within it keeps the budgets' margin.
 
 The flat top is held to the tolerance inside the block only. Read under
 the instance, each port net loses its wire from the block's last driver to
-the pin (up to 0.11 ns at ss on snap_ready), so its pin figures are read
+the pin (up to 0.11 ns at ss on snap_ready in run D), so its pin figures are read
 but not judged.
 
 8.2 Results
 ===========
 
-The results of the check on the final views are listed below (figures from run D at commit 37b7a77).
+The results of the check on the final views are listed below (figures from
+run F at commit 94e70c8).
 
 ==========  =============================================  ===================================
-Check       Result                                         Runtime
+Check       Result                                         Runtime in run D
 ==========  =============================================  ===================================
 Layout      pass, 258 pins, 25 met5 straps                 4 s
 Pin order   pass, 256 signal pins                          with layout
-Files       pass, 122,377 cells, 130,542 nets each SPEF    6 s
+Files       pass, 128,661 cells, 135,397 nets each SPEF    6 s
 Test top    pass, 9 sessions each in router and timer,     with Liberty
             256 pins routed with no violation
 Liberty     pass, worst -0.008 ns, within 0.03 ns          about 70 s for all sessions
 Flat top    pass, internal slack equal in all 9 sessions   with Liberty
 ==========  =============================================  ===================================
 
-``make handoff`` took 1 min 43 s and ``make check-handoff`` 1 min 22 s at
-eight layout threads, one session at a time, in run D.
+``make handoff`` took 2 min 10 s and ``make check-handoff`` 2 min 33 s at
+eight layout threads, one session at a time, in run F (beside its
+sign-off run).
 
 8.3 Checks seen to fail
 =======================

@@ -11,27 +11,46 @@ ss, 1.60 V, 100 C in func mode unless noted; placed figures use ideal
 clocks, and routed figures come from the flow's own extraction with the
 kit's calibre rules. Area is standard-cell area without taps.
 
-=======================  ===============  ==========  =========  ==========  ==========  ========  =====  ==========
-Run                      Stage reached    WNS (ns)    TNS (ns)   Hold (ns)   Overflow    DRC       Antenna Area (mm2)
-=======================  ===============  ==========  =========  ==========  ==========  ========  =====  ==========
-before 29097fe           placement        -1.022      -34.3      +0.20       0 (trial)   n/a       n/a    0.845
-29097fe                  placement        -1.373      -26.1      +0.202      n/a         n/a       n/a    0.833
-e1852bf                  placement        -0.400      -17.1      +0.202      n/a         n/a       n/a    0.858
-e1852bf, adjust 0.45     global route     n/a         n/a        n/a         6,707       n/a       n/a    0.858
-a4a9441, adjust 0.25     global route     n/a         n/a        n/a         23          n/a       n/a    0.858
-a4a9441, adjust 0.15     global route     n/a         n/a        n/a         4           n/a       n/a    0.858
-a4a9441, adjust 0.05     detailed route   +0.015      0.000      +0.099 ff   0           0         0      0.858
-670b68e, adjust 0        detailed route   -0.258      -10.5      +0.033 ff   0           0         0      0.86
-c85098d flow, 11595a8    detailed route   -0.647      -261.8     +0.102 ff   0           0         0      0.859
-ab236db, ECO             detailed route   -0.048      -0.45      +0.153 ff   0           0         0      0.861
-3096918                  detailed route   +0.079      0.000      +0.136 ff   0           0         0      0.866
-709657b                  detailed route   +0.037      0.000      +0.126 ff   0           0         0      0.864
-9283661                  detailed route   +0.038      0.000      +0.127 ff   0           0         0      0.864
-59c63f4 RTL, int1        detailed route   -0.663      -64.5      +0.143 ff   0           0         0      n/a
-int3 (transfer west)     detailed route   -2.286      -103.1     +0.141 ff   0           0         0      n/a
-int7 (trees held)        detailed route   -1.803      -697.4     +0.144 ff   0           0         0      n/a
-37b7a77, run D           detailed route   -0.978      -17.5      +0.141 ff   0           0         0      n/a
-=======================  ===============  ==========  =========  ==========  ==========  ========  =====  ==========
+=======================  ===============  ==========  =========  ==========  ==========  ========  =======  ==========
+Run                      Stage reached    WNS (ns)    TNS (ns)   Hold (ns)   Overflow    DRC       Antenna  Area (mm2)
+=======================  ===============  ==========  =========  ==========  ==========  ========  =======  ==========
+before 29097fe           placement        -1.022      -34.3      +0.20       0 (trial)   n/a       n/a      0.845
+29097fe                  placement        -1.373      -26.1      +0.202      n/a         n/a       n/a      0.833
+e1852bf                  placement        -0.400      -17.1      +0.202      n/a         n/a       n/a      0.858
+e1852bf, adjust 0.45     global route     n/a         n/a        n/a         6,707       n/a       n/a      0.858
+a4a9441, adjust 0.25     global route     n/a         n/a        n/a         23          n/a       n/a      0.858
+a4a9441, adjust 0.15     global route     n/a         n/a        n/a         4           n/a       n/a      0.858
+a4a9441, adjust 0.05     detailed route   +0.015      0.000      +0.099 ff   0           0         0        0.858
+670b68e, adjust 0        detailed route   -0.258      -10.5      +0.033 ff   0           0         0        0.86
+c85098d flow, 11595a8    detailed route   -0.647      -261.8     +0.102 ff   0           0         0        0.859
+ab236db, ECO             detailed route   -0.048      -0.45      +0.153 ff   0           0         0        0.861
+3096918                  detailed route   +0.079      0.000      +0.136 ff   0           0         0        0.866
+709657b                  detailed route   +0.037      0.000      +0.126 ff   0           0         0        0.864
+9283661                  detailed route   +0.038      0.000      +0.127 ff   0           0         0        0.864
+59c63f4 RTL, int1        detailed route   -0.663      -64.5      +0.143 ff   0           0         0        n/a
+int3 (transfer west)     detailed route   -2.286      -103.1     +0.141 ff   0           0         0        n/a
+int7 (trees held)        detailed route   -1.803      -697.4     +0.144 ff   0           0         0        n/a
+37b7a77, run D           detailed route   -0.978      -17.5      +0.141 ff   0           0         0        n/a
+int9 (reset repeaters)   detailed route   +0.034      0.000      +0.142 ff   0           0         0        n/a
+int10 (by timing)        detailed route   +0.051      0.000      +0.138 ff   0           n/a       n/a      n/a
+int11 (clk_pb slices)    detailed route   -0.076      -0.320     +0.139 ff   0           n/a       n/a      n/a
+int12 (for routes)       detailed route   -0.936      -0.943     +0.142 ff   0           n/a       n/a      n/a
+int13 (clk_axi hubs)     detailed route   +0.029      0.000      +0.139 ff   0           n/a       n/a      n/a
+int14 (SRAM pin strips)  detailed route   +0.005      0.000      +0.144 ff   0           n/a       n/a      n/a
+int15 (strong ECO bufs)  detailed route   +0.001      0.000      +0.144 ff   0           n/a       n/a      n/a
+int16 (handshake box)    detailed route   +0.055      0.000      +0.140 ff   0           n/a       n/a      n/a
+int17 (pads undone)      detailed route   +0.041      0.000      +0.139 ff   0           0         0        n/a
+int18 (capture setup)    detailed route   +0.048      0.000      +0.135 ff   0           0         0        n/a
+int19 (capture first)    detailed route   +0.033      0.000      +0.141 ff   0           0         0        n/a
+int20 (freed resets)     detailed route   -0.681      -110.7     +0.141 ff   0           n/a       n/a      n/a
+int21 (strips removed)   detailed route   +0.023      0.000      +0.143 ff   0           0         0        n/a
+94e70c8, run F           detailed route   +0.023      0.000      +0.143 ff   0           0         0        n/a
+=======================  ===============  ==========  =========  ==========  ==========  ========  =======  ==========
+
+For int10 to int16 and int20 the router and antenna counts were not kept
+(their build folders were deleted for disk space), so they read n/a; every
+routed run ended its global route with no overflow, which the flow
+requires.
 
 The records are listed below.
 
@@ -42,6 +61,7 @@ Record                     Decision
 ``placement_timing.rst``   RTL stages split until placed WNS was within 5%
 ``routing.rst``            layer adjustments, clock insertion, first sign-off
 ``closing.rst``            placement repair, clock trees, reset trees, ECO, runs A to C
-``closure.rst``            function fixes, layout classes, reset trees, run D
-``signoff.csv``            figures of sign-off run D, written by ``signoff run --record``
+``closure.rst``            function fixes, layout classes, reset trees, run D,
+                           int9 to int20 and run E
+``signoff.csv``            figures of sign-off run F, written by ``signoff run --record``
 =========================  =====================================================

@@ -163,3 +163,178 @@ round alone left -0.396 ns and no such net, and a run without the second
 round was not made. The hand-off views of run D pass ``make
 check-handoff``. DRC density and the SRAMs' insides were not checked by
 the deck, as its notes say.
+
+5. After run D
+**************
+
+Run D left three layout classes open: the reset trees (setup in shift and
+capture, recovery), the ECO's detours (slew, capacitance and the func setup
+miss on one equalizer net) and the clk_pb insertion. The runs below start
+from the synthesized netlist of 37b7a77 (the RTL did not change) and go
+through the whole flow. Their sign-off figures come from ``signoff run
+--only slack,electrical`` on each layout, their clock figures from ``make
+clock-report``, and their flow figures from the flow's own extraction at
+ss (func). A run that was not judged by sign-off says so.
+
+=======  ==============================================  ======================================================
+Run      Change                                          Result
+=======  ==============================================  ======================================================
+int9     repeaters (buf_16, 600 um) on every reset-tree  flow +0.034 ns. Sign-off: recovery and shift setup
+         net above the leaves, every tree cell and net   pass (clk_core recovery +2.640 ns, +0.055 ns in run
+         held                                            D); func and capture -0.007 ns (switch path); 164
+                                                         slew pins, worst 1.802 ns, and 3 capacitance pins,
+                                                         all on nets of the ECO's second round routed round
+                                                         detours. Clock report: clk_core 4.406 ns (a 0.21 ns
+                                                         controller delay), clk_pb 4.526, clk_axi 4.580 ns
+int10    global placement by timing with the pins        flow +0.051 ns; detours after routing 10 nets (31 in
+         fixed (without -skip_io)                        int9). The placer buffered the reset and scan_en nets
+                                                         before their trees were built: rst_axi_n -2.032 ns in
+                                                         shift; one clk_pb hub at 0.853 ns of slew (48 pins)
+int11    clk_pb hubs every 600 um (int9's placement)     clk_pb 4.386 ns; clk_core 4.602 ns and clk_axi
+                                                         4.862 ns, from a hub target raised by an overshoot
+int12    placement for routes alone (without -skip_io,   detours after routing: 1 net. Flow -0.936 ns: three
+         not by timing); repeaters every 400 um on a     further ECO rounds on one SRAM read net beside a
+         double-spacing rule; ECO rounds until no pin    south SRAM edge, routed at 1.9 mm for 140 um, each
+         is over; hub target fixed before any pad;       round worse; 3 slew pins
+         controller inputs within 0.06 ns left
+int13    clk_axi hubs balanced too                       clock report 0 of 66 fail (clk_core 4.256, clk_pb
+                                                         4.167, clk_axi 4.324 ns, pair 0.441 ns); flow +0.029
+                                                         ns. Sign-off: 2 slew pins (0.833 ns) beside a north
+                                                         SRAM edge; shift and capture -1.505 ns, rst_axi_n
+                                                         into the settings handshake, whose 40 held registers
+                                                         had spread over 1.4 mm
+int14    soft blockages 12 um deep in front of the       2 slew pins after three ECO rounds; shift and capture
+         SRAM pin edges                                  -2.614 ns (the same class)
+int15    ECO slew repair with buffers of size 6 and up   ECO done after two rounds, electrical passes; shift
+         (int14's route)                                 and capture -2.617 ns
+int16    settings handshake in a 400 x 200 um box        ECO done after one round, flow +0.055 ns; shift and
+                                                         capture -0.941 ns (the same class); clk_core 4.504 ns
+                                                         in shift, from a hub padded 0.067 ns past its target
+int17    a pad more than 0.025 ns past its hub's target  clk_core tap arrivals 3.610 to 3.746 ns at the tree
+         comes out again                                 step (3.584 to 3.881 ns in int16); flow +0.041 ns; not
+                                                         judged by sign-off
+int18    setup repaired in capture after the tree        flow +0.048 ns, ECO done after two rounds, clock
+         (0.3 ns margin), then hold in capture           report 0 of 66 fail. Sign-off: electrical passes;
+                                                         shift and capture -0.212 ns (rst_pb_n into the seed
+                                                         FIFO, 14 endpoints); shift hold at ff -0.029 ns
+                                                         (status handshake, 11 endpoints)
+int19    capture stage first (setup at 0.5 ns margin),   four ECO rounds left one pin over, 0.835 ns at a
+         then shift hold                                 repeater of the clk_core reset tree, which the router
+                                                         had led round a detour and which the ECO may not
+                                                         touch; not judged by sign-off
+int20    int19 with the reset-tree nets freed for the    flow -0.681 ns (TNS -110.7 ns) once the ECO's repair
+         ECO's slew repair                               had changed the freed nets; not judged by sign-off
+int21    int18 with the SRAM pin strips taken out after  the floorplan check passes again (int18 left three
+         global placement                                SRAM drivers 17 um from their pins, against 15 um);
+                                                         flow +0.023 ns, hold +0.143 ns at ff, one ECO round;
+                                                         clock report 0 of 66 fail; early run passes.
+                                                         Sign-off: electrical passes; shift and capture
+                                                         -0.204 ns (rst_pb_n into the seed FIFO, 49
+                                                         endpoints); shift hold -0.086 ns at ff (status
+                                                         handshake, 20 endpoints)
+=======  ==============================================  ======================================================
+
+Run E, ``make signoff`` from a clean checkout of 2216e65 (int18's flow),
+was stopped in its sign-off run once int18 was found to fail the
+floorplan check; design, size, bench, structure, coverage, equiv,
+antenna, mutants, grid, placement and macros had passed by then. Run F is
+int21's flow from a clean checkout. The causes found on the way are
+listed below.
+
+* Repair split every long reset-tree net into buf_2 and buf_12 slew
+  buffers in turn, about 0.25 ns for each 150 um: 10 ns across the die for
+  the clk_axi reset in run D. With held buf_16 repeaters the clk_axi reset
+  reaches the settings handshake 3.9 ns after its mux (int16).
+* ``global_placement -skip_io`` turns off the placer's room for routes (and
+  its timing weights). Global routing then used every track of the channel
+  west of the SRAM rows, and the router led 31 nets round detours of up to
+  1.8 mm. Each ECO round's new nets there detoured again; in run D a 70 um
+  net of the second round was routed at 1.1 mm (1.9 ns of slew).
+* Placed by timing, the placer buffers wide nets itself, so the reset
+  trees were never built (int10). Placement for routes alone is kept.
+* Small repair buffers on a detoured net break the slew limit again in the
+  next round. With buffers of size 6 and up, and strips in front of the
+  SRAM pin edges left to the SRAM drivers, the ECO ends with no pin over.
+* The hub balance raised its target after each overshoot, and a late hub
+  cannot be mended by the taps below it, while an early one can. The
+  target is now fixed, and a pad that overshoots comes out.
+* The flow repaired setup in func only. The reset pins' paths in shift and
+  capture (the 8.928 ns bound from the pins) were seen by no repair; the
+  capture stage now repairs them, but its 0.3 ns margin left 0.212 ns, and
+  because it runs after the shift stage's hold repair it undid 0.029 ns of
+  hold at the status handshake. int19 put capture first with 0.5 ns, and
+  its ECO then left one held reset-tree net over the slew limit.
+
+The repeaters' nets still draw repair's crosstalk warning: switching
+neighbours could move 4 to 12 of them by 0.66 to 0.73 of the supply (int12
+to int18; 13 nets at 0.69 in int9, before the double spacing). No check of
+the project or of sign-off judges crosstalk, and this stays a weakness of
+the reset trees.
+
+6. Run F
+********
+
+Run F is ``make signoff`` from a clean checkout of commit 94e70c8 (int21's
+flow: synthesis to GDS, then ``signoff run --record``, which wrote
+runs/signoff.csv, and the project's own checks). Its flow figures equal
+int21's to the last digit. Lines from its report are listed below.
+
+::
+
+    PASS  design, size, bench, structure, coverage, equiv, antenna, grid,
+          crossings, macros, placement, parasitics, corners, power,
+          exceptions, clocks, constrained, sdc, ir, gatesim, routing, rtl,
+          goals
+    PASS  electrical   28 of 28 items passed
+    PASS  drc          3 of 3 items passed (236 KLayout rules)
+    PASS  lvs          11 of 11 items passed (466,458 instances, 136,712 nets)
+    PASS  ir           vssd1 0.15% (2.68 mV), vccd1 0.07% (1.32 mV)
+    PASS  power        267.2 mW at tt
+    PASS  clocks       clock-pin slew at tt 138.73 ps, 0 of 13,575 over
+    OPEN  slack        61 of 66 items passed: setup/shift/ss and
+                       setup/capture/ss -0.204 ns (rst_pb_n to
+                       u_seed_fifo.read_binary[0]/D, 49 endpoints);
+                       hold/shift -0.086 ns at ff, -0.065 ns at tt, -0.010 ns
+                       at ss (u_status_handshake.held_data[1] to
+                       receive_data[1]); func setup +0.043 ns at ss, func
+                       hold +0.124 ns at ff
+    SIGNOFF OPEN rubythroat_bsc (not signed off): 27 passed; open: slack
+
+The project's checks in the same run gave the results below.
+
+=========================  ==========================================================
+Check                      Result
+=========================  ==========================================================
+Clock report               0 of 66 figures fail
+Scan shift                 pass, 8 chains, 13,535 flops, 3,840 shifts
+Four-state                 pass, 7,312 checks of the control outputs
+Clock controller           pass, 50 phases, 0 errors
++/-50 ppm, 100k symbols     pass at +50 and -50 ppm
+Demodulator units          pass, carrier_loop included
+demod-exact                pass
+Flow gate                  pass, flow setup +0.023 ns at ss
+Hand-off                   ``make handoff`` and ``make check-handoff`` pass on
+                           run F's layout
+=========================  ==========================================================
+
+The table below gives run D and run F side by side at ss unless noted.
+
+==============================  ================================  ================================
+Figure                          Run D (37b7a77)                   Run F (94e70c8)
+==============================  ================================  ================================
+Setup, func                     -0.774 ns (equalizer net)         +0.043 ns
+Setup, shift and capture        -5.535 ns (rst_axi_n tree)        -0.204 ns (rst_pb_n, seed FIFO)
+Recovery, every mode            -2.401 ns (rst_axi_n tree)        +1.409 ns
+Hold, shift                     met                               -0.086 ns at ff (status
+                                                                  handshake)
+Slew pins over, ss and tt       124 and 14                        0 and 0
+Capacitance pins over           1                                 0
+clk_pb insertion                4.593 ns                          4.136 ns
+clk_core, clk_axi insertion     4.273, 4.360 ns                   4.359, 4.317 ns
+clk_core/clk_axi pair           0.550 ns                          0.410 ns
+Flow setup, final               -0.978 ns                         +0.023 ns
+==============================  ================================  ================================
+
+The two classes left each had two attempts (int18, and int19, which moved
+both with one stage change but was not judged by sign-off), not three;
+they are listed in ``signoff/pending`` with their figures and causes.
