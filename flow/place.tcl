@@ -376,6 +376,33 @@ foreach name $wide_nets {
         lappend reset_tree_nets [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
     }
 }
+
+# In shift and capture the pins reach every reset through their muxes. In
+# int21 repair had made each pin's net to its synchronizer and muxes, about
+# 350 um from the port buffer, a chain of seven slew buffers, adjacent in
+# pairs: 1.9 ns of the rst_pb_n paths' 8.928 ns bound (shift and capture
+# -0.20 ns at sign-off, into the seed FIFO by way of the seed loader 2.8 mm
+# east). These nets get repeaters and are held as well; in int23 the pin
+# reached the rst_pb_n mux input 0.77 ns sooner at sign-off.
+foreach port $reset_ports {
+    set loads [[[$block findBTerm $port] getNet] getITerms]
+    if {[llength $loads] != 1 || [lsearch -exact $held_cells [[[lindex $loads 0] getInst] getName]] < 0} {
+        puts "place: $port does not drive its port buffer alone"
+        exit 1
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set net [[$buffer findITerm X] getNet]
+    set repeaters [add_repeaters [$net getName]]
+    puts "reset pin $port: [llength [$net getITerms]] pins on [$net getName], [llength $repeaters] repeaters"
+    lappend spine_nets [$net getName]
+    lappend reset_tree_nets $net
+    foreach cell $repeaters {
+        set inst [$block findInst $cell]
+        lappend reset_tree_cells $cell
+        lappend reset_tree_nets [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+        lappend spine_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
 set reset_tree_nets [lsort -unique [lmap net $reset_tree_nets {$net getName}]]
 foreach net [lsort -unique $spine_nets] {
     assign_ndr -ndr reset_spine -net $net

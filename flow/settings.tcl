@@ -115,6 +115,10 @@ set sram_clock_pins    {clk0 clk1}
 # Drivers of the reset trees, which are built with repeaters and held
 set reset_driver_pattern {^u_(core|pb|axi)_reset\.u_reset_mux\.}
 
+# Reset pins, whose nets from the port buffer to the synchronizer and the
+# reset and freeze muxes get repeaters and are held like the trees
+set reset_ports {rst_core_n rst_pb_n rst_axi_n}
+
 set control_pattern  {^(u_core_clock|u_pb_clock|u_axi_clock|u_core_reset|u_pb_reset|u_axi_reset|u_axi_regs|u_axi_core_transfer)\.}
 
 # The settings handshake is held in a box of this size (um), x by y
