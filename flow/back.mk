@@ -70,8 +70,12 @@ route: $(FLOW_DIR)/5_route.odb
 
 # The ECO repairs what routing left, on the routed design's own extraction,
 # or on sign-off's parasitics where ECO_SPEF_DIR names them.
-ECO_SPEF_DIR  ?=
-ECO_HOLD_PINS ?=
+ECO_SPEF_DIR    ?=
+ECO_HOLD_PINS   ?=
+ECO_ROUNDS      ?= 4
+ECO_MODE_ROUNDS ?= capture shift
+ECO_MODE_SETUP  ?= 0.12
+ECO_MODE_HOLD   ?= 0.05
 
 $(FLOW_DIR)/5_views.sha: $(FLOW_DIR)/5_route.odb flow/final.tcl $(BACK_COMMON) FORCE
 	$(stamp)
@@ -82,7 +86,8 @@ $(FLOW_DIR)/5_views.odb: $(FLOW_DIR)/5_views.sha
 
 $(FLOW_DIR)/eco_settings.txt: FORCE
 	@mkdir -p $(@D)
-	@printf 'spef %s\nhold %s\n' '$(ECO_SPEF_DIR)' '$(ECO_HOLD_PINS)' > $@.new
+	@printf 'spef %s\nhold %s\nrounds %s\nmodes %s\nmargin %s\n' '$(ECO_SPEF_DIR)' '$(ECO_HOLD_PINS)' \
+	    '$(ECO_ROUNDS)' '$(ECO_MODE_ROUNDS)' '$(ECO_MODE_SETUP) $(ECO_MODE_HOLD)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/5_eco.sha: $(FLOW_DIR)/5_views.odb $(FLOW_DIR)/eco_settings.txt flow/eco.tcl flow/clock_tree.tcl $(BACK_COMMON) \
@@ -93,27 +98,53 @@ $(FLOW_DIR)/5_eco.sha: $(FLOW_DIR)/5_views.odb $(FLOW_DIR)/eco_settings.txt flow
 # the router's detours leave some pins of a round's new buffers over the
 # slew limit. They repair slew and hold only, and follow while the flow's
 # extraction shows any pin over the slew or capacitance limit, up to
-# ECO_ROUNDS in all. The last round's results become 5_eco.
-ECO_ROUNDS ?= 4
+# ECO_ROUNDS in all.
+#
+# The func rounds see neither the reset pins' paths of the test modes (the
+# 8.928 ns bound from the pins, 0.2 ns short at sign-off in int21 after the
+# capture stage's repair on estimates) nor the hold of the crossings, which
+# run on scan_clk in shift (0.09 ns short at ff in int21, after the capture
+# stage's setup repair resized them). A capture round then a shift round repair setup and
+# hold on the routed extraction in their own mode, and further func rounds
+# follow while any pin is over the limits. The last round's results become
+# 5_eco. In int21 the flow's extraction read these reset-pin paths 0.04 ns
+# better than sign-off's (-0.162 against -0.204 ns), so setup keeps 0.12 ns
+# in hand; on hold the two agreed within 0.003 ns.
+
+eco_clean = grep -q '^eco: pins over the limits: slew 0 capacitance 0$$' $(BACK_LOGS)/$(1).log
+
+# One ECO round: input, output, more settings
+define eco_round
+	start=$$(date +%s); \
+	echo "$(2): flow/eco.tcl, log in $(BACK_LOGS)/$(2).log"; \
+	$(BACK_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(3) \
+	    $(ROUTER) flow/eco.tcl > $(BACK_LOGS)/$(2).log 2>&1 \
+	    || { tail -30 $(BACK_LOGS)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s"
+endef
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.sha
 	$(call back_stage,flow/eco.tcl,5_eco_1,ECO_OUTPUT=5_eco_1 ECO_SPEF_DIR='$(ECO_SPEF_DIR)' ECO_HOLD_PINS='$(ECO_HOLD_PINS)')
-	@round=1; \
-	while [ $$round -lt $(ECO_ROUNDS) ] && \
-	      ! grep -q '^eco: pins over the limits: slew 0 capacitance 0$$' $(BACK_LOGS)/5_eco_$$round.log; do \
-	    next=$$((round + 1)); start=$$(date +%s); \
-	    echo "5_eco_$$next: flow/eco.tcl, log in $(BACK_LOGS)/5_eco_$$next.log"; \
-	    $(BACK_ENV) ECO_INPUT=5_eco_$$round ECO_OUTPUT=5_eco_$$next ECO_SPEF_DIR= ECO_HOLD_PINS= \
-	        $(ROUTER) flow/eco.tcl > $(BACK_LOGS)/5_eco_$$next.log 2>&1 \
-	        || { tail -30 $(BACK_LOGS)/5_eco_$$next.log; exit 1; }; \
-	    echo "5_eco_$$next: $$(( $$(date +%s) - start )) s"; \
-	    round=$$next; \
+	@last=5_eco_1; round=1; \
+	slew_rounds() { \
+	    while [ $$round -lt $(ECO_ROUNDS) ] && ! $(call eco_clean,$$last); do \
+	        round=$$((round + 1)); \
+	        $(call eco_round,$$last,5_eco_$$round,ECO_SPEF_DIR= ECO_HOLD_PINS=) || return 1; \
+	        last=5_eco_$$round; \
+	    done; \
+	}; \
+	slew_rounds || exit 1; \
+	for mode in $(ECO_MODE_ROUNDS); do \
+	    $(call eco_round,$$last,5_eco_$$mode,ECO_SPEF_DIR= ECO_HOLD_PINS= SDC_FILE=constraints/$$mode.sdc \
+	        ECO_SETUP=1 ECO_SETUP_MARGIN=$(ECO_MODE_SETUP) ECO_HOLD_MARGIN=$(ECO_MODE_HOLD)) || exit 1; \
+	    last=5_eco_$$mode; \
 	done; \
-	grep '^eco: pins over the limits' $(BACK_LOGS)/5_eco_$$round.log; \
+	slew_rounds || exit 1; \
+	grep '^eco: pins over the limits' $(BACK_LOGS)/$$last.log; \
 	for suffix in .odb .def _slow.spef _fast.spef; do \
-	    cp $(FLOW_DIR)/5_eco_$$round$$suffix $(FLOW_DIR)/5_eco$$suffix || exit 1; \
+	    cp $(FLOW_DIR)/$$last$$suffix $(FLOW_DIR)/5_eco$$suffix || exit 1; \
 	done; \
-	cp $(BACK_LOGS)/5_eco_$$round.log $(BACK_LOGS)/5_eco.log
+	cp $(BACK_LOGS)/$$last.log $(BACK_LOGS)/5_eco.log
 
 eco: $(FLOW_DIR)/5_eco.odb
 

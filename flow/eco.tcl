@@ -11,6 +11,11 @@ set eco_output  [setting ECO_OUTPUT 5_eco]
 set spef_dir    [setting ECO_SPEF_DIR ""]
 set hold_pins   [setting ECO_HOLD_PINS ""]
 
+# Setup is repaired in the first func round and in the test-mode rounds,
+# whose reset-pin paths the func rounds never see
+set setup_repair [setting ECO_SETUP [expr {$stage_input eq "5_views"}]]
+set setup_margin [setting ECO_SETUP_MARGIN 0.05]
+
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
@@ -63,7 +68,7 @@ global_route -start_incremental
 
 # On extracted wires a small hold margin is enough, and the 0.15 ns of the
 # earlier stages padded 1,918 ends here, whose cells then broke slew limits
-set hold_margin   0.05
+set hold_margin   [setting ECO_HOLD_MARGIN 0.05]
 set hold_delay    sky130_fd_sc_hd__dlygate4sd3_1
 
 # The tree step sizes the clock cells, so every cell of the trees, clock
@@ -94,6 +99,24 @@ foreach pin $hold_pins {
 # The margin covers the ECO's own detailed route, after which a few pins
 # stood just above the limit.
 set slew_margin 10
+
+# The mode's own values of the two test ports, put back after each lift
+set case_values {}
+set sdc_text [read [set sdc_channel [open $sdc_file]]]
+close $sdc_channel
+foreach port {scan_en test_mode} {
+    if {![regexp "set_case_analysis (\[01\]) \\\[get_ports $port\\\]" $sdc_text -> value]} {
+        puts "eco: no case value for $port in $sdc_file"
+        exit 1
+    }
+    dict set case_values $port $value
+}
+proc restore_case {} {
+    dict for {port value} $::case_values {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+puts "eco: case values $case_values from $sdc_file"
 set small_buffers {
     sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
@@ -107,7 +130,7 @@ proc repair_slew {} {
     set_dont_use $::small_buffers
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -case_ports -slew_margin $::slew_margin
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    restore_case
     unset_dont_use $::small_buffers
     set_dont_use $::dont_use_cells
 }
@@ -117,8 +140,8 @@ repair_slew
 # the slew that the router's detours left. Setup repair there, with or
 # without buffering, touched thousands of nets, and their new routes lost
 # 1.7 to 1.9 ns on single nets.
-if {$stage_input eq "5_views"} {
-    repair_timing -setup -setup_margin 0.05
+if {$setup_repair} {
+    repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 
@@ -271,4 +294,4 @@ foreach corner {slow fast} {
 # any remain.
 unset_case_analysis [get_ports {scan_en test_mode}]
 puts "eco: pins over the limits: slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+restore_case
