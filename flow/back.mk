@@ -175,6 +175,27 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/gds.sha
 gds: $(FLOW_DIR)/$(TOP).gds
 
 # ----------------------------------------------------------------------------
+# Slack between clk_axi and clk_core on sign-off's parasitics
+# ----------------------------------------------------------------------------
+
+PAIR_SPEF_DIR ?= $(BUILD)/signoff/full/parasitics
+PAIR_REPORT   := $(FLOW_DIR)/reports/pair_slack.txt
+
+.PHONY: pair-slack
+pair-slack: $(FLOW_DIR)/6_final.odb
+	@test -n "$(ROUTER)" || { echo "back.mk: ROUTER is not set in tools/tools.mk"; exit 1; }
+	@mkdir -p $(BACK_LOGS) $(dir $(PAIR_REPORT))
+	@: > $(PAIR_REPORT)
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    PAIR_CORNER=$$corner PAIR_DB=$(FLOW_DIR)/6_final.odb PAIR_SPEF_DIR=$(PAIR_SPEF_DIR) \
+	        MACRO_LIBS="$(MACRO_LIBS)" $(ROUTER) scripts/pair_slack.tcl > $(BACK_LOGS)/pair_slack_$$corner.log 2>&1 \
+	        || { tail -5 $(BACK_LOGS)/pair_slack_$$corner.log; exit 1; }; \
+	    grep '^pair slack: ' $(BACK_LOGS)/pair_slack_$$corner.log >> $(PAIR_REPORT); \
+	done
+	@test $$(grep -c ' to ' $(PAIR_REPORT)) -eq 6 || { echo "pair-slack: 6 lines expected in $(PAIR_REPORT)"; exit 1; }
+	@cat $(PAIR_REPORT)
+
+# ----------------------------------------------------------------------------
 # Clock figures
 # ----------------------------------------------------------------------------
 
