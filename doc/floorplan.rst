@@ -128,8 +128,8 @@ buffer and the first trunk cells sit in the west control region beside the
 controllers. The trunk runs east along the centre line of the channel on
 met3 as an express line of single cells (a clkbuf_16, then clkinv_16 stages
 about 1 mm apart), with a double-spacing rule, and carries only hubs. Each
-slice of about 800 to 900 um (about 575 um for clk_pb, which has 2,166
-cluster drivers against 862 for clk_core in run F) has one hub, and taps
+slice of about 800 to 900 um (about 575 um for clk_pb, which has 2,164
+cluster drivers against 860 for clk_core in run H) has one hub, and taps
 hang off the hubs north and south of the trunk. With 900 um slices the
 clk_pb hubs drove up to 54 taps each, and its latest register came at
 4.53 to 4.59 ns.
@@ -199,10 +199,10 @@ by more than 0.06 ns. Where the difference is below one cell's delay
 sized to the difference. Balancing 0.020 ns so put 0.21 ns ahead of every
 clk_core register, so smaller differences are left, for the pair has the
 margin. The tree step then estimates the worst pair in each mode from the
-func latencies and the offsets at the two roots, and reads 0.340 ns in
-func, 0.362 ns in shift and 0.353 ns in capture (run F). The two joining
+func latencies and the offsets at the two roots, and reads 0.264 ns in
+func, 0.270 ns in shift and 0.261 ns in capture (run H). The two joining
 cells at ss, with the scan input against the functional one, are listed
-below (run F).
+below (run H).
 
 =====================  ================  ==================================  ================
 Joining cell           Scan input        Delay cells                         Remaining
@@ -214,7 +214,7 @@ u_axi_clock (mux2_4)   0.097 ns later    on the earlier input                0.0
 5.4 Figures
 ===========
 
-The final design of run F (``make clock-report``, on the flow's own
+The final design of run H (``make clock-report``, on the flow's own
 extraction) gives the figures below at ss. Skew is within each domain,
 SRAMs included, and the pair is the worst clk_core and clk_axi register
 pair. The limits are 4.5 ns, 0.7 ns and 0.7 ns. The clock-pin slew is that
@@ -224,18 +224,18 @@ at tt, against 150 ps.
 ==========================  ==========  ==========  ==========
 Figure                      func        shift       capture
 ==========================  ==========  ==========  ==========
-Insertion clk_core (ns)     4.350       4.359       4.350
-Insertion clk_pb (ns)       4.134       4.136       4.134
-Insertion clk_axi (ns)      4.317       4.297       4.297
-Skew clk_core (ns)          0.360       0.360       0.360
-Skew clk_pb (ns)            0.489       0.489       0.489
-Skew clk_axi (ns)           0.348       0.348       0.348
-clk_core/clk_axi pair (ns)  0.381       0.410       0.401
-Clock-pin slew at tt (ps)   138.7       138.7       138.7
+Insertion clk_core (ns)     4.359       4.366       4.359
+Insertion clk_pb (ns)       4.065       4.068       4.065
+Insertion clk_axi (ns)      4.233       4.213       4.213
+Skew clk_core (ns)          0.355       0.355       0.355
+Skew clk_pb (ns)            0.378       0.378       0.378
+Skew clk_axi (ns)           0.287       0.287       0.287
+clk_core/clk_axi pair (ns)  0.413       0.440       0.433
+Clock-pin slew at tt (ps)   127.2       127.2       127.2
 ==========================  ==========  ==========  ==========
 
-The insertion delay at ss along the latest clk_pb path of the same design
-is listed below.
+The insertion delay at ss along the latest clk_pb path of run F's design
+(4.136 ns, against 4.068 ns in run H) is listed below.
 
 =====================================================  ==========
 Stage                                                  Delay (ns)
@@ -260,11 +260,17 @@ the centre of groups of up to 16 sinks within 150 um, and upper buffers
 (buf_16) at the corner of their group nearest the driver. Every net above
 the leaves takes buf_16 repeaters at most 400 um apart, its first ones
 close to the driver, on a double-spacing rule, and every cell and net of
-the trees is held, so that no repair rebuilds them. In run F the clk_axi
-reset reaches the settings handshake 3.9 ns after its mux, and recovery and
-removal pass in every mode. Repair still warns that switching neighbours
-could move some of the repeater nets by up to 0.73 of the supply; no check
-judges crosstalk (``runs/closure.rst``, section 5).
+the trees is held, so that no repair rebuilds them. The net of each reset
+pin, from its port buffer to the synchronizer and the reset and freeze
+muxes about 350 um east, is built the same way: one buf_16 repeater for
+each of its three loads, held. In shift and capture the pins reach every
+reset through the muxes within the 8.928 ns bound, and these paths are
+repaired on the routed design in an ECO round of each test mode. In run F
+the clk_axi reset reached the settings handshake 3.9 ns after its mux, and
+recovery and removal pass in every mode. Repair still warns that
+switching neighbours could move up to 14 repeater nets of the trees by up
+to 0.70 of the supply (int23); no check judges crosstalk
+(``runs/closure.rst``, sections 5 and 7).
 
 6. Timing budget
 ****************

@@ -56,10 +56,10 @@ The LEF closes met5 on the straps only. The chip may route met5 across the
 block in the 50.15 um between two straps, and must keep the kit's met5
 spacing to the straps themselves.
 
-The block's own static drop in sign-off run F was 0.15% (2.68 mV) on
+The block's own static drop in sign-off run H was 0.15% (2.68 mV) on
 vssd1 and 0.07% (1.32 mV) on vccd1, against a limit of 3%. The drops of the two levels add, so the
 chip's grid must hold its own drop at the strap ends within what the chip's
-budget leaves above that figure. The block's power in run F was 267.2 mW,
+budget leaves above that figure. The block's power in run H was 266.7 mW,
 which is an estimate because the SRAMs are counted at 8 mW and 5 mW each.
 
 3. Clocks
@@ -87,18 +87,18 @@ The port budgets of section 6 count from the clock at the block's
 registers. The chip balances the clock of each register that talks to a
 pin to the block's insertion delay, which is given as the early and late
 arrival at the register that the budgets name. The delays of each mode and
-corner are listed below (figures from run F at commit 94e70c8).
+corner are listed below (figures from run H at commit 7a25c61).
 
 =======  ==========  =============  =============  =============
 Mode     Clock       ss (ns)        tt (ns)        ff (ns)
 =======  ==========  =============  =============  =============
-func     clk_core    3.618, 3.999   1.982, 2.191   1.315, 1.454
-func     clk_axi     3.576, 3.952   1.950, 2.155   1.295, 1.432
-func     clk_pb      3.380, 3.736   1.838, 2.031   1.218, 1.347
-shift    scan_clk    3.459, 3.823   1.885, 2.083   1.250, 1.381
-capture  clk_core    3.618, 3.999   1.982, 2.191   1.315, 1.454
-capture  clk_pb      3.380, 3.736   1.838, 2.031   1.218, 1.347
-capture  scan_clk    3.557, 3.932   1.931, 2.135   1.285, 1.420
+func     clk_core    3.628, 4.010   1.988, 2.197   1.319, 1.458
+func     clk_axi     3.607, 3.986   1.953, 2.159   1.292, 1.428
+func     clk_pb      3.386, 3.742   1.844, 2.038   1.224, 1.353
+shift    scan_clk    3.467, 3.832   1.890, 2.089   1.255, 1.387
+capture  clk_core    3.628, 4.010   1.988, 2.197   1.319, 1.458
+capture  clk_pb      3.386, 3.742   1.844, 2.038   1.224, 1.353
+capture  scan_clk    3.588, 3.966   1.935, 2.139   1.282, 1.417
 =======  ==========  =============  =============  =============
 
 In shift the functional clocks reach only the capture sequencers, at
@@ -115,20 +115,20 @@ pins adds to the skew of the block's own paths between the two clocks, and
 the Liberty views do not see it, because those paths lie inside the block.
 
 The worst slack between the two clocks in func is listed below (figures
-from run F at commit 94e70c8, read by the router's timer with sign-off's
-parasitics, one corner a session).
+from run H at commit 7a25c61, written by ``make pair-slack``: the router's
+timer with sign-off's parasitics, one corner a session).
 
 =========  ==========================  ==========================
 Corner     clk_axi to clk_core (ns)    clk_core to clk_axi (ns)
 =========  ==========================  ==========================
-ss         setup 7.011, hold 0.762     setup 1.842, hold 0.693
-tt         setup 7.963, hold 0.369     setup 5.079, hold 0.314
-ff         setup 8.340, hold 0.212     setup 6.438, hold 0.160
+ss         setup 6.975, hold 0.822     setup 3.071, hold 0.683
+tt         setup 7.946, hold 0.381     setup 5.650, hold 0.325
+ff         setup 8.321, hold 0.218     setup 6.770, hold 0.174
 =========  ==========================  ==========================
 
 A late clk_axi edge eats the clk_core to clk_axi hold slack, and an early
 one the clk_axi to clk_core hold slack. The rising edge of clk_axi must
-therefore reach its pin within 0.16 ns of the clk_core edge at every
+therefore reach its pin within 0.17 ns of the clk_core edge at every
 corner, with the chip's own skew and uncertainty counted in.
 
 4. Resets
@@ -177,7 +177,7 @@ capture    1          0        one or two pulses of clk_core and clk_pb,
 
 Eight chains shift on scan_clk at up to 25 MHz from scan_in[7:0] to
 scan_out[7:0]. scan_clk must be low while scan_en changes. The chains are
-listed below (figures from run F at commit 94e70c8).
+listed below (figures from run H at commit 7a25c61).
 
 =======  =========  =====
 Chain    Domain     Flops
@@ -339,16 +339,16 @@ shares part of its clock path with that register. Flat timing takes back
 the early-to-late spread of the shared part, and a view cannot, since it
 has no clock network. The view is therefore pessimistic at the outputs by
 up to the late less early arrival of the clock (section 3.1), which is
-0.294 ns at ss, 0.167 ns at tt and 0.087 ns at ff on the worst pin
-(figures from run F at commit 94e70c8). The check compares the view with flat
+0.310 ns at ss, 0.166 ns at tt and 0.138 ns at ff on the worst pin
+(figures from run H at commit 7a25c61). The check compares the view with flat
 timing read without that credit, and checks the credit against the spread
 apart.
 
 What is left comes from reading the view's tables between their index
 points and from the pin capacitance that stands for each input's net. It
 was at most 0.008 ns at ss (s_axi_rdata[12] setup), 0.006 ns at tt and
-0.002 ns at ff, at any pin, mode and corner (figures from run F at commit
-94e70c8).
+0.002 ns at ff, at any pin, mode and corner (figures from run H at commit
+7a25c61).
 The tolerance is 0.03 ns, the worst such figure of the views of the
 layout at commit 9283661 (0.023 ns, snap_data[5] setup) rounded up to the
 next 10 ps. It is below 1% of the tightest budget (3.6 ns), so a view that
@@ -363,23 +363,22 @@ but not judged.
 ===========
 
 The results of the check on the final views are listed below (figures from
-run F at commit 94e70c8).
+run H at commit 7a25c61).
 
 ==========  =============================================  ===================================
 Check       Result                                         Runtime in run D
 ==========  =============================================  ===================================
 Layout      pass, 258 pins, 25 met5 straps                 4 s
 Pin order   pass, 256 signal pins                          with layout
-Files       pass, 128,661 cells, 135,397 nets each SPEF    6 s
+Files       pass, 127,644 cells, 134,933 nets each SPEF    6 s
 Test top    pass, 9 sessions each in router and timer,     with Liberty
             256 pins routed with no violation
 Liberty     pass, worst -0.008 ns, within 0.03 ns          about 70 s for all sessions
 Flat top    pass, internal slack equal in all 9 sessions   with Liberty
 ==========  =============================================  ===================================
 
-``make handoff`` took 2 min 10 s and ``make check-handoff`` 2 min 33 s at
-eight layout threads, one session at a time, in run F (beside its
-sign-off run).
+``make handoff`` took 1 min 1 s and ``make check-handoff`` 1 min 20 s at
+eight layout threads, one session at a time, after run H's sign-off run.
 
 8.3 Checks seen to fail
 =======================

@@ -45,6 +45,9 @@ int19 (capture first)    detailed route   +0.033      0.000      +0.141 ff   0  
 int20 (freed resets)     detailed route   -0.681      -110.7     +0.141 ff   0           n/a       n/a      n/a
 int21 (strips removed)   detailed route   +0.023      0.000      +0.143 ff   0           0         0        n/a
 94e70c8, run F           detailed route   +0.023      0.000      +0.143 ff   0           0         0        n/a
+int22 (mode ECO rounds)  detailed route   +0.044      0.000      +0.143 ff   0           0         0        n/a
+int23 (reset pin nets)   detailed route   +0.054      0.000      +0.136 ff   0           0         0        n/a
+7a25c61, runs G and H    detailed route   +0.054      0.000      +0.136 ff   0           0         0        n/a
 =======================  ===============  ==========  =========  ==========  ==========  ========  =======  ==========
 
 For int10 to int16 and int20 the router and antenna counts were not kept
@@ -62,6 +65,6 @@ Record                     Decision
 ``routing.rst``            layer adjustments, clock insertion, first sign-off
 ``closing.rst``            placement repair, clock trees, reset trees, ECO, runs A to C
 ``closure.rst``            function fixes, layout classes, reset trees, run D,
-                           int9 to int20 and run E
-``signoff.csv``            figures of sign-off run F, written by ``signoff run --record``
+                           int9 to int23 and runs E to G
+``signoff.csv``            figures of sign-off run H, written by ``signoff run --record``
 =========================  =====================================================

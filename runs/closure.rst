@@ -338,3 +338,162 @@ Flow setup, final               -0.978 ns                         +0.023 ns
 The two classes left each had two attempts (int18, and int19, which moved
 both with one stage change but was not judged by sign-off), not three;
 they are listed in ``signoff/pending`` with their figures and causes.
+
+7. After run F
+**************
+
+Run F left two slack classes open, each after two attempts: setup in shift
+and capture at ss (rst_pb_n into the seed FIFO) and hold in shift (the
+status handshake). Both runs below start from the synthesized netlist of
+run F (the RTL and synthesis did not change); their sign-off figures come
+from ``signoff run --only slack,electrical`` on each layout, and their flow
+figures from the flow's own extraction at ss.
+
+Reading int21's routed design in shift and capture with the flow's own
+extraction showed both classes there too: capture setup -0.162 ns (sign-off
+-0.204 ns) and shift hold -0.089 ns at ff (sign-off -0.086 ns). The flow's
+ECO ran in func alone, so after routing no repair saw either class. On the
+worst path the capture stage had left +0.300 ns on placement estimates,
+which became -0.162 ns after routing; the route stage's and the func ECO's
+slew repair had put two more small buffers on the rst_pb_n pin's net.
+
+The worst path, read from sign-off's report of int22, is listed below in
+short (ss, shift). The pin's net to its mux is a chain of seven slew
+buffers, in adjacent pairs, over about 350 um; the tree then crosses the
+die to a clk_pb leaf at x = 3,321 um, whose gate in the seed loader feeds
+the seed FIFO's read side at x = 568 um.
+
+::
+
+    rst_pb_n (in)                                         0.079
+    rst_pb_n_port260/X (buf_4, port buffer)               0.291
+    load_slew3178 ... load_slew232283 (7 buffers)         1.495
+    u_pb_reset.u_reset_mux.u_cell/X (mux2_8)              1.891
+    _009322__fanout_01119/X (buf_8, tree leaf)            6.208
+    _109085_/Y (nand2b_4), x = 3,338 um                   6.636
+    4 inverters of size 16, 2.8 mm west                   8.137
+    u_seed_fifo.read_gray[1]/D, x = 568 um                8.533
+    required (8.928 ns bound less setup)                  8.478
+    slack                                                -0.056
+
+=======  ==============================================  ======================================================
+Run      Change                                          Result
+=======  ==============================================  ======================================================
+int22    ECO rounds in capture then shift after the      capture round: 312 cells resized, flow capture setup
+         func rounds, on the routed extraction of each   +0.044 ns; shift round: 160 resized, 35 buffers for
+         mode: setup with 0.12 ns in hand, hold with     setup, 79 resized and 195 buffers for hold; flow func
+         0.05 ns (int21's layout)                        setup +0.044 ns, hold +0.143 ns at ff. Sign-off:
+                                                         electrical passes; hold passes in every mode; shift
+                                                         and capture setup -0.056 ns (rst_pb_n to
+                                                         u_seed_fifo.read_gray[1], 6 endpoints)
+int23    int22, and the reset pins' nets (port buffer    placed WNS -0.20 ns (int21: -0.13 ns); ECO: two func
+         to synchronizer and muxes) get buf_16           rounds (2 slew pins after the first), capture round
+         repeaters at placement and are held with the    305 resized, shift round 60 resized and 201 hold
+         trees                                           buffers; flow setup +0.054 ns, hold +0.136 ns at ff,
+                                                         router and antenna 0. Sign-off: electrical passes and
+                                                         every slack item passes: setup +0.130 ns (func and
+                                                         capture), +0.610 ns in shift; hold +0.050 ns at ff in
+                                                         shift, +0.125 ns in func and capture; floorplan check
+                                                         and flow gate pass. Repair's crosstalk warning names
+                                                         14 tree nets in the ECO (12 in int21)
+=======  ==============================================  ======================================================
+
+Before int22 the ECO's margin was tried at 0.05 ns for setup and hold alike
+on int21's layout, and judged at the flow only: capture setup ended at
++0.045 ns there, against the 0.04 ns by which the flow read these paths
+better than sign-off, so setup was given 0.12 ns. In int23 the pin reaches
+the rst_pb_n mux input at 0.72 ns at sign-off (1.49 ns in int22), so the
+reset paths of shift have +0.61 ns; the worst setup of capture is now a
+path of the demodulator's front end, the same as in func.
+
+The causes are listed below.
+
+* The reset pins' nets were left to repair, which split each into slew
+  buffers in every stage and never took one out. Built and held like the
+  trees, each net has three repeaters, one for each load.
+* The ECO repaired setup and hold in func alone. The reset pins' paths of
+  shift and capture and the hold of the crossings on scan_clk were last
+  repaired on placement estimates after the tree, and the later stages'
+  buffers and resizing moved them by 0.24 ns (hold) to 0.46 ns (setup). The
+  ECO now ends with a round in each test mode on the routed extraction.
+
+8. Runs G and H
+***************
+
+Runs G and H are ``make signoff`` from two clean checkouts of commit
+7a25c61 (int23's flow). Run G's checkout had no lock folder beside it, so
+its lock check read N/A. While its sign-off command was in the DRC deck,
+the kernel stopped it for want of memory (it held 12.9 GB, and run H's
+layout ran beside it); every check before DRC and every project check of
+run G passed. Run H ran from a checkout beside the lock, and its figures
+equal run G's and int23's to the last digit. ``signoff run --record``
+wrote runs/signoff.csv. Lines from run H's report are listed below.
+
+::
+
+    PASS  lock, design, size, bench, structure, coverage, equiv, crossings,
+          mutants, antenna, grid, parasitics, macros, placement, corners,
+          exceptions, constrained, sdc, power, ir, gatesim, routing, rtl,
+          goals
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        66 of 66 items passed
+    PASS  clocks       27 of 27 items passed; clock-pin slew at tt 127.23 ps,
+                       0 of 13,575 pins over
+    PASS  ir           vssd1 0.149% (2.68 mV), vccd1 0.073% (1.32 mV)
+    PASS  power        266.7 mW at tt
+    PASS  lvs          11 of 11 items passed (465,468 instances, 136,050 nets)
+    PASS  drc          3 of 3 items passed (236 KLayout rules)
+    SIGNOFF PASS rubythroat_bsc: 29 passed; not applicable: frozen, rebuilt,
+          levels, faults, record
+
+The worst slack of each mode at sign-off is listed below.
+
+=======  ==========================  ==========================  ==========================
+Mode     Setup, ss (ns)              Hold, ff (ns)               Recovery, ss (ns)
+=======  ==========================  ==========================  ==========================
+func     +0.130 (front end)          +0.125 (pb_data port)       +1.167
+shift    +0.610 (rst_pb_n, seed      +0.050 (scan_in[7] port)    +1.909
+         FIFO)
+capture  +0.130 (front end)          +0.125 (pb_data port)       +1.909
+=======  ==========================  ==========================  ==========================
+
+The project's checks in run H gave the results below.
+
+=========================  ==========================================================
+Check                      Result
+=========================  ==========================================================
+Clock report               0 of 66 figures fail
+Scan shift                 pass, 8 chains, 13,535 flops, 3,840 shifts
+Four-state                 pass, 7,312 checks of the control outputs
+Clock controller           pass, 50 phases, 0 errors, at the nominal period and
+                           +/-50 ppm
++/-50 ppm, 100k symbols     pass at +50 and -50 ppm
+Demodulator units          pass, carrier_loop included
+demod-exact                pass
+Flow gate                  pass, flow setup +0.054 ns at ss
+Hand-off                   ``make handoff`` and ``make check-handoff`` pass on
+                           run H's layout
+=========================  ==========================================================
+
+The table below gives run F and run H side by side at ss unless noted.
+
+==============================  ================================  ================================
+Figure                          Run F (94e70c8)                   Run H (7a25c61)
+==============================  ================================  ================================
+Setup, func                     +0.043 ns                         +0.130 ns
+Setup, shift and capture        -0.204 ns (rst_pb_n, seed FIFO)   +0.610 ns shift, +0.130 ns
+                                                                  capture
+Hold, shift                     -0.086 ns at ff                   +0.050 ns at ff
+Hold, func and capture          +0.124 ns at ff                   +0.125 ns at ff
+Recovery, every mode            +1.409 ns                         +1.167 ns
+Clock-pin slew at tt            138.73 ps                         127.23 ps
+clk_core/clk_axi pair           0.410 ns                          0.440 ns
+Power at tt                     267.2 mW                          266.7 mW
+Verdict                         SIGNOFF OPEN                      SIGNOFF PASS
+==============================  ================================  ================================
+
+DRC density and the SRAMs' insides were not checked by the deck, as its
+notes say, and the SRAM timing and power figures rest on the kit's typical
+view alone, so they are estimates. Repair's crosstalk warning on the reset
+trees' repeater nets stays (14 nets at up to 0.70 of the supply in the ECO),
+and no check judges it.
