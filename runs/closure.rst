@@ -352,10 +352,11 @@ figures from the flow's own extraction at ss.
 Reading int21's routed design in shift and capture with the flow's own
 extraction showed both classes there too: capture setup -0.162 ns (sign-off
 -0.204 ns) and shift hold -0.089 ns at ff (sign-off -0.086 ns). The flow's
-ECO ran in func alone, so after routing no repair saw either class. On the
-worst path the capture stage had left +0.300 ns on placement estimates,
-which became -0.162 ns after routing; the route stage's and the func ECO's
-slew repair had put two more small buffers on the rst_pb_n pin's net.
+ECO ran in func alone, so after routing no repair saw either class. The
+capture stage had left +0.300 ns of setup at worst on placement estimates,
+and +0.780 ns on the path (to u_status_handshake.held_data[27]) that was
+worst after routing at -0.162 ns; the route stage's and the func ECO's slew
+repair had put two more small buffers on the rst_pb_n pin's net.
 
 The worst path, read from sign-off's report of int22, is listed below in
 short (ss, shift). The pin's net to its mux is a chain of seven slew
@@ -414,8 +415,9 @@ The causes are listed below.
 * The ECO repaired setup and hold in func alone. The reset pins' paths of
   shift and capture and the hold of the crossings on scan_clk were last
   repaired on placement estimates after the tree, and the later stages'
-  buffers and resizing moved them by 0.24 ns (hold) to 0.46 ns (setup). The
-  ECO now ends with a round in each test mode on the routed extraction.
+  buffers and resizing moved them by up to 0.94 ns (setup) and 0.24 ns
+  (hold). The ECO now ends with a round in each test mode on the routed
+  extraction.
 
 8. Runs G and H
 ***************
