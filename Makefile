@@ -177,7 +177,7 @@ signoff:
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-controller-sim || status=1; \
 	$(MAKE) ppm-long || status=1; \
-	bash tests/unit/run_demod_units.sh $(abspath $(BUILD))/unit/demod || status=1; \
+	$(MAKE) unit || status=1; \
 	$(MAKE) demod-exact || status=1; \
 	python3 scripts/flow_gate.py || status=1; \
 	exit $$status
