@@ -120,7 +120,8 @@ $(addprefix unit-,$(UNIT_RUNS)): unit-%:
 	fi
 
 # Every run goes, and the target fails if any run failed. A known miss is
-# listed in signoff/pending as "unit:NAME reason" and printed as MISS with
+# listed in signoff/pending as "unit_NAME reason" (a project's own key,
+# without a colon) and printed as MISS with
 # the others, so that it is seen as known; it still fails the target. A
 # listed run that passes also fails the target, since its row must go.
 UNIT_PENDING ?= signoff/pending
@@ -129,10 +130,10 @@ unit:
 	@failed=""; stale=""; listed=""; \
 	for run in $(UNIT_RUNS); do \
 	    if $(MAKE) --no-print-directory unit-$$run; then \
-	        if grep -q -E "^unit:$$run([[:space:]]|$$)" $(UNIT_PENDING) 2> /dev/null; then \
+	        if grep -q -E "^unit_$$run([[:space:]]|$$)" $(UNIT_PENDING) 2> /dev/null; then \
 	            stale="$$stale $$run"; \
 	        fi; \
-	    elif grep -q -E "^unit:$$run[[:space:]]" $(UNIT_PENDING) 2> /dev/null; then \
+	    elif grep -q -E "^unit_$$run[[:space:]]" $(UNIT_PENDING) 2> /dev/null; then \
 	        listed="$$listed $$run"; \
 	    else \
 	        failed="$$failed $$run"; \
