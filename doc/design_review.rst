@@ -24,34 +24,34 @@ R1     clk_pb 50 ppm slow gives 55.9972 MBd against a         high      Two inte
        payload at exactly 56 MBd, so the elastic buffer                 a symbol in one cycle above half full, full-rate        own 100,000-symbol run
        overflows within about 1 ms                                      multiply capacity (demodulator specification, 3)        (``make ppm-long``)
 R2     A reset of one domain alone changes a Gray pointer     high      Crossing state cleared only with both domains in        bench ``reset_core``, ``reset_pb``,
-       or held data that the partner samples                            reset, one side frozen, the partner flushes            ``reset_axi``, ``reset_min``; unit tests of
+       or held data that the partner samples                            reset, one side frozen, the partner flushes             ``reset_axi``, ``reset_min``; unit tests of
                                                                                                                                 the FIFO and handshake
-R3     FEC back-pressure takes alignment range and never      high      Buffers never stalled by fec_ready, output FIFO of     bench ``fec_stall``
+R3     FEC back-pressure takes alignment range and never      high      Buffers never stalled by fec_ready, output FIFO of      bench ``fec_stall``
        gives it back                                                    32, fec_ready low at most 48 of 128 cycles,
                                                                         overflow counted
-R4     A frame's own metric is complete too late for its      medium    Frame k taken on the metrics of frame k-1, ties keep   bench ``fade`` against the model
+R4     A frame's own metric is complete too late for its      medium    Frame k taken on the metrics of frame k-1, ties keep    bench ``fade`` against the model
        own selection                                                    the carrying branch, FRAME_LEN above twice the delay
-R5     ``set_max_delay -datapath_only`` is rejected by the    high      ``-ignore_clock_latency 8.928`` with                   early sign-off run of every mode in CI
+R5     ``set_max_delay -datapath_only`` is rejected by the    high      ``-ignore_clock_latency 8.928`` with                    early sign-off run of every mode in CI
        timer                                                            ``set_false_path -hold`` on named points
-R6     In capture, scan_clk and the 112 MHz pulses have no    medium    Bounded as capture-only crossings, scan_clk capture    full sign-off run in capture mode
+R6     In capture, scan_clk and the 112 MHz pulses have no    medium    Bounded as capture-only crossings, scan_clk capture     full sign-off run in capture mode
        valid relation                                                   edge after the last pulse
-R7     A switch can seed from an empty bank, and a seed      medium    Valid bit per channel, refusal, records wait under a   bench ``switch``; shadow manager unit test
+R7     A switch can seed from an empty bank, and a seed       medium    Valid bit per channel, refusal, records wait under a    bench ``switch``; shadow manager unit test
        read can meet a record write on one macro                        seed read
-R8     A second switch finds the selector qualified on       high      The accepting cycle clears protection lock, rotation   bench ``switch``
+R8     A second switch finds the selector qualified on        high      The accepting cycle clears protection lock, rotation    bench ``switch``
        stale state                                                      and alignment
-R9     clk_axi strobes are taken twice and clk_core          medium    Phase enable in clk_core, strobes once, events held    bench ``phase``; unit test of the transfer
+R9     clk_axi strobes are taken twice and clk_core           medium    Phase enable in clk_core, strobes once, events held     bench ``phase``; unit test of the transfer
        events are lost
-R10    The working branch had no metric, and the branches    medium    One soft-symbol format, a slicer per stream in         bench ``fade``
+R10    The working branch had no metric, and the branches     medium    One soft-symbol format, a slicer per stream in          bench ``fade``
        no common scale                                                  clk_core
-R11    The clk_core insertion delay was planned at 1.5 ns    high      met3 express line of single clkinv_16 stages about     trunk timing after the floorplan; insertion
+R11    The clk_core insertion delay was planned at 1.5 ns     high      met3 express line of single clkinv_16 stages about      trunk timing after the floorplan; insertion
        for the trunk and is about 2.9 ns                                1 mm apart with hubs and taps (the planned pairs        and skew script on every routed run
                                                                         lost pessimism removal), about 4.2 ns in all
-R12    At 55% the die exceeds 7 mm2 with 1.0 mm2 of cells    high      Cells at most 0.96 mm2 with a 5 um margin, EQ_TAPS     first synthesis record in runs/
+R12    At 55% the die exceeds 7 mm2 with 1.0 mm2 of cells     high      Cells at most 0.96 mm2 with a 5 um margin, EQ_TAPS      first synthesis record in runs/
                                                                         set from the first synthesis
-R13    The stage budget used optimistic flop figures         medium    Stages planned at 5.8 ns, cross-strip paths register   placed timing at the slow corner; carrier
+R13    The stage budget used optimistic flop figures          medium    Stages planned at 5.8 ns, cross-strip paths register    placed timing at the slow corner; carrier
                                                                         to register                                             loop stages reported from it
-R14    SRAM control pins lie on the macros' sides and the    medium    60 um gaps with soft blockages and ties, east rows    floorplan check in CI; global route without
-       east rows had no room for gaps                                   from about 2,000 um, row lengths checked               overflow at the gaps
+R14    SRAM control pins lie on the macros' sides and the     medium    60 um gaps with soft blockages and ties, east rows      floorplan check in CI; global route without
+       east rows had no room for gaps                                   from about 2,000 um, row lengths checked                overflow at the gaps
 =====  =====================================================  ========  ======================================================  ===========================================
 
 2. Second review
@@ -63,19 +63,56 @@ as written, and each was fixed in the specification.
 =====  =====================================================  ========  ======================================================  ===========================================
 Item   Failing case                                           Severity  Fix                                                     Test or run
 =====  =====================================================  ========  ======================================================  ===========================================
-S1     rst_axi_n falls just before the clk_core edge that     high      Both reset edges synchronized; the domain first        bench ``reset_min`` (each cycle offset),
-       takes a switch strobe, and strobe and channel clear              freezes its crossings and transfers, then resets two   ``reset_axi``; reset synchronizer unit test
+S1     rst_axi_n falls just before the clk_core edge that     high      Both reset edges synchronized; the domain first         bench ``reset_min`` (each cycle offset),
+       takes a switch strobe, and strobe and channel clear              freezes its crossings and transfers, then resets two    ``reset_axi``; reset synchronizer unit test
        at different times, so a wrong channel is seeded                 cycles later; test mode drives the pins directly
-S2     wk_* carries no channel identity, so after a switch    high      The source of wk_* moves before the command; a         bench ``switch``
+S2     wk_* carries no channel identity, so after a switch    high      The source of wk_* moves before the command; a          bench ``switch``
        frames of two channels can be paired                             switch to another channel flushes both branches
-S3     A delay of 1,500 symbols left in the working buffer    high      Macros interleaved by the low address bits; a read     bench ``switch`` (lead reversed after the
+S3     A delay of 1,500 symbols left in the working buffer    high      Macros interleaved by the low address bits; a read      bench ``switch`` (lead reversed after the
        plus a new lead of 1,000 needs 2,500 words                       takes a macro ahead of the write, so extra reads        protection branch returns); selector unit
                                                                         drain surplus delay before a new alignment              test
-S4     A clk_pb reset alone loses the demodulator settings    high      Settings resent when clk_axi sees the clk_pb reset     bench ``reset_pb``
+S4     A clk_pb reset alone loses the demodulator settings    high      Settings resent when clk_axi sees the clk_pb reset      bench ``reset_pb``
        while the registers still show them                              end; the demodulator idles until they arrive
-S5     Seed words left in the FIFO by a reset of its reader   high      The reader takes the synchronized write pointer after  bench ``reset_pb`` (mid-seed)
+S5     Seed words left in the FIFO by a reset of its reader   high      The reader takes the synchronized write pointer after   bench ``reset_pb`` (mid-seed)
        shift every later seed                                           its own reset; the writer aborts the seed and waits
                                                                         for the FIFO to read empty
-S6     Loop state has one copy, so a seed can mix an old      medium    Two loop-state copies in the 256-word macro, flipped   bench ``switch``; shadow manager unit test
+S6     Loop state has one copy, so a seed can mix an old      medium    Two loop-state copies in the 256-word macro, flipped    bench ``switch``; shadow manager unit test
        and a new record                                                 with the taps on the last word of a good record
 =====  =====================================================  ========  ======================================================  ===========================================
+
+3. Review of ECO 1
+******************
+
+ECO 1 adds the selection margin of release 1.2 (specification, section 7.5)
+as a functional ECO on release 1.1's routed database. Its plan was reviewed
+in the same way before work began, and the cases below were fixed in the
+plan. The test or run in the last column must exist and pass on the ECO's
+layout before the finding is closed.
+
+=====  =====================================================  ========  ======================================================  ============================================
+Item   Failing case                                           Severity  Fix                                                     Test or run
+=====  =====================================================  ========  ======================================================  ============================================
+E1     The plan put every new flop in the clk_axi chain on    high      New flops counted by domain (16 in clk_axi, 16 for      floorplan and scan check, and scan shift
+       a clk_axi leaf, while the clk_core copy of the                   the transfer and 16 for the selector's copy and 25      through every chain with its new length,
+       margin is reset by rst_core_n; a clk_axi reset then              for the running difference in clk_core); each in a      on the ECO's layout
+       clears it, equivalence fails, chain 7 holds a                    chain of its own domain, stitched in place, the two
+       clk_core flop, and chains 5 and 6 differ by 16                   clk_core chains kept balanced
+E2     A new flop on the nearest leaf may take a read-data    high      Each new flop takes a leaf of the gate that its RTL     equivalence of the ECO's netlist against the
+       gate copy, so a write loads only with a read; 16                 names; a new copy of that gate where a leaf would       patched RTL; clocks check and
+       more sinks on one leaf reach about 230 ps of slew                exceed its sink count or the slew target, fed from      ``make clock-report`` on the ECO's layout
+       against 150                                                      the same held enable cell
+E3     The top-level clk_axi reset run and the register-file  medium    Exactly these two checks move to the new register and   ECO bench and unit benches; every other
+       unit bench write 0xFFFFFFFF to 0x048 and expect 0,               write the margin back to 0; the ECO's record names      released run unchanged
+       and the top-level run goes on at a margin of 65,535              them as the only changes to released runs
+E4     The base flow's timing ECO rounds repair the whole     medium    The ECO script locks every start cell, repairs only     frozen check and the ECO's goals in its
+       design and reroute neighbours, so start cells move               new and changed nets, and runs none of the base         sign-off run
+       and the frozen check fails                                       rounds; cells moved bounded at 0
+E5     The margin added in series puts a second carry chain   medium    A running difference of the two sums is kept per        placed timing of the patched RTL at ss, then
+       into the registered 24-bit compare of the selector               pair, so the frame-start compare stays one carry        the slack check of the ECO's sign-off run
+                                                                        chain
+=====  =====================================================  ========  ======================================================  ============================================
+
+The review also found sound: offset 0x048 is free in the register map, so no
+port changes; the largest sum plus 65,535 stays below 2^23; a margin of 0
+with a strict comparison is the released rule; and the lock check accepts an
+ECO configuration that includes the locked limits.
