@@ -122,33 +122,33 @@ A write to a command or count register acts whatever its strobes are.
 The registers are listed below. Access is RO (read only), RW (read and
 write), W1C (write one to clear) or WC (write any value to clear).
 
-=======  =====================  ======  ===========  ==============================================
-Offset   Register               Access  Reset        Function
-=======  =====================  ======  ===========  ==============================================
-0x000    ID                     RO      0x52425343   block identifier
-0x004    CONFIG                 RO      see below    build parameters
-0x008    CONTROL                RW      0x00000020   modes and enables
-0x00C    FRAME_LEN              RW      0x00001000   frame length in symbols
-0x010    UW_PATTERN             RW      0x1ACFFC1D   unique word
-0x014    UW_THRESHOLD           RW      0x0000003C   sign matches for a hit
-0x018    LOOP_GAINS             RW      see below    loop gains as right shifts
-0x01C    AGC_TARGET             RW      0x00000400   AGC target level
-0x020    SWITCH                 RW      0x00000000   switch command and state
-0x024    SWITCH_RESULT          RO      0x00000000   outcome of the last command
-0x028    STATUS                 RO      0x00000000   lock and service state
-0x02C    IRQ_STATUS             W1C     0x00000000   interrupt events
-0x030    IRQ_ENABLE             RW      0x00000000   interrupt enables
-0x034    ALIGN                  RO      0x00000000   differential delay
-0x038    METRIC_WK              RO      0x00000000   working metric of the last paired frame
-0x03C    METRIC_PB              RO      0x00000000   protection metric of the last paired frame
-0x040    COUNT_SNAP_DISCARD     WC      0x00000000   discarded records
-0x044    COUNT_FEC_OVERFLOW     WC      0x00000000   symbols lost at the output FIFO
-0x048    reserved               RO      0x00000000   reads zero
-0x04C    COUNT_WK_FRAME_MISMATCH WC     0x00000000   wk_frame against the correlator
-0x050    PB_AGC_GAIN            RO      0x00000000   demodulator AGC gain
-0x054    PB_CARRIER_FREQ        RO      0x00000000   demodulator carrier frequency word
-0x058    PB_TIMING_FREQ         RO      0x00000000   demodulator timing frequency word
-=======  =====================  ======  ===========  ==============================================
+=======  =======================  ======  ===========  ==============================================
+Offset   Register                 Access  Reset        Function
+=======  =======================  ======  ===========  ==============================================
+0x000    ID                       RO      0x52425343   block identifier
+0x004    CONFIG                   RO      see below    build parameters
+0x008    CONTROL                  RW      0x00000020   modes and enables
+0x00C    FRAME_LEN                RW      0x00001000   frame length in symbols
+0x010    UW_PATTERN               RW      0x1ACFFC1D   unique word
+0x014    UW_THRESHOLD             RW      0x0000003C   sign matches for a hit
+0x018    LOOP_GAINS               RW      see below    loop gains as right shifts
+0x01C    AGC_TARGET               RW      0x00000400   AGC target level
+0x020    SWITCH                   RW      0x00000000   switch command and state
+0x024    SWITCH_RESULT            RO      0x00000000   outcome of the last command
+0x028    STATUS                   RO      0x00000000   lock and service state
+0x02C    IRQ_STATUS               W1C     0x00000000   interrupt events
+0x030    IRQ_ENABLE               RW      0x00000000   interrupt enables
+0x034    ALIGN                    RO      0x00000000   differential delay
+0x038    METRIC_WK                RO      0x00000000   working metric of the last paired frame
+0x03C    METRIC_PB                RO      0x00000000   protection metric of the last paired frame
+0x040    COUNT_SNAP_DISCARD       WC      0x00000000   discarded records
+0x044    COUNT_FEC_OVERFLOW       WC      0x00000000   symbols lost at the output FIFO
+0x048    reserved                 RO      0x00000000   reads zero
+0x04C    COUNT_WK_FRAME_MISMATCH  WC      0x00000000   wk_frame against the correlator
+0x050    PB_AGC_GAIN              RO      0x00000000   demodulator AGC gain
+0x054    PB_CARRIER_FREQ          RO      0x00000000   demodulator carrier frequency word
+0x058    PB_TIMING_FREQ           RO      0x00000000   demodulator timing frequency word
+=======  =======================  ======  ===========  ==============================================
 
 UW_THRESHOLD holds bits 5:0 and reads other bits as 0, so the largest
 threshold is 63 of the 64 signs. Counts are 16 bits and

@@ -27,18 +27,18 @@ demodulator on a switch command from the register file on ``clk_axi``.
 
 The units and their clocks are listed below.
 
-============================  ===================  ===========
-Unit                          Module               Clock
-============================  ===================  ===========
-Front end                     ``front_end``        clk_pb
-Equalizer                     ``equalizer``        clk_pb
-Carrier recovery              ``carrier_recovery`` clk_pb
-Shadow state manager          ``shadow_manager``   clk_core
-Unique-word correlator (2)    ``uw_correlator``    clk_core
-Alignment buffer (2)          ``align_buffer``     clk_core
-Selector and output FIFO      ``frame_selector``   clk_core
-Register file                 ``axi_regs``         clk_axi
-============================  ===================  ===========
+============================  ====================  ===========
+Unit                          Module                Clock
+============================  ====================  ===========
+Front end                     ``front_end``         clk_pb
+Equalizer                     ``equalizer``         clk_pb
+Carrier recovery              ``carrier_recovery``  clk_pb
+Shadow state manager          ``shadow_manager``    clk_core
+Unique-word correlator (2)    ``uw_correlator``     clk_core
+Alignment buffer (2)          ``align_buffer``      clk_core
+Selector and output FIFO      ``frame_selector``    clk_core
+Register file                 ``axi_regs``          clk_axi
+============================  ====================  ===========
 
 Throughput is one symbol every two cycles in each branch (56 MBd). The
 demodulator arithmetic is given in the demodulator specification, section 2,
@@ -331,14 +331,14 @@ A count of at least UW_THRESHOLD (reset 60) is a hit. The hypotheses are
 listed below, where ``t`` is the pattern bit and a sign bit is one for a
 negative value.
 
-========  ====================  =============================
-Rotation  Expected I and Q sign Correction to the symbol
-========  ====================  =============================
-0         t, t                  I, Q
-1         not t, t              Q, -I
-2         not t, not t          -I, -Q
-3         t, not t              -Q, I
-========  ====================  =============================
+========  =====================  =============================
+Rotation  Expected I and Q sign  Correction to the symbol
+========  =====================  =============================
+0         t, t                   I, Q
+1         not t, t               Q, -I
+2         not t, not t           -I, -Q
+3         t, not t               -Q, I
+========  =====================  =============================
 
 Negation saturates -2048 to +2047. Where several rotations hit, the lowest
 wins.
@@ -440,15 +440,15 @@ dropped and counted in COUNT_FEC_OVERFLOW, with IRQ_STATUS.FEC_OVERFLOW.
 Every crossing is one of the structures below, behind its own wrapper, with
 two-stage synchronizers.
 
-=========================  ===============  =====================================
-Crossing                   From, to         Structure
-=========================  ===============  =====================================
-Protection symbols         clk_pb, clk_core asynchronous FIFO, 16 words, Gray
-Seed stream                clk_core, clk_pb asynchronous FIFO, 8 words, Gray
-Demodulator settings       clk_axi, clk_pb  request and acknowledge, held data
-Demodulator status         clk_pb, clk_axi  request and acknowledge, held data
-Reset states               each, partners   two-stage synchronizer
-=========================  ===============  =====================================
+=========================  ================  =====================================
+Crossing                   From, to          Structure
+=========================  ================  =====================================
+Protection symbols         clk_pb, clk_core  asynchronous FIFO, 16 words, Gray
+Seed stream                clk_core, clk_pb  asynchronous FIFO, 8 words, Gray
+Demodulator settings       clk_axi, clk_pb   request and acknowledge, held data
+Demodulator status         clk_pb, clk_axi   request and acknowledge, held data
+Reset states               each, partners    two-stage synchronizer
+=========================  ================  =====================================
 
 A FIFO writer stops writing while it sees its reader in reset. A FIFO
 reader, after its own reset and whenever it sees its writer's reset end,
