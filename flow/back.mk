@@ -236,3 +236,22 @@ doc/layout.png: $(FLOW_DIR)/6_final.odb $(CELL_LEF) flow/final_picture.tcl
 	    > $(BACK_LOGS)/picture.log 2>&1 || { tail -20 $(BACK_LOGS)/picture.log; exit 1; }
 
 picture: doc/layout.png
+
+# ----------------------------------------------------------------------------
+# Coupling of the nets ahead of set and reset pins
+# ----------------------------------------------------------------------------
+
+# A report for the reset trees, which no check judges for crosstalk; see
+# scripts/reset_coupling.py for what the share leaves out.
+RESET_SPEF   ?= $(BUILD)/signoff/full/parasitics/ss_100C_1v60.spef
+RESET_REPORT := $(FLOW_DIR)/reports/reset_coupling.txt
+
+.PHONY: reset-coupling
+reset-coupling: $(FLOW_DIR)/6_final.odb
+	@test -n "$(ROUTER)" || { echo "back.mk: ROUTER is not set in tools/tools.mk"; exit 1; }
+	@mkdir -p $(BACK_LOGS) $(dir $(RESET_REPORT))
+	RESET_DB=$(FLOW_DIR)/6_final.odb RESET_NETS=$(FLOW_DIR)/reports/reset_nets.txt \
+	    $(ROUTER) scripts/reset_nets.tcl > $(BACK_LOGS)/reset_nets.log 2>&1 \
+	    || { tail -5 $(BACK_LOGS)/reset_nets.log; exit 1; }
+	python3 scripts/reset_coupling.py $(FLOW_DIR)/reports/reset_nets.txt $(RESET_SPEF) --top 20 > $(RESET_REPORT)
+	@cat $(RESET_REPORT)
