@@ -143,7 +143,7 @@ Offset   Register                 Access  Reset        Function
 0x03C    METRIC_PB                RO      0x00000000   protection metric of the last paired frame
 0x040    COUNT_SNAP_DISCARD       WC      0x00000000   discarded records
 0x044    COUNT_FEC_OVERFLOW       WC      0x00000000   symbols lost at the output FIFO
-0x048    reserved                 RO      0x00000000   reads zero
+0x048    SELECT_MARGIN            RW      0x00000000   selection margin (release 1.2; reserved in 1.1)
 0x04C    COUNT_WK_FRAME_MISMATCH  WC      0x00000000   wk_frame against the correlator
 0x050    PB_AGC_GAIN              RO      0x00000000   demodulator AGC gain
 0x054    PB_CARRIER_FREQ          RO      0x00000000   demodulator carrier frequency word
@@ -152,8 +152,8 @@ Offset   Register                 Access  Reset        Function
 
 UW_THRESHOLD holds bits 5:0 and reads other bits as 0, so the largest
 threshold is 63 of the 64 signs. Counts are 16 bits and
-saturate at 0xFFFF. Offset 0x048 is reserved and ignores writes. The
-demodulator's elastic buffer can never overflow (demodulator
+saturate at 0xFFFF. In release 1.1, offset 0x048 is reserved, reads zero and
+ignores writes. The demodulator's elastic buffer can never overflow (demodulator
 specification, section 3), so it has no count there.
 
 3.1 CONFIG
@@ -261,6 +261,44 @@ Bit    Field            Set when
 Bits 10:0 give the offset of the last alignment in symbols and bit 16 is
 one when the protection branch led.
 
+3.8 SELECT_MARGIN
+=================
+
+SELECT_MARGIN holds, in bits 15:0, the amount by which the other branch's
+sum over a paired frame must be lower than the carrying branch's sum before
+the selector changes branch (specification, section 7.5). Bits 31:16 read
+zero. The byte strobes act as on the other RW registers. The register
+exists from release 1.2 on.
+
+The value reaches the selector like the other clk_core settings. Edge 0
+below is the clk_axi rising edge at which the write handshake completes
+(awready and wready high), which is also a clk_core rising edge. Cycles
+are counted in clk_core periods from that edge.
+
+=====  ==============================================================
+Edge   Result
+=====  ==============================================================
+0      SELECT_MARGIN holds the new value, and a read returns it
+2      the clk_core copy holds it (the next clk_axi edge)
+3      the selector's own copy holds it
+4      the first frame-start compare made with it is registered
+=====  ==============================================================
+
+A paired frame start is decided from one sample of the margin, taken with
+the sums over the frame before it. A frame start whose boundary pair (the
+pair whose two words carry frame start flags) is read in a cycle that
+begins at edge 3 or later uses the new value. One read in the cycle that
+begins at edge 2 or earlier uses the old value. No frame start is decided
+from a mix of the two.
+
+A reset of clk_core alone clears the clk_core copies, which take the value
+of SELECT_MARGIN again at the first clk_axi edge after the reset ends. A
+reset of clk_axi alone clears SELECT_MARGIN. The clk_core copies keep the
+old value while clk_axi is in reset and take the cleared value at the
+first phase-enable after it, about four clk_core cycles after rst_axi_n
+rises, so frame starts in that window are still decided with the old
+margin.
+
 4. Requests that meet
 *********************
 
@@ -280,6 +318,7 @@ Switch while a record of its channel is written    accepted, the older complete 
 Record word into a macro under a seed read         waits with snap_ready low until the read ends
 Record for the channel being seeded                waits until the read ends
 Settings write while a settings handshake runs     the new values follow in the next handshake
+SELECT_MARGIN write and a paired frame start       the frame start uses one value, as section 3.8 gives
 Any port in the first cycle after its reset        not accepted before the sixth cycle; see section 2.2 of the
                                                    specification
 =================================================  ==============================================================

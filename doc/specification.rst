@@ -417,9 +417,15 @@ and the protection branch leaves service.
 
 The selector sums the symbol metrics of each branch over every paired frame.
 At the start of paired frame ``k`` it compares the sums over frame ``k-1``,
-the last frame complete in both branches, and takes frame ``k`` from the
-branch with the lower sum. A tie keeps the branch that carried frame
-``k-1``. The first paired frame comes from the branch that carried the
+the last frame complete in both branches. It takes frame ``k`` from the
+other branch only when that branch's sum is lower than the sum of the
+branch that carried frame ``k-1`` by more than SELECT_MARGIN. Otherwise the
+carrying branch keeps frame ``k``. This rule holds from release 1.2, which
+adds SELECT_MARGIN (interface specification, section 3.8). With
+SELECT_MARGIN at 0, its reset value, it is the rule of release 1.1, in
+which the lower sum takes the frame and a tie keeps the carrying branch.
+The margin keeps two branches of equal quality from changing branch at
+nearly every frame. The first paired frame comes from the branch that carried the
 output before. CONTROL.FORCE_EN with CONTROL.FORCE_PB forces the choice
 while the forced branch is in service. With one branch in service its frames
 are taken. With none in service the working symbols pass without frame
