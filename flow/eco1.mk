@@ -11,7 +11,7 @@ ECO1_SRC     := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_TREE    := $(shell git ls-files 2> /dev/null | grep -v -E '^(doc|runs|handoff|eco)/')
 
-.PHONY: eco1-src eco1-bench eco1-unit eco1-synth eco1-place
+.PHONY: eco1-src eco1-bench eco1-unit eco1-synth eco1-place eco1-place-timing eco1-check-floorplan
 
 $(ECO1_DIR)/src.sha: $(ECO1_PATCHES) $(ECO1_TREE) FORCE
 	$(stamp)
@@ -29,6 +29,9 @@ $(ECO1_SRC)/applied.txt: $(ECO1_DIR)/src.sha
 
 eco1-src: $(ECO1_SRC)/applied.txt
 
-# The copy builds into its own build folder
-eco1-bench eco1-unit eco1-synth eco1-place: eco1-%: $(ECO1_SRC)/applied.txt
-	$(MAKE) -C $(ECO1_SRC) $* BUILD=build
+# The copy builds into build/eco1/build, beside it, so that a new copy after
+# a change of the patches keeps what its content stamps still hold
+ECO1_BUILD := $(abspath $(ECO1_DIR))/build
+
+eco1-bench eco1-unit eco1-synth eco1-place eco1-place-timing eco1-check-floorplan: eco1-%: $(ECO1_SRC)/applied.txt
+	$(MAKE) -C $(ECO1_SRC) $* BUILD=$(ECO1_BUILD)

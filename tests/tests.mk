@@ -5,7 +5,7 @@
 # SIM is the four-state simulator command from tools/tools.mk. It compiles
 # and runs in one call, reads option files (-f) and exits non-zero on $error.
 
-TESTS_BUILD ?= build/tests
+TESTS_BUILD ?= $(BUILD)/tests
 TEST_SEED   ?= 1
 
 TEST_CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -78,7 +78,7 @@ four-state:
 # ----------------------------------------------------------------------------
 
 SCAN_NETLIST ?= $(BUILD)/flow/$(TOP)_final.v
-SCAN_CHAINS  ?= build/flow/scan_chains.txt
+SCAN_CHAINS  ?= $(BUILD)/flow/scan_chains.txt
 SCAN_DIR     := $(TESTS_BUILD)/scan_shift
 
 scan-shift:
