@@ -35,3 +35,76 @@ ECO1_BUILD := $(abspath $(ECO1_DIR))/build
 
 eco1-bench eco1-unit eco1-synth eco1-place eco1-place-timing eco1-check-floorplan: eco1-%: $(ECO1_SRC)/applied.txt
 	$(MAKE) -C $(ECO1_SRC) $* BUILD=$(ECO1_BUILD)
+
+# The patch on the routed release: its logic, synthesized alone, is added
+# to release 1.1's final database
+
+ECO1_LOGIC   := $(ECO1_DIR)/synth/eco1_logic.v
+ECO1_START   := $(FLOW_DIR)/6_final.odb
+ECO1_CHAINS  := $(FLOW_DIR)/scan_chains.txt
+ECO1_DB      := $(FLOW_DIR)/7_eco1.odb
+ECO1_SCRIPTS := flow/eco1.tcl flow/eco1_report.tcl flow/clock_tree.tcl flow/scan_domains.tcl
+ECO1_MODES   := func shift capture
+
+.PHONY: eco1-logic eco1 eco1-timing eco1-chains eco1-equiv
+
+# ----------------------------------------------------------------------------
+# Logic of the patch
+# ----------------------------------------------------------------------------
+
+$(ECO1_DIR)/synth/inputs.sha: eco/eco1_logic.sv eco/eco1_logic.sdc $(ECO_SYNTH_TCL) FORCE
+	$(stamp)
+
+$(ECO1_LOGIC): $(ECO1_DIR)/synth/inputs.sha
+	$(call eco_synth_run,eco1_logic,eco/eco1_logic.sv,eco/eco1_logic.sdc,$(ECO1_DIR)/synth)
+
+eco1-logic: $(ECO1_LOGIC)
+
+# ----------------------------------------------------------------------------
+# Patch on the routed design
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/7_eco1.sha: $(ECO1_START) $(ECO1_CHAINS) $(ECO1_LOGIC) $(ECO1_SCRIPTS) $(BACK_COMMON) FORCE
+	$(stamp)
+
+$(ECO1_DB): $(FLOW_DIR)/7_eco1.sha
+	$(call back_stage,flow/eco1.tcl,7_eco1,ECO1_NETLIST=$(ECO1_LOGIC) ECO1_CHAINS=$(ECO1_CHAINS))
+	@cat $(FLOW_DIR)/reports/7_eco1_summary.txt
+
+eco1: $(ECO1_DB)
+
+# ----------------------------------------------------------------------------
+# Checks of the result
+# ----------------------------------------------------------------------------
+
+# Touched paths in every mode, on the ECO's own extraction
+eco1-timing: $(ECO1_DB) flow/eco1_timing.tcl
+	@mkdir -p $(BACK_LOGS)
+	@for mode in $(ECO1_MODES); do \
+	    $(BACK_ENV) SDC_FILE=constraints/$$mode.sdc MODE=$$mode $(ROUTER) flow/eco1_timing.tcl \
+	        > $(BACK_LOGS)/7_eco1_timing_$$mode.log 2>&1 \
+	        || { tail -20 $(BACK_LOGS)/7_eco1_timing_$$mode.log; exit 1; }; \
+	    cat $(FLOW_DIR)/reports/7_eco1_timing_$$mode.txt; \
+	done
+
+# The floorplan check's chain rules on the new chain list. Its outline and
+# wiring rules are for the placed design: fill counts as placed area and
+# routed wires stop its layer check, so the run ends past its chain
+# section without a verdict. Only the chain lines count, and the section
+# must have reached its last line.
+ECO1_CHAIN_LOG := $(BACK_LOGS)/7_eco1_chains.log
+
+eco1-chains: $(ECO1_DB)
+	@mkdir -p $(BACK_LOGS)
+	-$(FLOW_ENV) CHECK_DB=$(ECO1_DB) CHECK_CHAINS=$(FLOW_DIR)/7_eco1_scan_chains.txt \
+	    $(ROUTER) flow/check_floorplan.tcl > $(ECO1_CHAIN_LOG) 2>&1
+	@grep -E '^(PASS|FAIL) .*(chain|scan flop)' $(ECO1_CHAIN_LOG)
+	@grep -q '^PASS  every scan flop is in one chain' $(ECO1_CHAIN_LOG)
+	@test $$(grep -c '^PASS  chain [0-9]' $(ECO1_CHAIN_LOG)) -eq $$(grep -c '^[0-9]* clk_' $(FLOW_DIR)/7_eco1_scan_chains.txt)
+	@! grep -qE '^FAIL .*(chain|scan flop)' $(ECO1_CHAIN_LOG)
+
+# The ECO's final netlist against the patched RTL, with the patched copy's
+# own synthesis for the stages of the proof
+eco1-equiv: $(ECO1_DB) $(ECO1_SRC)/applied.txt
+	$(MAKE) -C $(ECO1_SRC) equiv BUILD=$(ECO1_BUILD) EQUIV_NETLIST=$(abspath $(FLOW_DIR))/7_eco1.v \
+	    EQUIV_WALL=$(EQUIV_WALL)

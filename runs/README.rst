@@ -48,6 +48,7 @@ int21 (strips removed)   detailed route   +0.023      0.000      +0.143 ff   0  
 int22 (mode ECO rounds)  detailed route   +0.044      0.000      +0.143 ff   0           0         0        n/a
 int23 (reset pin nets)   detailed route   +0.054      0.000      +0.136 ff   0           0         0        n/a
 7a25c61, runs G and H    detailed route   +0.054      0.000      +0.136 ff   0           0         0        n/a
+ECO 1, first trial       detailed route   +0.048      0.000      +0.058 ff   1           0         0        n/a
 =======================  ===============  ==========  =========  ==========  ==========  ========  =======  ==========
 
 For int10 to int16 and int20 the router and antenna counts were not kept
@@ -67,4 +68,5 @@ Record                     Decision
 ``closure.rst``            function fixes, layout classes, reset trees, run D,
                            int9 to int23 and runs E to G
 ``signoff.csv``            figures of sign-off run H, written by ``signoff run --record``
+``eco1.rst``               ECO 1 on the routed release: patch, leaves, chains, timing
 =========================  =====================================================

@@ -1,0 +1,261 @@
+..
+   ===========================================================================
+   eco1.rst  First trial of ECO 1 on the routed release
+   ===========================================================================
+
+ECO 1, Selection Margin, First Trial
+####################################
+
+1. Change and start
+*******************
+
+ECO 1 adds SELECT_MARGIN (offset 0x048) to release 1.1. The selector then
+changes branch only when the other branch's sum over the last paired frame
+is lower by more than the margin (specification, section 7.5). Release
+1.1's RTL, constraints and layout scripts stay as they are. The RTL, model
+and bench changes are the patches ``eco/rtl.patch`` and
+``eco/bench.patch``, which ``make eco1-src`` applies to a copy under
+``build/eco1/src``. The layout change is ``flow/eco1.tcl`` on release 1.1's
+routed database, ``build/flow/6_final.odb``, which make builds from this
+checkout. The figures below come from one run of the commands below on
+the tree of the commit that adds this record, on a build of the release
+whose layout is the one that sign-off run I judged::
+
+    make eco1-logic eco1 eco1-timing eco1-chains LAYOUT_THREADS=4
+    make eco1-equiv
+    make clock-report CLOCK_STAGE=7_eco1 LAYOUT_THREADS=4
+
+Each stage is kept as ``7_eco1_1_edit.odb``, ``7_eco1_2_place.odb``,
+``7_eco1_3_route.odb`` and ``7_eco1.odb``, with ``7_eco1.def``,
+``7_eco1.v``, both SPEF files and ``7_eco1_scan_chains.txt``.
+
+1.1 Patched RTL
+===============
+
+The patched RTL was synthesized and placed on its own (``make eco1-synth
+eco1-place eco1-place-timing``) to judge the compare stage (review case
+E5) before the ECO. Synthesis gave 89,437 cells against 89,279 and 73 new
+registers: 16 in clk_axi (SELECT_MARGIN) and 57 in clk_core (16 in the
+transfer, 16 in the selector's copy, 25 in the running difference). The
+placed timing at ss in func mode, with ideal clocks and the placement
+estimate, is listed below against the release's placement.
+
+===========================  ==========  ==========
+Registers                    Release     Patched
+===========================  ==========  ==========
+Whole design, worst setup    +0.466      +0.525
+pb_sum_lower                 +2.826      +2.093
+wk_sum_lower                 +2.951      +2.072
+sum_difference               none        +0.771
+sum_wk                       +1.808      +1.139
+sum_pb                       +1.672      +0.734
+select_margin_q              none        +6.536
+===========================  ==========  ==========
+
+The compares keep about 2 ns, so the running difference serves. Its own
+adder is the new stage's worst path, at +0.771 ns.
+
+1.2 Bench and unit runs
+=======================
+
+On the patched copy all 12 bench runs pass (``make eco1-bench``) and 32 of
+the 33 unit runs (``make eco1-unit``). The one miss is demod_exact256, the
+listed miss of release 1.1, whose demodulator the patch does not touch.
+The only changes to released checks are the two that wrote 0x048 and
+expected zero: the reset_axi run of the bench and the register-file unit
+bench. The new checks follow the released part of the fade and reset_axi
+runs, because the bench already has the twelve runs that sign-off allows.
+With the comparison changed from ``>`` to ``>=``, or the margin left out,
+the fade run fails at frame 15, the case of a difference of exactly the
+margin.
+
+1.3 Equivalence
+===============
+
+``make eco1-equiv`` proved the ECO's final netlist, ``7_eco1.v``, equal
+to the patched RTL, with scan_en held at 0 and the scan outputs left out,
+as for the release.
+
+2. Nets of the release
+**********************
+
+Every input of the patch is a net found by instance and pin name. The
+registers keep their RTL names in the netlist, so most inputs are the Q
+nets of registers, as listed below.
+
+=========================  ====================================================
+Patch input                Net of the release
+=========================  ====================================================
+write_ready                Q of u_axi_regs.write_ready
+write_address[9:0]         Q of u_axi_regs.aw_address_in[9:0]
+write_data[15:0]           Q of u_axi_regs.w_data_in[15:0]
+write_strobe[1:0]          Q of u_axi_regs.w_strobe_in[1:0]
+read_address[9:0]          Q of u_axi_regs.ar_address_in[9:0]
+read_data_old[15:0]        D of u_axi_regs.s_axi_rdata[15:0], the read mux
+settings_enable_old        output of the settings gate's enable source
+wk_read_valid              Q of u_core_domain.u_buffer_wk.read_valid
+pb_read_valid              Q of u_core_domain.u_buffer_pb.read_valid
+wk_read_word[7:0]          Q of u_core_domain.u_buffer_wk.read_word[7:0]
+pb_read_word[7:0]          Q of u_core_domain.u_buffer_pb.read_word[7:0]
+=========================  ====================================================
+
+The read valid flags are registers of the alignment buffers, not logic.
+The enable source was found by walking back from the GATE pin of
+u_axi_regs.u_settings_gate through buffers and inverters to the first
+other cell, a nand4b (_125005_) whose inputs are the reset and the decoded
+writes. Its net _044487_ reaches the gate and its 21 copies through pairs
+of inverters and buffers. Its one load moves to the new enable, and
+the script checks that every gate enable behind it is reached through an
+even number of inverters. The pb_sum_lower and wk_sum_lower D pins move to
+the new compares, and the 52 cells of the old compares, left without loads,
+are removed (``reports/7_eco1_removed.txt``).
+
+3. Patch logic
+**************
+
+The patch holds 327 cells and 1,891.8 um2, and its worst slack is
++0.041 ns on wires estimated by fan-out. The read words and valid flags come from the alignment
+buffers, about 0.5 mm from the sums, and get 3.0 ns of input delay; the
+other inputs get 1.5 ns and the outputs 2.0 ns. With 1.5 ns at every input
+a trial missed setup by 0.159 ns into sum_difference[22] after the route,
+because the boundary select had been merged into the adder's input.
+
+4. Cells and nets
+*****************
+
+The new registers stand at the registers they mirror (frame_len,
+core_frame_len, frame_len_q, and the mean of sum_wk and sum_pb for
+sum_difference), and take their reset and scan enable nets. The patch
+cells start at the mean of the pins they join. The counts of the run are
+listed below.
+
+==================================================  =========
+Item                                                Count
+==================================================  =========
+Registers added (sdfrtp_1 57, sdfxtp_1 16)          73
+Patch logic cells added                             327
+Buffers added by repair (slew 173, hold 8)          181
+Cells removed                                       52
+Cells of the release resized                        0
+Cells of the release moved                          0
+Largest displacement from the wanted place          50.5 um
+Nets of the release routed again                    268
+New nets routed                                     581
+Router violations after detailed route              0
+Antenna violations                                  0
+==================================================  =========
+
+The largest displacement is sum_difference[7], among the sums of the frame
+selector, where no site was free nearer. The first slew repair ran on
+placement estimates. After the first route 32 touched pins were still over
+a slew or capacitance limit, so one further round repaired slew and hold on
+the touched nets alone and routed them again. After it no pin of the
+design is over a limit.
+
+5. Clock leaves
+***************
+
+Each new register goes on the leaf with the fewest sinks among those whose
+driver stands within 120 um of it. Thirteen leaves end above the largest
+sink count of any leaf of the same gate in the release, as listed below
+(``reports/7_eco1_leaves.txt`` gives each leaf).
+
+========================  ==============  ===============  =============
+Registers                 Leaves used     Release limit    Leaves over
+========================  ==============  ===============  =============
+select_margin             11 of 22        7                3
+core_select_margin        7 of 18         5                3
+select_margin_q           9 of 363        6                1
+sum_difference            9 of 10         6                6
+========================  ==============  ===============  =============
+
+The 25 sum_difference registers cannot fit within six sinks on the ten
+leaves of u_gate_sums, which hold 48 sinks already, so a new copy of that
+gate is needed. The other three groups would fit with a wider reach. Both
+are left to a later step.
+
+6. Scan chains
+**************
+
+Each new register goes ahead of the nearest register of a chain of its own
+domain, on the end of the link into it, so that the link keeps its
+buffers. The clk_core registers are split so that the two chains differ by
+one. The chain lengths before and after are listed below, and ``make
+eco1-chains`` passes every chain rule of the floorplan check.
+
+==============  ==========  ==========
+Chain           Release     ECO 1
+==============  ==========  ==========
+5, clk_core     1,888       1,916
+6, clk_core     1,888       1,917
+7, clk_axi      504         520
+==============  ==========  ==========
+
+7. Timing
+*********
+
+The touched paths are those through any pin of a new or changed net, and
+those from and into the registers on touched clock leaves. Their worst
+slack on the ECO's own extraction is listed below, with the whole design.
+
+=========  ==============  ==============  =============  =============
+Mode       Setup ss        Hold ff         Setup ss       Hold ff
+           touched (ns)    touched (ns)    design (ns)    design (ns)
+=========  ==============  ==============  =============  =============
+func       +0.512          +0.058          +0.048         +0.058
+shift      +1.280          +0.060          +0.765         +0.060
+capture    +0.654          +0.108          +0.048         +0.101
+=========  ==============  ==============  =============  =============
+
+The new and changed registers in func mode are listed below by their
+worst data input.
+
+============================  ==============  ==============
+Registers                     Setup ss (ns)   Hold ff (ns)
+============================  ==============  ==============
+sum_difference                +0.654          +0.363
+pb_sum_lower, wk_sum_lower    +1.277          +0.370
+select_margin                 +12.474         +0.288
+core_select_margin            +5.708          +0.058
+select_margin_q               +1.918          +1.311
+============================  ==============  ==============
+
+The release and the ECO compare as follows in func mode, on the flow's
+extraction and ``make clock-report``.
+
+==========================================  ==========  ==========
+Figure                                      Release     ECO 1
+==========================================  ==========  ==========
+Worst setup at ss (ns)                      +0.054      +0.048
+Worst hold at ff (ns)                       +0.136      +0.058
+clk_core insertion at ss (limit 4.5 ns)     4.359       4.484
+clk_core skew at ss (limit 0.7 ns)          0.355       0.476
+clk_axi insertion at ss (ns)                4.233       4.277
+clk_core and clk_axi pair at ss (ns)        0.413       0.517
+==========================================  ==========  ==========
+
+All 66 clock figures pass, but clk_core insertion is 0.016 ns under its
+limit. Its latest sinks, at 4.483 to 4.484 ns, are select_margin_q[3], [7]
+and [13] and three registers of u_correlator_pb on a cluster leaf that went
+from three sinks to six.
+
+8. Open items
+*************
+
+- The router moved the wires of 3,399 nets of the release whose pins did
+  not change (``reports/7_eco1_rewired.txt``). In one trial an equalizer
+  path of clk_pb whose own nets were rewired set the worst setup of the
+  design at +0.017 ns. The frozen check of the ECO's sign-off counts these
+  nets, so they must be held in place before that run.
+- Thirteen clock leaves are over the release's sink counts, and clk_core
+  insertion has 0.016 ns left. A new copy of u_gate_sums, and leaves
+  chosen within the release's counts, are the next step (review case E2).
+- The second incremental global route left one gcell edge one track over
+  its adjusted capacity, with free tracks, and detailed routing ended clean.
+  The release flow stops at any overflow, and the ECO does not yet judge
+  it.
+- The timing of this record comes from the flow's own extraction, not from
+  sign-off's parasitics. No sign-off run of the ECO was made, so the
+  frozen check, the ECO's own goals and its configuration are not yet
+  written, and no gate-level simulation or scan shift of the ECO's netlist
+  was run.
