@@ -129,7 +129,7 @@ controllers. The trunk runs east along the centre line of the channel on
 met3 as an express line of single cells (a clkbuf_16, then clkinv_16 stages
 about 1 mm apart), with a double-spacing rule, and carries only hubs. Each
 slice of about 800 to 900 um (about 575 um for clk_pb, which has 2,164
-cluster drivers against 860 for clk_core in run H) has one hub, and taps
+cluster drivers against 860 for clk_core in run I) has one hub, and taps
 hang off the hubs north and south of the trunk. With 900 um slices the
 clk_pb hubs drove up to 54 taps each, and its latest register came at
 4.53 to 4.59 ns.
@@ -200,9 +200,9 @@ sized to the difference. Balancing 0.020 ns so put 0.21 ns ahead of every
 clk_core register, so smaller differences are left, for the pair has the
 margin. The tree step then estimates the worst pair in each mode from the
 func latencies and the offsets at the two roots, and reads 0.264 ns in
-func, 0.270 ns in shift and 0.261 ns in capture (run H). The two joining
+func, 0.270 ns in shift and 0.261 ns in capture (run I). The two joining
 cells at ss, with the scan input against the functional one, are listed
-below (run H).
+below (run I).
 
 =====================  ================  ==================================  ================
 Joining cell           Scan input        Delay cells                         Remaining
@@ -214,7 +214,7 @@ u_axi_clock (mux2_4)   0.097 ns later    on the earlier input                0.0
 5.4 Figures
 ===========
 
-The final design of run H (``make clock-report``, on the flow's own
+The final design of run I (``make clock-report``, on the flow's own
 extraction) gives the figures below at ss. Skew is within each domain,
 SRAMs included, and the pair is the worst clk_core and clk_axi register
 pair. The limits are 4.5 ns, 0.7 ns and 0.7 ns. The clock-pin slew is that
@@ -235,7 +235,7 @@ Clock-pin slew at tt (ps)   127.2       127.2       127.2
 ==========================  ==========  ==========  ==========
 
 The insertion delay at ss along the latest clk_pb path of run F's design
-(4.136 ns, against 4.068 ns in run H) is listed below.
+(4.136 ns, against 4.068 ns in run I) is listed below.
 
 =====================================================  ==========
 Stage                                                  Delay (ns)

@@ -56,11 +56,33 @@ The LEF closes met5 on the straps only. The chip may route met5 across the
 block in the 50.15 um between two straps, and must keep the kit's met5
 spacing to the straps themselves.
 
-The block's own static drop in sign-off run H was 0.15% (2.68 mV) on
-vssd1 and 0.07% (1.32 mV) on vccd1, against a limit of 3%. The drops of the two levels add, so the
-chip's grid must hold its own drop at the strap ends within what the chip's
-budget leaves above that figure. The block's power in run H was 266.7 mW,
-which is an estimate because the SRAMs are counted at 8 mW and 5 mW each.
+The block's own static drop in sign-off run I was 0.15% (2.68 mV) on
+vssd1 and 0.07% (1.32 mV) on vccd1, against a limit of 3%. The drops of
+the two levels add, so the chip's grid must hold its own drop at the strap
+ends within what the chip's budget leaves above that figure.
+
+The block's power in run I was 266.7 mW at tt in func, on the bench's
+workload at the signed-off period. Its parts are listed below.
+
+==========================================  ==========
+Part                                        mW
+==========================================  ==========
+Clock network (trees and gates)             49.7
+Registers                                   42.0
+Logic                                       64.6
+SRAM macros                                 110.4
+Total                                       266.7
+==========================================  ==========
+
+The SRAM figure is an estimate. 31.4 mW of it is the power that the kit's
+typical-only SRAM views give under the workload (31.2 mW internal, mostly
+at the clock pins, which every macro sees each cycle, and 0.2 mW leakage).
+The other 79.0 mW are the specification's per-macro figures, 8 mW for each
+of the eight 512x32 macros and 5 mW for each of the three 256x32 macros,
+which the locked sign-off configuration adds to every instance. The two
+parts overlap where the view already counts the same power, so the macro
+figure is an upper estimate, and no slow or fast SRAM view exists to
+check it.
 
 3. Clocks
 *********
@@ -87,7 +109,7 @@ The port budgets of section 6 count from the clock at the block's
 registers. The chip balances the clock of each register that talks to a
 pin to the block's insertion delay, which is given as the early and late
 arrival at the register that the budgets name. The delays of each mode and
-corner are listed below (figures from run H at commit 7a25c61).
+corner are listed below (figures from run I, the release run at commit 7519c8f).
 
 =======  ==========  =============  =============  =============
 Mode     Clock       ss (ns)        tt (ns)        ff (ns)
@@ -115,7 +137,7 @@ pins adds to the skew of the block's own paths between the two clocks, and
 the Liberty views do not see it, because those paths lie inside the block.
 
 The worst slack between the two clocks in func is listed below (figures
-from run H at commit 7a25c61, written by ``make pair-slack``: the router's
+from run I, the release run at commit 7519c8f, written by ``make pair-slack``: the router's
 timer with sign-off's parasitics, one corner a session).
 
 =========  ==========================  ==========================
@@ -177,7 +199,7 @@ capture    1          0        one or two pulses of clk_core and clk_pb,
 
 Eight chains shift on scan_clk at up to 25 MHz from scan_in[7:0] to
 scan_out[7:0]. scan_clk must be low while scan_en changes. The chains are
-listed below (figures from run H at commit 7a25c61).
+listed below (figures from run I, the release run at commit 7519c8f).
 
 =======  =========  =====
 Chain    Domain     Flops
@@ -340,15 +362,15 @@ the early-to-late spread of the shared part, and a view cannot, since it
 has no clock network. The view is therefore pessimistic at the outputs by
 up to the late less early arrival of the clock (section 3.1), which is
 0.310 ns at ss, 0.166 ns at tt and 0.138 ns at ff on the worst pin
-(figures from run H at commit 7a25c61). The check compares the view with flat
+(figures from run I, the release run at commit 7519c8f). The check compares the view with flat
 timing read without that credit, and checks the credit against the spread
 apart.
 
 What is left comes from reading the view's tables between their index
 points and from the pin capacitance that stands for each input's net. It
 was at most 0.008 ns at ss (s_axi_rdata[12] setup), 0.006 ns at tt and
-0.002 ns at ff, at any pin, mode and corner (figures from run H at commit
-7a25c61).
+0.002 ns at ff, at any pin, mode and corner (figures from run I, the release run at
+commit 7519c8f).
 The tolerance is 0.03 ns, the worst such figure of the views of the
 layout at commit 9283661 (0.023 ns, snap_data[5] setup) rounded up to the
 next 10 ps. It is below 1% of the tightest budget (3.6 ns), so a view that
@@ -363,7 +385,7 @@ but not judged.
 ===========
 
 The results of the check on the final views are listed below (figures from
-run H at commit 7a25c61).
+run I, the release run at commit 7519c8f).
 
 ==========  =============================================  ===================================
 Check       Result                                         Runtime in run D
@@ -377,8 +399,10 @@ Liberty     pass, worst -0.008 ns, within 0.03 ns          about 70 s for all se
 Flat top    pass, internal slack equal in all 9 sessions   with Liberty
 ==========  =============================================  ===================================
 
-``make handoff`` took 1 min 1 s and ``make check-handoff`` 1 min 20 s at
-eight layout threads, one session at a time, after run H's sign-off run.
+``make handoff`` took 1 min 56 s and ``make check-handoff`` 2 min 4 s at
+eight layout threads, one session at a time, in run I, while the release
+run of the sign-off command ran beside them (1 min 1 s and 1 min 20 s
+alone, after run H).
 
 8.3 Checks seen to fail
 =======================
