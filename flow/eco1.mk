@@ -43,7 +43,8 @@ ECO1_LOGIC   := $(ECO1_DIR)/synth/eco1_logic.v
 ECO1_START   := $(FLOW_DIR)/6_final.odb
 ECO1_CHAINS  := $(FLOW_DIR)/scan_chains.txt
 ECO1_DB      := $(FLOW_DIR)/7_eco1.odb
-ECO1_SCRIPTS := flow/eco1.tcl flow/eco1_report.tcl flow/clock_tree.tcl flow/scan_domains.tcl
+ECO1_SCRIPTS := flow/eco1_critical.tcl flow/eco1.tcl flow/eco1_route.tcl flow/eco1_load.tcl flow/eco1_finish.tcl flow/def_nets.py \
+                flow/eco1_report.tcl flow/clock_tree.tcl flow/scan_domains.tcl
 ECO1_MODES   := func shift capture
 
 .PHONY: eco1-logic eco1 eco1-timing eco1-chains eco1-equiv
@@ -67,9 +68,23 @@ eco1-logic: $(ECO1_LOGIC)
 $(FLOW_DIR)/7_eco1.sha: $(ECO1_START) $(ECO1_CHAINS) $(ECO1_LOGIC) $(ECO1_SCRIPTS) $(BACK_COMMON) FORCE
 	$(stamp)
 
+# The release's near-critical nets, the patch and its repairs, then the
+# route of the changed nets alone in a session that holds every other wire,
+# spliced into the patched DEF and read back for extraction and the
+# results. The frozen check's count of rerouted nets comes from the two
+# DEFs.
 $(ECO1_DB): $(FLOW_DIR)/7_eco1.sha
+	$(call back_stage,flow/eco1_critical.tcl,7_eco1_critical)
 	$(call back_stage,flow/eco1.tcl,7_eco1,ECO1_NETLIST=$(ECO1_LOGIC) ECO1_CHAINS=$(ECO1_CHAINS))
+	$(call back_stage,flow/eco1_route.tcl,7_eco1_route)
+	python3 flow/def_nets.py splice $(FLOW_DIR)/7_eco1_2_place.def $(FLOW_DIR)/7_eco1_3_nets.def \
+	    $(FLOW_DIR)/7_eco1_3_route.def
+	$(call back_stage,flow/eco1_load.tcl,7_eco1_load)
+	$(call back_stage,flow/eco1_finish.tcl,7_eco1_finish)
+	python3 flow/def_nets.py compare $(ECO1_START:.odb=.def) $(FLOW_DIR)/7_eco1.def \
+	    $(FLOW_DIR)/reports/7_eco1_rewired.txt >> $(FLOW_DIR)/reports/7_eco1_summary.txt
 	@cat $(FLOW_DIR)/reports/7_eco1_summary.txt
+	@! grep -q '^eco1: the ECO fails' $(BACK_LOGS)/7_eco1_finish.log
 
 eco1: $(ECO1_DB)
 
@@ -108,3 +123,51 @@ eco1-chains: $(ECO1_DB)
 eco1-equiv: $(ECO1_DB) $(ECO1_SRC)/applied.txt
 	$(MAKE) -C $(ECO1_SRC) equiv BUILD=$(ECO1_BUILD) EQUIV_NETLIST=$(abspath $(FLOW_DIR))/7_eco1.v \
 	    EQUIV_WALL=$(EQUIV_WALL)
+
+# ----------------------------------------------------------------------------
+# Views and sign-off of the ECO
+# ----------------------------------------------------------------------------
+
+ECO1_GDS    := $(FLOW_DIR)/$(TOP)_eco1.gds
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+
+.PHONY: eco1-gds eco1-design signoff-eco
+
+$(ECO1_GDS): $(ECO1_DB) flow/gds.py $(GDS_LEFS)
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/7_eco1.def --out $@ \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds))
+
+eco1-gds: $(ECO1_GDS)
+
+# The patched copy's design file, with its paths from the project's root.
+# The bench's cases stay those of tests/cases, which the patches leave as
+# they are.
+$(ECO1_DESIGN): $(ECO1_SRC)/applied.txt
+	python3 -c 'import json, sys; \
+	    src = sys.argv[1]; d = json.load(open(src + "/design.json")); \
+	    d["files"] = [src + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
+	    d["model"] = src + "/" + d["model"]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@
+
+eco1-design: $(ECO1_DESIGN)
+
+# The whole ECO from a clean checkout: release 1.1's layout, the ECO on it,
+# the sign-off command on the ECO's configuration and the project's checks
+# on the ECO's layout and patched RTL. Every step runs, and the target fails
+# if any failed.
+ECO1_CONFIG := signoff/$(TOP)_eco1.toml
+
+signoff-eco:
+	$(MAKE) synth place route final gds
+	$(MAKE) eco1-src eco1-synth eco1-design eco1-logic eco1 eco1-gds
+	status=0; \
+	signoff run $(ECO1_CONFIG) --record --out $(BUILD)/signoff/eco1 || status=1; \
+	$(MAKE) eco1-chains || status=1; \
+	$(MAKE) eco1-equiv || status=1; \
+	$(MAKE) clock-report CLOCK_STAGE=7_eco1 || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/7_eco1.v SCAN_CHAINS=$(FLOW_DIR)/7_eco1_scan_chains.txt \
+	    TESTS_BUILD=$(ECO1_DIR)/tests || status=1; \
+	$(MAKE) -C $(ECO1_SRC) four-state clock-controller-sim ppm-long unit demod-exact BUILD=$(ECO1_BUILD) \
+	    || status=1; \
+	exit $$status

@@ -49,10 +49,6 @@ proc net_signature {net} {
     return [lsort $pins]
 }
 
-proc is_filler {master} {
-    return [regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]]
-}
-
 # Wires are compared by their size in the database and their length
 proc wire_print {net} {
     set wire [$net getWire]
@@ -572,10 +568,84 @@ proc ungated_leaves {port} {
     return $leaves
 }
 
-# A new register takes, of the leaves whose driver stands within reach of
-# it, the one with the fewest sinks, or the nearest leaf if none is within
-# reach. The tree step's clusters span up to 120 um.
-set leaf_reach 120.0
+# The tree step's cluster estimate, in pF: 1.7 fF a clock pin and 0.25 fF
+# a micron of the sinks' half-perimeter, at most 30 fF a cluster
+set sink_load    0.0017
+set wire_load    0.00025
+set cluster_load 0.030
+set cluster_span 120.0
+
+# A cluster buffer was sized for its own load in the tree step. Loaded
+# from 16 to 108 um of wire, one put its registers 0.09 ns after the
+# latest of the release, so a cluster leaf takes no more than 5 fF above
+# its own estimate.
+set cluster_growth 0.005
+
+proc leaf_estimate {spots} {
+    set xs [lmap spot $spots {lindex $spot 0}]
+    set ys [lmap spot $spots {lindex $spot 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {[llength $spots] * $::sink_load + [um $span] * $::wire_load}]
+}
+
+# Sinks {x y name} split by halves of their bounding box until each group
+# has at most size sinks, spans at most the cluster span and stays within
+# the cluster load, as the tree step splits a gate's sinks
+proc split_spots {items size} {
+    set spots [lmap item $items {lrange $item 0 1}]
+    set xs [lmap spot $spots {lindex $spot 0}]
+    set ys [lmap spot $spots {lindex $spot 1}]
+    set width  [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    set height [um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {[llength $items] < 2 || [llength $items] <= $size && max($width, $height) <= $::cluster_span
+            && [leaf_estimate $spots] <= $::cluster_load} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_spots [lrange $sorted 0 $half-1] $size] [split_spots [lrange $sorted $half end] $size]]
+}
+
+# A new leaf copies the nearest leaf driver of the same gate or clock: the
+# same cell, each input on the same net (clock, held enable and scan_en for
+# a gate), and a clock net of its own
+set copy_count 0
+set new_copies {}
+proc copy_leaf {sibling flops spot} {
+    set master [[$sibling getMaster] getName]
+    set kind [expr {[regexp {__s?dlclkp_} $master] ? "clock_gate_copy" : "clock_cluster"}]
+    set name eco1_${kind}_$::copy_count
+    incr ::copy_count
+    set copy [new_inst $master $name]
+    foreach iterm [$sibling getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            join_pin [$copy findITerm [[$iterm getMTerm] getName]] [$iterm getNet]
+        }
+    }
+    set net [new_net ${name}_clock]
+    $net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isOutputSignal]} {
+            join_pin $iterm $net
+        }
+    }
+    foreach inst $flops {
+        join_pin [$inst findITerm CLK] $net
+    }
+    dict set ::wanted $name $spot
+    dict set ::new_copies $name [$sibling getName]
+    return [list $net $copy]
+}
+
+# A new register takes the leaf that its pin adds the least estimated load
+# to, among the leaves of its gate whose driver stands within reach, that
+# stay within the gate's most sinks in the release and within their load
+# limit: the cluster load, or a gate leaf's own release estimate where
+# that is higher.
+# Registers that no leaf can take are split into clusters as the tree step
+# splits them, and each cluster gets a copy of the nearest leaf driver.
+set leaf_reach 240.0
 
 proc key_before {a b} {
     foreach x $a y $b {
@@ -590,57 +660,114 @@ proc key_before {a b} {
 }
 
 set leaf_rows {}
+set leaf_groups {}
 foreach {group rtl width master suffix gate sibling} $flop_groups {
     set leaves [expr {$gate eq "" ? [ungated_leaves clk_core] : [gate_leaves $gate]}]
     set most 0
-    set counts {}
+    set leaf_spots {}
+    set leaf_limit {}
+    set leaf_driver {}
+    set start_counts {}
     foreach leaf $leaves {
         lassign $leaf net driver
-        set most [expr {max($most, [sink_count $net])}]
-        dict set counts [$net getName] [sink_count $net]
+        set name [$net getName]
+        set spots [lmap iterm [input_loads $net] {iterm_location $iterm}]
+        set most [expr {max($most, [llength $spots])}]
+        dict set leaf_spots $name $spots
+        if {[regexp {__s?dlclkp_} [[$driver getMaster] getName]]} {
+            dict set leaf_limit $name [expr {max($cluster_load, [leaf_estimate $spots])}]
+        } else {
+            dict set leaf_limit $name [expr {min($cluster_load, [leaf_estimate $spots] + $cluster_growth)}]
+        }
+        dict set leaf_driver $name $driver
+        dict set start_counts $name [llength $spots]
     }
-    set start_counts $counts
-    set leaf_use {}
+
+    set homeless {}
     foreach inst [dict get $new_flops $group] {
-        lassign [dict get $wanted [$inst getName]] x y
+        set spot [dict get $wanted [$inst getName]]
+        lassign $spot x y
         set best ""
-        foreach leaf $leaves {
-            lassign $leaf net driver
-            lassign [inst_centre $driver] dx dy
+        dict for {name spots} $leaf_spots {
+            if {[llength $spots] >= $most} {
+                continue
+            }
+            lassign [inst_centre [dict get $leaf_driver $name]] dx dy
             set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
-            set far [expr {$distance > $leaf_reach}]
-            set key [list $far [expr {$far ? 0 : [dict get $counts [$net getName]]}] $distance]
+            if {$distance > $leaf_reach} {
+                continue
+            }
+            set load [leaf_estimate [concat $spots [list $spot]]]
+            if {$load > [dict get $leaf_limit $name]} {
+                continue
+            }
+            set key [list [expr {$load - [leaf_estimate $spots]}] [llength $spots] $distance]
             if {$best eq "" || [key_before $key $best_key]} {
-                set best $leaf
+                set best $name
                 set best_key $key
             }
         }
-        lassign $best net driver
-        join_pin [$inst findITerm CLK] $net
-        dict incr counts [$net getName]
-        dict set leaf_use [$net getName] [list $group [$driver getName] $most]
+        if {$best eq ""} {
+            lappend homeless [list {*}$spot $inst]
+            continue
+        }
+        join_pin [$inst findITerm CLK] [$block findNet $best]
+        dict lappend leaf_spots $best $spot
     }
-    dict for {name use} $leaf_use {
-        lassign $use leaf_group driver most_sinks
-        lappend leaf_rows [list $group $name $driver [dict get $start_counts $name] [dict get $counts $name] $most_sinks]
+
+    set group_copies {}
+    if {[llength $homeless]} {
+        foreach part [split_spots $homeless $most] {
+            set centre [list [expr {round([mean [lmap item $part {lindex $item 0}]])}] \
+                             [expr {round([mean [lmap item $part {lindex $item 1}]])}]]
+            lassign $centre x y
+            set nearest ""
+            dict for {name driver} $leaf_driver {
+                lassign [inst_centre $driver] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $driver
+                    set nearest_distance $distance
+                }
+            }
+            lassign [copy_leaf $nearest [lmap item $part {lindex $item 2}] $centre] net copy
+            dict set leaf_spots [$net getName] [lmap item $part {lrange $item 0 1}]
+            dict set leaf_driver [$net getName] $copy
+            dict set start_counts [$net getName] 0
+            dict set leaf_limit [$net getName] $cluster_load
+            lappend group_copies [$copy getName]
+        }
     }
-    puts "eco1: $group on [llength [lsearch -all -index 0 $leaf_rows $group]] of [llength $leaves] leaves\
-          ([expr {$gate eq "" ? "clk_core tree" : $gate}]), release leaves up to $most sinks"
+
+    # Every leaf of a gate is listed, and of an ungated clock those used
+    set used 0
+    dict for {name spots} $leaf_spots {
+        set start_count [dict get $start_counts $name]
+        if {$gate eq "" && [llength $spots] == $start_count} {
+            continue
+        }
+        incr used [expr {[llength $spots] > $start_count}]
+        lappend leaf_rows [list $group $name [[dict get $leaf_driver $name] getName] $start_count [llength $spots] $most \
+                               [expr {1000 * [leaf_estimate $spots]}] [expr {1000 * [dict get $leaf_limit $name]}]]
+    }
+    dict set leaf_groups $group [list [expr {$gate eq "" ? "clk_core" : $gate}] [dict keys $leaf_spots] $group_copies]
+    puts "eco1: $group on $used of [llength $leaves] leaves\
+          ([expr {$gate eq "" ? "clk_core tree" : $gate}]), release leaves up to $most sinks,\
+          [llength $homeless] registers on [llength $group_copies] new copies"
 }
 
 set report [open ${report_prefix}_leaves.txt w]
-puts $report [format "%-20s %-36s %-26s %6s %6s %6s  %s" group leaf driver before after most verdict]
+puts $report [format "%-20s %-36s %-48s %6s %6s %6s %9s  %s" group leaf driver before after most "load fF" verdict]
 set over_leaves 0
 foreach row $leaf_rows {
-    lassign $row group name driver start after most
-    set verdict [expr {$after > $most ? "over" : "within"}]
-    if {$after > $most} {
-        incr over_leaves
-    }
-    puts $report [format "%-20s %-36s %-26s %6d %6d %6d  %s" $group $name $driver $start $after $most $verdict]
+    lassign $row group name driver start after most load limit
+    set over [expr {$after > $most || $after > $start && $load > $limit}]
+    set verdict [expr {$over ? "over" : "within"}]
+    incr over_leaves $over
+    puts $report [format "%-20s %-36s %-48s %6d %6d %6d %9.1f  %s" $group $name $driver $start $after $most $load $verdict]
 }
 close $report
-puts "eco1: $over_leaves leaves over the most sinks of a leaf of their gate in the release"
+puts "eco1: $over_leaves leaves over the most sinks of a leaf of their gate in the release or the cluster load"
 
 # Each new register must land in the scan domain of its clock
 foreach {group port} $clock_ports {
@@ -659,7 +786,12 @@ foreach {group port} $clock_ports {
 # Each patch cell goes to the mean of the pins that it joins, each net
 # counted once by the centre of its other pins. Registers of the patch
 # stand at their siblings, and the cells settle in a few rounds.
-set logic_insts [lrange $new_cells $register_count end]
+set logic_insts {}
+foreach inst [lrange $new_cells $register_count end] {
+    if {![dict exists $new_copies [$inst getName]]} {
+        lappend logic_insts $inst
+    }
+}
 foreach inst $logic_insts {
     dict set wanted [$inst getName] {}
 }
@@ -718,7 +850,7 @@ foreach inst $new_cells {
         }
     }
 }
-set_dont_touch [list [$enable_cell getName]]
+set_dont_touch [list [$enable_cell getName] {*}[dict keys $new_copies]]
 
 # ============================================================================
 # Scan chains
@@ -893,6 +1025,48 @@ proc legalize_new {} {
     detailed_placement
     unlock $locked
 }
+
+# The router must not move a clock trunk or a net of a near-critical path
+# of the release, and a new cell whose pin lies under their met1 or its
+# vias has no way in while they are held. New cells are kept off those
+# shapes, and a fifth of a micron round them, by placement blockages,
+# which go again before the design is written. Released for new pins,
+# nets of equalizer paths of clk_pb took detours and missed setup by up to
+# 0.091 ns. The same for every net over 400 um took 277,360 blockages,
+# moved new cells up to 123 um and overflowed the global route.
+set pin_clear [expr {$dbu / 5}]
+set protected {}
+set handle [open $flow_dir/${eco_output}_critical_nets.txt]
+foreach name [split [string trim [read $handle]] "\n"] {
+    dict set protected $name 1
+}
+close $handle
+set trunk_blockages {}
+set shapes [odb::new_dbWireShapeItr]
+set shape  [odb::new_dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"
+            || [$net getNonDefaultRule] eq "NULL" && ![dict exists $protected [$net getName]]} {
+        continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set layer [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer in {li1 met1}} {
+            lappend trunk_blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - $pin_clear}] \
+                                         [expr {[$shape yMin] - $pin_clear}] [expr {[$shape xMax] + $pin_clear}] \
+                                         [expr {[$shape yMax] + $pin_clear}]]
+        }
+    }
+}
+puts "eco1: [llength $trunk_blockages] placement blockages over the met1 of the clock trunks and\
+      [dict size $protected] nets of near-critical paths"
 legalize_new
 
 set worst_move 0
@@ -918,6 +1092,12 @@ write_db $flow_dir/${eco_output}_2_place.odb
 # Every other net and cell is held for it, and the held marks of the
 # release come back afterwards.
 set slew_margin 10
+
+# The new nets across the strip got buffers about 700 um apart on
+# placement estimates and were routed largely on met1 and met2, which left
+# their loads at up to 1.1 ns of slew against 0.75 ns. A length limit
+# keeps them short whatever layers the router takes.
+set max_wire_length 400
 set small_buffers {
     sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
@@ -967,7 +1147,7 @@ set held [hold_all_but_touched]
 set locked [lock_release]
 set_dont_use $small_buffers
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 unset_dont_use $small_buffers
 set_dont_use $dont_use_cells
@@ -977,8 +1157,14 @@ note_new_cells
 legalize_new
 
 # ============================================================================
-# Route
+# Global route and repair on its estimates
 # ============================================================================
+
+# The router's layers and adjustments as in the release's route
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
 
 proc destroy_touched_wires {} {
     set touched 0
@@ -996,16 +1182,62 @@ proc destroy_touched_wires {} {
     return $touched
 }
 
-proc unrouted_nets {} {
-    set names {}
-    foreach net [$::block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL"
-                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend names [$net getName]
-        }
+# The incremental route is judged as the release's route is: any track
+# over the adjusted capacity stops the ECO
+set congestion_report ${report_prefix}_congestion.rpt
+set overflow_lines {}
+proc end_global_route {step} {
+    set destroyed [destroy_touched_wires]
+    clear_route_markers
+    file delete $::congestion_report
+    grt::set_congestion_report_file $::congestion_report
+    global_route -end_incremental
+    set overflow [route_overflow $::congestion_report]
+    puts "eco1: global route, $step: $destroyed nets lose their wires, overflow $overflow"
+    lappend ::overflow_lines "incremental global route, $step: overflow $overflow"
+    if {$overflow} {
+        fail "global route, $step, is over the adjusted capacity by $overflow tracks"
     }
-    return $names
 }
+
+end_global_route "first pass"
+estimate_parasitics -global_routing
+
+# Routed pins of the new nets came out up to 5% above their slew on global
+# routes, so this round always runs, with a wider margin
+set hold_margin 0.05
+set route_slew_margin 20
+lassign [touched_limit_misses $hold_margin] slew_misses hold_misses
+puts "eco1: on global routes, touched pins over a slew or capacitance limit $slew_misses, corners short of hold $hold_misses"
+
+global_route -start_incremental
+set held [hold_all_but_touched]
+set locked [lock_release]
+set_dont_use $small_buffers
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $route_slew_margin -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_dont_use $small_buffers
+set_dont_use $dont_use_cells
+repair_timing -hold -hold_margin $hold_margin
+unlock $locked
+free_again $held
+note_new_cells
+legalize_new
+end_global_route "after repair"
+estimate_parasitics -global_routing
+lassign [touched_limit_misses $hold_margin] slew_misses hold_misses
+puts "eco1: after repair, touched pins over a slew or capacitance limit $slew_misses, corners short of hold $hold_misses"
+
+set new_flop_names {}
+dict for {group insts} $new_flops {
+    dict set new_flop_names $group [lmap inst $insts {$inst getName}]
+}
+set latency_lines [report_leaf_latency global_route]
+
+# ----------------------------------------------------------------------------
+# Antennas and fill
+# ----------------------------------------------------------------------------
 
 set diode_cell sky130_fd_sc_hd__diode_2
 set decap_cells {
@@ -1023,249 +1255,86 @@ set fill_cells {
 }
 
 # Antenna repair works on the touched nets alone, the others held
-proc repair_touched_antennas {} {
-    set held [hold_all_but_touched]
-    set locked [lock_release]
-    repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
-    unlock $locked
-    free_again $held
-    note_new_cells
+set held [hold_all_but_touched]
+set locked [lock_release]
+repair_antennas $diode_cell -ratio_margin 30
+unlock $locked
+free_again $held
+note_new_cells
+legalize_new
+
+foreach blockage $trunk_blockages {
+    odb::dbBlockage_destroy $blockage
 }
-
-proc route_touched {round} {
-    set destroyed [destroy_touched_wires]
-    set rerouted [unrouted_nets]
-    puts "eco1: route $round, $destroyed nets lose their wires, [llength $rerouted] nets to route"
-    global_route -end_incremental
-    repair_touched_antennas
-    legalize_new
-    puts "eco1: [destroy_touched_wires] more nets to route after antenna repair"
-    filler_placement [concat $::decap_cells $::fill_cells]
-    global_connect
-    check_placement
-    detailed_route -output_drc $::reports/${::eco_output}_drc.rpt -verbose 1
-    set ::antenna_count [check_antennas -report_file $::reports/${::eco_output}_antenna.rpt]
-    return $rerouted
-}
-
-set rerouted [route_touched 1]
-
-write_db  $flow_dir/${eco_output}_3_route.odb
-write_def $flow_dir/${eco_output}_3_route.def
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+check_placement
 
 # ============================================================================
-# Extraction and timing of the touched paths
+# Patched design for the router
 # ============================================================================
 
-proc extract {} {
-    foreach {corner rules} {slow max fast min} {
-        extract_parasitics -ext_model_file $::rules_dir/rules.openrcx.sky130A.$rules.calibre
-        write_spef $::flow_dir/${::eco_output}_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::flow_dir/${::eco_output}_$corner.spef
-    }
-}
-
-# Pins of the touched nets, split into data pins, the clock pins of the
-# registers on touched leaves, and the data inputs of those registers
-proc touched_pins {} {
-    set through {}
-    set clocked {}
-    set captured {}
-    dict for {name flag} $::touched_nets {
-        set net [$::block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[is_filler [$inst getMaster]] || [regexp {__diode_} [[$inst getMaster] getName]]} {
-                continue
-            }
-            if {[[$iterm getMTerm] getName] ni {CLK GCLK}} {
-                lappend through [iterm_name $iterm]
-            } elseif {[$iterm isInputSignal] && [clock_stops_at $inst]} {
-                lappend clocked [iterm_name $iterm]
-                foreach pin {D SCD} {
-                    if {[$inst findITerm $pin] ne "NULL"} {
-                        lappend captured [$inst getName]/$pin
-                    }
-                }
-            }
-        }
-    }
-    return [list [lsort -unique $through] [lsort -unique $clocked] [lsort -unique $captured]]
-}
-
-extract
-set timing_lines [report_touched routed [touched_pins]]
-
-# ----------------------------------------------------------------------------
-# Slew and hold on the touched nets
-# ----------------------------------------------------------------------------
-
-# Touched pins over the slew or capacitance limit, constant nets included
-# as at sign-off, and corners whose touched paths are short of hold
-proc touched_limit_misses {} {
-    lassign [touched_pins] through clocked captured
-    set names {}
-    foreach pin $through {
-        dict set names $pin 1
-    }
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    set limits 0
-    foreach line [split $text "\n"] {
-        if {[dict exists $names [lindex $line 0]]} {
-            incr limits
-        }
-    }
-    set hold 0
-    foreach corner {slow fast} {
-        set value [path_slack -path_delay min -corner $corner -through [get_pins $through]]
-        if {$value ne "none" && $value < 0} {
-            incr hold
-        }
-    }
-    return [list $limits $hold]
-}
-
-set hold_margin 0.05
-lassign [touched_limit_misses] slew_misses hold_misses
-puts "eco1: after route, touched pins over a slew or capacitance limit $slew_misses, corners short of hold $hold_misses"
-if {$slew_misses || $hold_misses} {
-    remove_fillers
-    global_route -start_incremental
-    set held [hold_all_but_touched]
-    set locked [lock_release]
-    set_dont_use $small_buffers
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -slew_margin $slew_margin
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    unset_dont_use $small_buffers
-    set_dont_use $dont_use_cells
-    repair_timing -hold -hold_margin $hold_margin
-    unlock $locked
-    free_again $held
-    note_new_cells
-    legalize_new
-    lappend rerouted {*}[route_touched 2]
-    extract
-    set timing_lines [report_touched repaired [touched_pins]]
-}
-
-lassign [touched_limit_misses] slew_misses hold_misses
-unset_case_analysis [get_ports {scan_en test_mode}]
-set design_slew [sta::max_slew_violation_count]
-set design_capacitance [sta::max_capacitance_violation_count]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# ============================================================================
-# Results
-# ============================================================================
-
-set physical_cells {}
-foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]]} {
-            lappend physical_cells [$master getName]
-        }
-    }
-}
-
-write_db      $flow_dir/$eco_output.odb
-write_def     $flow_dir/$eco_output.def
-write_verilog -remove_cells $physical_cells $flow_dir/$eco_output.v
-
-# Cells added, removed, resized and moved against the release
-set added 0
-set resized 0
-set moved 0
-set diodes 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[is_filler [$inst getMaster]]} {
-        continue
-    }
-    if {![dict exists $start_cells $name]} {
-        incr added
-        incr diodes [regexp {__diode_} [[$inst getMaster] getName]]
-        continue
-    }
-    lassign [dict get $start_cells $name] master location status
-    if {$master ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-    if {$location ne [$inst getLocation]} {
-        incr moved
-        puts "eco1: [$inst getName] moved from $location to [$inst getLocation]"
-    }
-}
-set gone 0
-dict for {name entry} $start_cells {
-    if {[$block findInst $name] eq "NULL"} {
-        incr gone
-    }
-}
-
-set drc_count 0
-set handle [open $reports/${eco_output}_drc.rpt]
-foreach line [split [read $handle] "\n"] {
-    incr drc_count [string match "violation type:*" $line]
-}
-close $handle
-
-# The router also moves wires of nets whose pins stayed as they were
-set rewired {}
+# Nets without wires are routed in a session of their own, in which every
+# other wire is held, on the guides of this session's incremental route.
+# The later stages read the state of this one.
+set route_nets {}
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && [dict exists $before $name] && [dict get $before $name] eq [net_signature $net]
-            && [dict get $wires_before $name] ne [wire_print $net]} {
-        lappend rewired $name
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend route_nets [$net getName]
     }
 }
-set handle [open ${report_prefix}_rewired.txt w]
-puts $handle [join $rewired "\n"]
-close $handle
+set old_routed 0
+foreach name $route_nets {
+    incr old_routed [dict exists $before $name]
+}
+puts "eco1: [llength $route_nets] nets to route, $old_routed of them nets of the release"
 
-set old_rerouted {}
-set new_rerouted {}
-foreach name [lsort -unique $rerouted] {
-    if {[$block findNet $name] eq "NULL"} {
-        continue
-    }
+# Pins that a net of the release did not have, where the router must find
+# a new way in
+set changed_pins {}
+foreach name $route_nets {
+    set old_pins {}
     if {[dict exists $before $name]} {
-        lappend old_rerouted $name
-    } else {
-        lappend new_rerouted $name
+        foreach pin [dict get $before $name] {
+            dict set old_pins [lrange $pin 0 1] 1
+        }
+    }
+    foreach iterm [[$block findNet $name] getITerms] {
+        set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        if {![dict exists $old_pins $key]} {
+            lappend changed_pins $key
+        }
     }
 }
 
-set summary [open ${report_prefix}_summary.txt w]
-foreach line [list \
-        "cells added $added: registers $register_count, patch logic [llength $logic_insts], diodes $diodes,\
-         repair [expr {$added - $register_count - [llength $logic_insts] - $diodes}]" \
-        "cells removed $gone" \
-        "cells resized $resized" \
-        "cells of the release moved $moved" \
-        "nets routed: [llength $old_rerouted] of the release, [llength $new_rerouted] new" \
-        "nets of the release with unchanged pins whose wires the router moved [llength $rewired]" \
-        "router violations $drc_count, antenna violations $antenna_count" \
-        [format "largest displacement %.1f um" $worst_move] \
-        "leaves over the release's most sinks $over_leaves" \
-        "touched pins over a slew or capacitance limit $slew_misses, corners short of hold $hold_misses" \
-        "pins of the design over the limits: slew $design_slew capacitance $design_capacitance" \
-        {*}$timing_lines] {
-    puts $summary [regsub {^eco1: } $line ""]
-    puts "eco1: [regsub {^eco1: } $line ""]"
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held_cells [$inst getName]
+    }
 }
-close $summary
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend held_nets [$net getName]
+    }
+}
 
-set handle [open ${report_prefix}_touched.txt w]
-lassign [touched_pins] through clocked captured
-puts $handle [list through {*}$through]
-puts $handle [list clocked {*}$clocked]
-puts $handle [list captured {*}$captured]
+write_db     $flow_dir/${eco_output}_2_place.odb
+write_def    $flow_dir/${eco_output}_2_place.def
+write_guides $flow_dir/${eco_output}_2_place.guide
+
+set start_names {}
+dict for {name entry} $start_cells {
+    dict set start_names $name [lrange $entry 0 1]
+}
+
+set handle [open $flow_dir/${eco_output}_state.tcl w]
+foreach variable {start_names touched_nets new_names new_copies new_flop_names register_count
+                  removed worst_move worst_cell over_leaves leaf_groups route_nets held_cells held_nets
+                  latency_lines overflow_lines changed_pins old_routed} {
+    puts $handle [list set $variable [set $variable]]
+}
+puts $handle [list set logic_count [llength $logic_insts]]
 close $handle

@@ -259,3 +259,149 @@ from three sinks to six.
   frozen check, the ECO's own goals and its configuration are not yet
   written, and no gate-level simulation or scan shift of the ECO's netlist
   was run.
+
+9. Second trial
+***************
+
+The second trial closes the open items of section 8 in ``flow/eco1.tcl``
+and its make target. Its figures come from one run of the commands below
+on the tree of the commit that adds this section, with the release stages kept as
+built::
+
+    make eco1-logic eco1 eco1-timing eco1-chains LAYOUT_THREADS=4
+    make clock-report CLOCK_STAGE=7_eco1 LAYOUT_THREADS=4
+
+9.1 Clock leaves
+================
+
+Each new register now takes a leaf of the gate that its RTL names, or of
+the clk_core tree for select_margin_q. A leaf is taken only while it stays
+within the most sinks of any leaf of that gate in the release and within
+its load limit by the tree step's estimate (Rubythroat-BSC Floorplan and
+Clocking, section 5.2).
+That limit is 30 fF for a gate leaf, or its release estimate where that
+is higher. A cluster buffer was sized for its own load, so its leaf may
+grow by 5 fF at most. With only the 30 fF limit, one cluster leaf of
+select_margin_q went from 16 to 108 um of wire and put its registers
+0.09 ns after the latest register of the release.
+
+Registers that no leaf within 240 um can take are split as the tree step
+splits a gate's sinks, and each group gets a copy of the nearest leaf
+driver. A copy has the same cell, takes each input from the same net as
+that driver (clock, held enable and scan_en for a gate), and stands at the
+centre of its registers. The leaves of each group are listed below
+(``reports/7_eco1_leaves.txt`` gives every leaf with its count before and
+after).
+
+========================  ==============  ===========  ==========  ===========
+Registers                 Release leaves  Leaves used  New copies  Leaves over
+========================  ==============  ===========  ==========  ===========
+select_margin             22, up to 7     5            3           0
+core_select_margin        18, up to 5     7            4           0
+select_margin_q           363, up to 6    3            4           0
+sum_difference            10, up to 6     2            5           0
+========================  ==============  ===========  ==========  ===========
+
+Three copies of the core_select_margin gate clock one register each,
+because the registers stand too far apart for one cluster. The late
+latency at ss of the new registers against the other sinks of their
+gate's leaves is listed below (``reports/7_eco1_summary.txt``).
+
+========================  ==================  ==================
+Registers                 Gate sinks (ns)     New registers (ns)
+========================  ==================  ==================
+select_margin             4.128 to 4.295      4.162 to 4.279
+core_select_margin        4.153 to 4.310      4.174 to 4.310
+select_margin_q           4.018 to 4.344      4.068 to 4.294
+sum_difference            4.200 to 4.374      4.253 to 4.374
+========================  ==================  ==================
+
+9.2 Held wires
+==============
+
+The patch, its repairs and the incremental global route run as before,
+and the design is then written with the wires of the changed nets
+removed. A second router session makes every other routed net special,
+with its shapes as special wires, and routes the changed nets on the
+guides of the first session's incremental route. Their wiring is spliced
+into the patched DEF (``flow/def_nets.py``), which a third session reads
+back for extraction and the results. The DEF carries no dont_touch, so
+the held cells and nets of the patched design are marked again there.
+
+Held wires shut some new pins in (DRT-0073), since new cells stand where
+fill was and old met1 ran over it. A net with met1 or its vias over a
+new or reconnected pin is therefore routed again with the changed nets,
+and these nets go first. The clock trunks and the nets of the release's
+paths within 0.25 ns of failing setup at ss are never released. New cells
+are kept off their met1 by placement blockages, which are removed before
+the fill. Released, nets of equalizer paths of clk_pb took detours (one
+from 562 to 864 um) and missed setup by up to 0.091 ns.
+
+The frozen check counts the nets of the start whose wiring differs. The
+ECO compares the release's DEF with its own, and 1,570 nets differ: 263
+whose pins changed and 1,307 whose pins did not. The 52 nets that only
+the removed cells drove are gone.
+
+9.3 Results
+===========
+
+The second trial is listed below against the first, on the flow's own
+extraction. The release's clock figures are those of Rubythroat-BSC
+Floorplan and Clocking, section 5.4.
+
+==============================================  ============  ============  ============
+Figure                                          Release       First trial   Second trial
+==============================================  ============  ============  ============
+Cells added                                                   581           715
+Leaf copies among them                                        0             16
+Repair buffers among them                                     181           299
+Cells removed, resized, moved                                 52, 0, 0      52, 0, 0
+Start nets rewired, pins changed                              268           263
+Start nets rewired, pins unchanged                            3,399         1,307
+Router violations, antenna violations                         0, 0          0, 0
+Global route overflow (tracks)                                1             0
+Leaves over their limit                                       13            0
+Worst setup at ss, func (ns)                    +0.054        +0.048        +0.009
+Worst setup at ss, capture (ns)                               +0.048        +0.009
+Worst setup at ss, shift (ns)                                 +0.765        +0.716
+Worst hold at ff, func (ns)                     +0.136        +0.058        +0.135
+Worst hold at ff, shift (ns)                                  +0.060        +0.061
+Worst hold at ff, capture (ns)                                +0.101        +0.135
+Touched setup at ss, func (ns)                                +0.512        +0.468
+Touched hold at ff, func (ns)                                 +0.058        +0.142
+Pins over the slew limit                        0             0             3
+clk_core insertion at ss (ns)                   4.359         4.484         4.388
+clk_core skew at ss (ns)                        0.355         0.476         0.370
+clk_pb insertion at ss (ns)                     4.065         4.093         4.103
+clk_pb skew at ss (ns)                          0.378         0.389         0.389
+clk_axi insertion at ss (ns)                    4.233         4.277         4.295
+clk_axi skew at ss (ns)                         0.287         0.310         0.317
+clk_core and clk_axi pair at ss (ns)            0.413         0.517         0.410
+==============================================  ============  ============  ============
+
+The first trial counted rewired nets by the size of their wire in the
+database, and the second by their DEF wiring, which is what the frozen
+check compares. All 66 clock figures pass, and the chain lengths are
+those of section 6. The list for the frozen check's exceptions is
+``reports/7_eco1_frozen_except.txt``: the 52 removed cells, the 73 new
+registers and the 16 leaf copies, under a line naming each reason. No
+cell of the release is resized.
+
+9.4 Open items
+==============
+
+- Three pins of released nets of the release are over the 0.75 ns slew
+  limit at ss: rebuffer82041/A (0.78 ns), rebuffer20831/A (0.77 ns) and
+  rebuffer15575/A (0.75 ns). One of these nets came back 1,159 um long
+  against 931 um. The electrical check of sign-off will fail on them.
+- 1,307 nets of the release with unchanged pins are still rewired, all of
+  them released for access to a new pin. The goal of rerouting only the
+  changed nets is not met.
+- Worst setup at ss is +0.009 ns, on an equalizer path of clk_pb whose
+  nets were not protected. Small changes of the script moved it between
+  -0.056 and +0.047 ns over the trials, so the routing of the released
+  nets sets it.
+- No sign-off run of the ECO was made, so sign-off's extraction, the
+  clock-pin slew at tt and the frozen check are unchecked, and the ECO's
+  configuration is not yet written. The equivalence run, gate-level
+  simulation and scan shift were not repeated on this netlist.
