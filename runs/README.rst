@@ -48,8 +48,14 @@ int21 (strips removed)   detailed route   +0.023      0.000      +0.143 ff   0  
 int22 (mode ECO rounds)  detailed route   +0.044      0.000      +0.143 ff   0           0         0        n/a
 int23 (reset pin nets)   detailed route   +0.054      0.000      +0.136 ff   0           0         0        n/a
 7a25c61, runs G and H    detailed route   +0.054      0.000      +0.136 ff   0           0         0        n/a
+7519c8f, run I, 1.1      detailed route   +0.054      0.000      +0.136 ff   0           0         0        0.862
 ECO 1, first trial       detailed route   +0.048      0.000      +0.058 ff   1           0         0        n/a
 =======================  ===============  ==========  =========  ==========  ==========  ========  =======  ==========
+
+For run I, the release run of release 1.1, the area is the standard-cell
+area of the floorplan's report (``reports/floorplan.txt``); after the clock trees, repair
+and hold buffers the final design holds 1.221 mm2 of standard cells
+without taps and fill (1.227 mm2 in ECO 1's first trial).
 
 For int10 to int16 and int20 the router and antenna counts were not kept
 (their build folders were deleted for disk space), so they read n/a; every
@@ -67,6 +73,8 @@ Record                     Decision
 ``closing.rst``            placement repair, clock trees, reset trees, ECO, runs A to C
 ``closure.rst``            function fixes, layout classes, reset trees, run D,
                            int9 to int23 and runs E to G
-``signoff.csv``            figures of sign-off run H, written by ``signoff run --record``
+``release.rst``            release 1.1: run I, the hand-off and the release run
+``signoff.csv``            figures of sign-off run I, written by ``signoff run --record``
+                           (equal to run H's)
 ``eco1.rst``               ECO 1 on the routed release: patch, leaves, chains, timing
 =========================  =====================================================
