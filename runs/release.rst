@@ -36,6 +36,20 @@ own output folder, started once the sign-off run of ``make signoff`` had
 ended, and the hand-off ran beside it, which explains the hand-off's longer
 times.
 
+The last lines of the two sign-off runs were as follows, with some of the
+release run's check lines::
+
+    make signoff:  SIGNOFF PASS rubythroat_bsc: 29 passed; not applicable: frozen,
+                   rebuilt, levels, faults, record
+    --release:     PASS  electrical   28 of 28 items passed, 909 s
+                   PASS  slack        66 of 66 items passed, 933 s
+                   PASS  clocks       27 of 27 items passed, 1676 s
+                   PASS  lvs          11 of 11 items passed, 2812 s
+                   PASS  drc          3 of 3 items passed, 4516 s
+                   PASS  record       16 of 16 items passed, 0 s
+                   SIGNOFF PASS rubythroat_bsc: 30 passed; not applicable: frozen,
+                   rebuilt, levels, faults
+
 Beyond a plain run, the release run ran every check with nothing left
 out, compared the run's 16 main figures with ``runs/signoff.csv`` (the
 record check, which the plain run with ``--record`` only writes), and
