@@ -68,11 +68,11 @@ eco1-logic: $(ECO1_LOGIC)
 $(FLOW_DIR)/7_eco1.sha: $(ECO1_START) $(ECO1_CHAINS) $(ECO1_LOGIC) $(ECO1_SCRIPTS) $(BACK_COMMON) FORCE
 	$(stamp)
 
-# The release's near-critical nets, the patch and its repairs, then the
-# route of the changed nets alone in a session that holds every other wire,
+# The release's nets to hold, the patch and its repairs, then the route
+# of the changed nets alone in a session that holds every other wire,
 # spliced into the patched DEF and read back for extraction and the
-# results. The frozen check's count of rerouted nets comes from the two
-# DEFs.
+# results, which stop make on any miss. The frozen check's count of
+# rerouted nets comes from the two DEFs.
 $(ECO1_DB): $(FLOW_DIR)/7_eco1.sha
 	$(call back_stage,flow/eco1_critical.tcl,7_eco1_critical)
 	$(call back_stage,flow/eco1.tcl,7_eco1,ECO1_NETLIST=$(ECO1_LOGIC) ECO1_CHAINS=$(ECO1_CHAINS))
@@ -84,7 +84,6 @@ $(ECO1_DB): $(FLOW_DIR)/7_eco1.sha
 	python3 flow/def_nets.py compare $(ECO1_START:.odb=.def) $(FLOW_DIR)/7_eco1.def \
 	    $(FLOW_DIR)/reports/7_eco1_rewired.txt >> $(FLOW_DIR)/reports/7_eco1_summary.txt
 	@cat $(FLOW_DIR)/reports/7_eco1_summary.txt
-	@! grep -q '^eco1: the ECO fails' $(BACK_LOGS)/7_eco1_finish.log
 
 eco1: $(ECO1_DB)
 

@@ -1026,14 +1026,13 @@ proc legalize_new {} {
     unlock $locked
 }
 
-# The router must not move a clock trunk or a net of a near-critical path
-# of the release, and a new cell whose pin lies under their met1 or its
+# The router must not move a clock net or a held net of the release (see
+# eco1_critical.tcl), and a new cell whose pin lies under their met1 or its
 # vias has no way in while they are held. New cells are kept off those
 # shapes, and a fifth of a micron round them, by placement blockages,
-# which go again before the design is written. Released for new pins,
-# nets of equalizer paths of clk_pb took detours and missed setup by up to
-# 0.091 ns. The same for every net over 400 um took 277,360 blockages,
-# moved new cells up to 123 um and overflowed the global route.
+# which go again before the design is written. The same for every net over
+# 400 um took 277,360 blockages, moved new cells up to 123 um and
+# overflowed the global route.
 set pin_clear [expr {$dbu / 5}]
 set protected {}
 set handle [open $flow_dir/${eco_output}_critical_nets.txt]
@@ -1041,12 +1040,51 @@ foreach name [split [string trim [read $handle]] "\n"] {
     dict set protected $name 1
 }
 close $handle
+
+# New cells and their repair buffers stand within the pin boxes of the
+# touched nets, so blockages are made there alone, in bins of 20 um with
+# one bin more on each side for legalization
+set reach_bin [expr {20 * $dbu}]
+set reach {}
+dict for {name flag} $touched_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [iterm_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    for {set bx [expr {[tcl::mathfunc::min {*}$xs] / $reach_bin - 1}]} \
+            {$bx <= [tcl::mathfunc::max {*}$xs] / $reach_bin + 1} {incr bx} {
+        for {set by [expr {[tcl::mathfunc::min {*}$ys] / $reach_bin - 1}]} \
+                {$by <= [tcl::mathfunc::max {*}$ys] / $reach_bin + 1} {incr by} {
+            dict set reach "$bx $by" 1
+        }
+    }
+}
+
+proc in_reach {shape} {
+    for {set bx [expr {[$shape xMin] / $::reach_bin}]} {$bx <= [$shape xMax] / $::reach_bin} {incr bx} {
+        for {set by [expr {[$shape yMin] / $::reach_bin}]} {$by <= [$shape yMax] / $::reach_bin} {incr by} {
+            if {[dict exists $::reach "$bx $by"]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# A touched net loses its wires anyway, so its shapes block nothing
 set trunk_blockages {}
 set shapes [odb::new_dbWireShapeItr]
 set shape  [odb::new_dbShape]
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched_nets [$net getName]]
             || [$net getNonDefaultRule] eq "NULL" && ![dict exists $protected [$net getName]]} {
         continue
     }
@@ -1058,7 +1096,7 @@ foreach net [$block getNets] {
         } else {
             set layer [[$shape getTechLayer] getName]
         }
-        if {$layer in {li1 met1}} {
+        if {$layer in {li1 met1} && [in_reach $shape]} {
             lappend trunk_blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - $pin_clear}] \
                                          [expr {[$shape yMin] - $pin_clear}] [expr {[$shape xMax] + $pin_clear}] \
                                          [expr {[$shape yMax] + $pin_clear}]]
@@ -1066,7 +1104,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco1: [llength $trunk_blockages] placement blockages over the met1 of the clock trunks and\
-      [dict size $protected] nets of near-critical paths"
+      [dict size $protected] held nets, in [dict size $reach] bins of 20 um"
 legalize_new
 
 set worst_move 0

@@ -157,6 +157,26 @@ puts $handle [list clocked {*}$clocked]
 puts $handle [list captured {*}$captured]
 close $handle
 
-if {$drc_count || $antenna_count || $slew_misses || $hold_misses || $resized || $moved || $over_leaves} {
-    puts "eco1: the ECO fails its own checks"
+# Any miss stops make, after the results are written for the record
+set design_setup [worst_slack -max -corner slow]
+set design_hold  [worst_slack -min -corner fast]
+set misses {}
+foreach {count what} [list $drc_count "router violations" $antenna_count "antenna violations" \
+                          $slew_misses "touched pins over a limit" $hold_misses "touched corners short of hold" \
+                          $design_slew "pins over the slew limit" $design_capacitance "pins over the capacitance limit" \
+                          $resized "cells of the release resized" $moved "cells of the release moved" \
+                          $over_leaves "leaves over their limit"] {
+    if {$count} {
+        lappend misses "$what $count"
+    }
+}
+if {$design_setup < 0} {
+    lappend misses [format "worst setup at ss %.3f ns" $design_setup]
+}
+if {$design_hold < 0} {
+    lappend misses [format "worst hold at ff %.3f ns" $design_hold]
+}
+if {[llength $misses]} {
+    puts "eco1: the ECO fails its own checks: [join $misses {, }]"
+    exit 1
 }

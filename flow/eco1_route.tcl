@@ -38,8 +38,8 @@ set changed_count [llength $route_nets]
 # Held met1 over a new or reconnected pin left that pin without access
 # (DRT-0073), since new cells stand where fill was and old wires ran over
 # it. Nets with met1 or its vias over such a pin are routed again instead,
-# but for the clock trunks and the nets of near-critical paths, which the
-# patch keeps its cells away from.
+# but for the clock trunks and the nets listed by eco1_critical.tcl, which
+# the patch keeps its cells away from.
 source $flow_dir/${eco_output}_state.tcl
 set bin_size [expr {20 * [$block getDbUnitsPerMicron]}]
 set pin_halo [expr {[$block getDbUnitsPerMicron] / 5}]
@@ -80,7 +80,7 @@ proc over_changed_pin {x1 y1 x2 y2} {
 # one stage. Each shape of a held net with a rule is therefore ringed by a
 # blockage as wide as the rule's extra spacing.
 set rule_layers {met3 met4}
-set rule_blockages {}
+set rule_boxes {}
 proc keep_rule_spacing {rule layer x1 y1 x2 y2} {
     set layer_rule [$rule getLayerRule $layer]
     if {$layer_rule eq "NULL"} {
@@ -90,8 +90,7 @@ proc keep_rule_spacing {rule layer x1 y1 x2 y2} {
     if {$extra <= 0} {
         return
     }
-    lappend ::rule_blockages [odb::dbObstruction_create $::block $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] \
-                                  [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+    lappend ::rule_boxes [list $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
 }
 
 set protected {}
@@ -157,7 +156,7 @@ foreach net [$block getNets] {
     incr held
 }
 lappend route_nets {*}$released
-puts "eco1_route: [llength $rule_blockages] blockages keep the spacing of non-default rules"
+puts "eco1_route: [llength $rule_boxes] blockages keep the spacing of non-default rules"
 puts "eco1_route: $held nets held as $boxes special shapes, $changed_count changed nets and\
       [llength $released] nets over their cells to route"
 
@@ -173,29 +172,86 @@ foreach layer {met1 met2 met3 met4} {
 # A global route here sees the held wires as blockages and overflowed
 # where a changed net's pin lies under them, so the patched design's own
 # incremental route, judged there without overflow, gives the guides.
-read_guides $flow_dir/${eco_output}_2_place.guide
+set guide_file $flow_dir/${eco_output}_2_place.guide
+read_guides $guide_file
 
 # Antennas are cured with metal alone, so that the route adds no cell that
 # the patched design lacks. The nets that gave way to the changed pins go
 # first: routed after the others, one equalizer net of clk_pb took a
 # detour from 562 to 864 um and missed setup by 0.091 ns.
+# The rule blockages overlap other held wires, so each route is checked
+# again without them.
 set drc_report ${report_prefix}_drc.rpt
-detailed_route -bridge_antennas -first_nets $released -verbose 1
-
-# The rule blockages overlap other held wires, so the count is taken again
-# without them
-foreach blockage $rule_blockages {
-    odb::dbObstruction_destroy $blockage
+proc route_pass {first_nets} {
+    set blockages {}
+    foreach box $::rule_boxes {
+        lassign $box layer x1 y1 x2 y2
+        lappend blockages [odb::dbObstruction_create $::block $layer $x1 $y1 $x2 $y2]
+    }
+    detailed_route -bridge_antennas -first_nets $first_nets -verbose 1
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    detailed_route -check_only -output_drc $::drc_report -verbose 1
 }
-detailed_route -check_only -output_drc $drc_report -verbose 1
-set antenna_count [check_antennas -report_file ${report_prefix}_antenna.rpt]
 
+# Violations of the router's report, and the nets that they name
+proc read_violations {} {
+    set count 0
+    set names {}
+    set handle [open $::drc_report]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        } elseif {[string match "*srcs:*" $line]} {
+            foreach {whole name} [regexp -all -inline {net:(\S+)} $line] {
+                dict set names $name 1
+            }
+        }
+    }
+    close $handle
+    return [list $count [dict keys $names]]
+}
+
+# A pin of a released net can be walled in by held wires that were no
+# problem while that net kept its own wire: with the release's nets
+# within 0.4 ns held, one such pin stopped the route after three rounds
+# with 194 violations. Held nets in the violations but the clock trunks
+# are then released as well, their guides read again, and the route goes
+# on, at most twice.
+set first_nets $released
+set cleared {}
 set drc_count 0
-set handle [open $drc_report]
-foreach line [split [read $handle] "\n"] {
-    incr drc_count [string match "violation type:*" $line]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    route_pass $first_nets
+    lassign [read_violations] drc_count names
+    puts "eco1_route: route $pass, router violations $drc_count"
+    if {$drc_count == 0 || $pass == 3} {
+        break
+    }
+    set freed {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}
+                || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+        lappend freed $name
+    }
+    if {![llength $freed]} {
+        break
+    }
+    lappend cleared {*}$freed
+    lappend route_nets {*}$freed
+    set first_nets [concat $freed $first_nets]
+    read_guides $guide_file
+    puts "eco1_route: [llength $freed] held nets in violations released"
 }
-close $handle
+set antenna_count [check_antennas -report_file ${report_prefix}_antenna.rpt]
 
 set unrouted 0
 foreach name $route_nets {
@@ -210,6 +266,9 @@ if {[llength [$block getInsts]] != $cell_count} {
 }
 if {$unrouted} {
     fail "$unrouted nets were left without wires"
+}
+if {$drc_count} {
+    fail "$drc_count router violations are left, see $drc_report"
 }
 
 # Patches of the held wires can be an odd number of units wide, which DEF
@@ -226,6 +285,7 @@ write_def $flow_dir/${eco_output}_3_nets.def
 
 set handle [open ${report_prefix}_route.txt w]
 puts $handle "route session: nets held $held as $boxes special shapes"
-puts $handle "route session: nets routed [llength $route_nets], changed $changed_count, over the changed pins [llength $released]"
+puts $handle "route session: nets routed [llength $route_nets], changed $changed_count, over the changed pins [llength $released],\
+              held nets in violations [llength $cleared]"
 puts $handle "route session: router violations $drc_count, antenna violations $antenna_count"
 close $handle

@@ -29,3 +29,12 @@ foreach line $lines {
     puts $handle $line
 }
 close $handle
+
+# The whole design must meet setup at ss and hold at ff in every mode
+set design_setup [worst_slack -max -corner slow]
+set design_hold  [worst_slack -min -corner fast]
+if {$design_setup < 0 || $design_hold < 0} {
+    puts [format "eco1_timing: %s misses, worst setup at ss %.3f ns, worst hold at ff %.3f ns" \
+              $mode $design_setup $design_hold]
+    exit 1
+}

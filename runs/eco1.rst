@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   eco1.rst  First trial of ECO 1 on the routed release
+   eco1.rst  Trials of ECO 1 on the routed release
    ===========================================================================
 
 ECO 1, Selection Margin, First Trial
@@ -405,3 +405,128 @@ cell of the release is resized.
   clock-pin slew at tt and the frozen check are unchecked, and the ECO's
   configuration is not yet written. The equivalence run, gate-level
   simulation and scan shift were not repeated on this netlist.
+
+10. Third trial
+***************
+
+The third trial closes the slew and setup items of section 9.4 and makes
+the ECO stop make on any miss. Its figures come from one run of the
+commands below on this tree, with the release stages kept as built::
+
+    make eco1 eco1-timing eco1-chains LAYOUT_THREADS=4 \
+        -o build/flow/6_final.odb -o build/flow/scan_chains.txt
+    make clock-report CLOCK_STAGE=7_eco1 LAYOUT_THREADS=4 \
+        -o build/flow/6_final.odb -o build/flow/scan_chains.txt
+
+10.1 Held nets
+==============
+
+The second trial listed near-critical nets from the paths of a timing
+report, five an endpoint. That list missed release nets at 0.14 to
+0.22 ns of setup slack at ss, and the route released them along with
+nets just above its 0.25 ns bound. net76974, at +0.285 ns, went from 727
+to 922 um and took its path to +0.009 ns. The nets that ended over the
+slew limit had grown by 6% to 18% (net20822 from 931 to 1,096 um and
+from 0.58 to 0.77 ns).
+
+``flow/eco1_critical.tcl`` now judges every pin of the release on its own
+extraction. The held nets are listed below.
+
+==========================================  ==========
+Nets held                                   Count
+==========================================  ==========
+Clock nets                                  3,574
+Setup slack at ss under 0.40 ns             28,538
+Slew at ss over 0.50 ns                     296
+All                                         32,408
+==========================================  ==========
+
+The slack bound leaves room for a loss such as net76974's 0.28 ns above
+the release's own 0.054 ns. The slew bound is two thirds of the 0.75 ns limit. Clock
+nets are held so that the release's tree keeps its latencies. With three
+times as many held nets, placement blockages are made only in 20 um bins
+within the pin boxes of the touched nets, and none over a touched net,
+whose wires are removed anyway. That gives 196,535 blockages in 4,283
+bins.
+
+10.2 Route
+==========
+
+With these nets held, a released net's pin (remap44062/B1) was walled in
+by held wires on both sides. The router stopped after three rounds with
+194 violations, and extraction then refused the shorts. The route session
+therefore checks each route, releases the held nets named in its
+violations (not the clock trunks), reads the guides again and routes
+once more, at most three times in all. One held net, net6804 (held
+for 0.58 ns of slew), was released in the second round, and that round
+ended with no violation. The route
+session now fails on any violation left, and ``flow/eco1_finish.tcl``
+exits with an error on any miss of its checks, on any pin of the design
+over a slew or capacitance limit, or on negative worst setup at ss or
+hold at ff. ``flow/eco1_timing.tcl`` does the same for the whole design
+in each mode.
+
+10.3 Results
+============
+
+The third trial is listed below against the second, on the flow's own
+extraction and ``make clock-report``.
+
+==============================================  ============  ============  ============
+Figure                                          Release       Second trial  Third trial
+==============================================  ============  ============  ============
+Cells added                                                   715           726
+Repair buffers among them                                     299           310
+Cells removed, resized, moved                                 52, 0, 0      52, 0, 0
+Nets on the held list                                         9,966         32,408
+Nets released for access to new pins                          1,367         1,164
+Held nets released for violations                             0             1
+Start nets rewired, pins changed                              263           263
+Start nets rewired, pins unchanged                            1,307         1,114
+Largest displacement from wanted place (um)                   50.5          69.3
+Router violations, antenna violations                         0, 0          0, 0
+Global route overflow (tracks)                                0             0
+Pins over the slew limit                        0             3             0
+Pins over the capacitance limit                 0             0             0
+Worst setup at ss, func (ns)                    +0.054        +0.009        +0.051
+Worst setup at ss, capture (ns)                               +0.009        +0.051
+Worst setup at ss, shift (ns)                                 +0.716        +0.757
+Worst hold at ff, func (ns)                     +0.136        +0.135        +0.134
+Worst hold at ff, shift (ns)                                  +0.061        +0.062
+Worst hold at ff, capture (ns)                                +0.135        +0.134
+Touched setup at ss, func (ns)                                +0.468        +0.466
+Touched hold at ff, func (ns)                                 +0.142        +0.167
+clk_core insertion at ss (ns)                   4.359         4.388         4.444
+clk_core skew at ss (ns)                        0.355         0.370         0.427
+clk_pb insertion at ss (ns)                     4.065         4.103         4.108
+clk_pb skew at ss (ns)                          0.378         0.389         0.387
+clk_axi insertion at ss (ns)                    4.233         4.295         4.307
+clk_axi skew at ss (ns)                         0.287         0.317         0.323
+clk_core and clk_axi pair at ss (ns)            0.413         0.410         0.461
+==============================================  ============  ============  ============
+
+The 1,377 rewired start nets are within the frozen check's 1,730, and
+the cells added and removed are within 790 and 57. The worst setup path
+is the release's own worst, into
+u_protection_demod.u_equalizer.middle_q[7][15], at +0.054 ns in the
+release and +0.051 ns after the ECO. All 66 clock figures pass, and
+``make eco1-chains`` passes every chain with the lengths of section 6.
+
+10.4 Open items
+===============
+
+- clk_core insertion at ss rose to 4.444 ns, 0.056 ns under its limit.
+  The latest sinks are on the sum_difference leaves, whose new registers
+  reach 4.444 ns. Those registers now stand up to 69.3 um from their
+  wanted places, probably because the held clock nets' met1 is blocked
+  for placement as well. The cause was not traced further.
+- The worst setup at ss has 0.001 ns above the 0.05 ns aim, on the
+  flow's extraction. Sign-off has read up to 0.04 ns worse than the flow.
+- 1,114 start nets with unchanged pins are still rewired. Of the nets
+  released in the second trial, 64 lay only over reconnected pins of
+  release cells, and releasing them was kept, since a held wire can wall
+  such a pin in as well.
+- No sign-off run of the ECO was made, so sign-off's extraction, the
+  clock-pin slew at tt and the frozen check are unchecked. The
+  equivalence run, gate-level simulation and scan shift were not
+  repeated on this netlist.
