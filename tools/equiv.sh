@@ -107,9 +107,12 @@ def root(net):
         return (net, inverted)
     sys.exit("equiv.sh: a buffer loop at " + net)
 
+# Copies made by the tree step, and by ECO 1 on the routed design
+copy_prefixes = ("clock_gate_copy_", "eco1_clock_gate_copy_")
+
 originals = {}
 for master, name, pins, match in cells:
-    if gate_cell.match(master) and not name.startswith("clock_gate_copy_"):
+    if gate_cell.match(master) and not name.startswith(copy_prefixes):
         key = (root(pins["CLK"]), root(pins["GATE"]), root(pins["SCE"]))
         originals.setdefault(key, pins["GCLK"])
 
@@ -118,7 +121,7 @@ kept = 0
 pieces = []
 last = 0
 for master, name, pins, match in cells:
-    if not (gate_cell.match(master) and name.startswith("clock_gate_copy_")):
+    if not (gate_cell.match(master) and name.startswith(copy_prefixes)):
         continue
     key = (root(pins["CLK"]), root(pins["GATE"]), root(pins["SCE"]))
     if key not in originals:
