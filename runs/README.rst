@@ -50,6 +50,8 @@ int23 (reset pin nets)   detailed route   +0.054      0.000      +0.136 ff   0  
 7a25c61, runs G and H    detailed route   +0.054      0.000      +0.136 ff   0           0         0        n/a
 7519c8f, run I, 1.1      detailed route   +0.054      0.000      +0.136 ff   0           0         0        0.862
 ECO 1, first trial       detailed route   +0.048      0.000      +0.058 ff   1           0         0        n/a
+ECO 1, second trial      detailed route   +0.009      0.000      +0.135 ff   0           0         0        n/a
+ECO 1, third trial       detailed route   +0.051      0.000      +0.134 ff   0           0         0        n/a
 =======================  ===============  ==========  =========  ==========  ==========  ========  =======  ==========
 
 For run I, the release run of release 1.1, the area is the standard-cell
@@ -76,5 +78,6 @@ Record                     Decision
 ``release.rst``            release 1.1: run I, the hand-off and the release run
 ``signoff.csv``            figures of sign-off run I, written by ``signoff run --record``
                            (equal to run H's)
-``eco1.rst``               ECO 1 on the routed release: patch, leaves, chains, timing
+``eco1.rst``               ECO 1 on the routed release: patch, leaves, chains, timing,
+                           three trials and the sign-off run of the third
 =========================  =====================================================

@@ -410,13 +410,12 @@ cell of the release is resized.
 ***************
 
 The third trial closes the slew and setup items of section 9.4 and makes
-the ECO stop make on any miss. Its figures come from one run of the
-commands below on this tree, with the release stages kept as built::
+the ECO stop make on any miss. Its figures come from runs of the
+commands below on the tree of commit 2ce0b28, with the release stages kept
+as built, in two build folders, with the same figures::
 
-    make eco1 eco1-timing eco1-chains LAYOUT_THREADS=4 \
-        -o build/flow/6_final.odb -o build/flow/scan_chains.txt
-    make clock-report CLOCK_STAGE=7_eco1 LAYOUT_THREADS=4 \
-        -o build/flow/6_final.odb -o build/flow/scan_chains.txt
+    make eco1 eco1-timing eco1-chains LAYOUT_THREADS=4
+    make clock-report CLOCK_STAGE=7_eco1 LAYOUT_THREADS=4
 
 10.1 Held nets
 ==============
@@ -530,3 +529,76 @@ release and +0.051 ns after the ECO. All 66 clock figures pass, and
   clock-pin slew at tt and the frozen check are unchecked. The
   equivalence run, gate-level simulation and scan shift were not
   repeated on this netlist.
+
+11. Sign-off of the third trial
+*******************************
+
+The third trial's layout was run through the sign-off command with its own
+configuration, ``signoff run signoff/rubythroat_bsc_eco1.toml`` (without
+``--record``), on the build of section 10, and through the project's own
+checks. It ended in SIGNOFF FAIL: 29 checks passed, and clocks, goals and
+record failed. The last lines were as follows::
+
+    PASS  frozen       7 of 7 items passed, 903 s
+    PASS  electrical   28 of 28 items passed, 1150 s
+    PASS  slack        66 of 66 items passed, 1187 s
+    FAIL  clocks       24 of 27 items passed, 1928 s
+            fail slew/func/tt_025C_1v80: 155.71 ps (at most 150), ...sum_difference[9]$_DFF_PN0_/CLK; 6 of 13648 pins over
+    PASS  lvs          11 of 11 items passed, 2674 s
+    PASS  drc          3 of 3 items passed, 4078 s
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail nets_rerouted: 2155 (at most 1730)
+    PASS  faults       2 of 2 items passed, 206 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL rubythroat_bsc-eco1 (not signed off): 29 passed; failed: clocks, goals, record
+
+Its figures are listed below against release 1.1's run I.
+
+==========================================  ==============  ==============
+Figure                                      Run I           ECO 1, third
+==========================================  ==============  ==============
+Setup at ss, func and capture (ns)          +0.130          +0.107
+Setup at ss, shift (ns)                     +0.610          +0.569
+Hold at ff, func and capture (ns)           +0.125          +0.125
+Hold at ff, shift (ns)                      +0.050          +0.050
+Recovery at ss, func (ns)                   +1.167          +1.076
+Clock-pin slew at tt (ps)                   127.23          155.71
+Cells added, removed, resized, moved                        726, 52, 0, 0
+Nets of the start rewired                                   2,155
+Power at tt, func (mW, estimate)            266.7           267.6
+Static IR drop, vssd1                       0.15%           0.15%
+Coverage, lines and branches                97.5%, 96.7%    97.4%, 96.5%
+Mutants caught, all and control             30/30, 18/20    30/30, 19/20
+==========================================  ==============  ==============
+
+The frozen check passed every item (ports, pins, pin order, outline,
+placement and clock tree, with the exceptions of the configuration), and
+DRC, LVS, electrical, slack in every mode and corner, equivalence and the
+gate-level runs passed. Both faults of the new comparison were caught by
+the bench (fade at frame 15, and reset_axi).
+
+The project's checks on the ECO's layout and the patched RTL passed: the
+clock report (0 of 66 figures fail, clk_core insertion 4.451 ns in shift),
+scan shift through the eight chains with their new lengths (13,608 flops,
+0 errors), four-state (7,312 checks), the clock controllers, the +/-50 ppm
+runs over 100,000 symbols, demod-exact, and the equivalence of the ECO's
+netlist with the patched RTL (44 s, after ``tools/equiv.sh`` learned the
+ECO's gate copies; before that it ended undecided at 2,374 s). Of the unit
+runs, 32 of 33 passed, and demod_exact256 is release 1.1's listed miss.
+
+Three items are open and listed in ``signoff/pending`` under the ECO's
+name:
+
+- Clock-pin slew at tt of 155.71 ps on six sum_difference registers,
+  which hang on the ECO's copies of u_gate_sums and stand up to 69.3 um
+  from their wanted places. The flow's own figures did not show it, since
+  its clock report does not judge slew at tt.
+- nets_rerouted of 2,155 against the bound of 1,730. The bound was set 10%
+  above the ECO's own count of the second trial, and that count (1,377 in
+  the third trial) reads fewer nets than the frozen check, so the bound
+  rests on the wrong measure as well as on too many released nets.
+- The record check, since the run was made without ``--record``.
+
+No ``make signoff-eco`` from a clean checkout, no ``make handoff`` or
+``make check-handoff`` on the ECO's layout and no release run of the ECO
+were made.
