@@ -47,6 +47,10 @@ ECO1_SCRIPTS := flow/eco1_critical.tcl flow/eco1.tcl flow/eco1_route.tcl flow/ec
                 flow/eco1_report.tcl flow/clock_tree.tcl flow/scan_domains.tcl
 ECO1_MODES   := func shift capture
 
+# The ECO's records were made at four layout threads, and the router's
+# results follow the thread count
+ECO1_THREADS := 4
+
 .PHONY: eco1-logic eco1 eco1-timing eco1-chains eco1-equiv
 
 # ----------------------------------------------------------------------------
@@ -159,12 +163,13 @@ ECO1_CONFIG := signoff/$(TOP)_eco1.toml
 
 signoff-eco:
 	$(MAKE) synth place route final gds
-	$(MAKE) eco1-src eco1-synth eco1-design eco1-logic eco1 eco1-gds
+	$(MAKE) eco1-src eco1-synth eco1-design
+	$(MAKE) eco1-logic eco1 eco1-gds LAYOUT_THREADS=$(ECO1_THREADS)
 	status=0; \
 	signoff run $(ECO1_CONFIG) --record --out $(BUILD)/signoff/eco1 || status=1; \
-	$(MAKE) eco1-chains || status=1; \
+	$(MAKE) eco1-chains LAYOUT_THREADS=$(ECO1_THREADS) || status=1; \
 	$(MAKE) eco1-equiv || status=1; \
-	$(MAKE) clock-report CLOCK_STAGE=7_eco1 || status=1; \
+	$(MAKE) clock-report CLOCK_STAGE=7_eco1 LAYOUT_THREADS=$(ECO1_THREADS) || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/7_eco1.v SCAN_CHAINS=$(FLOW_DIR)/7_eco1_scan_chains.txt \
 	    TESTS_BUILD=$(ECO1_DIR)/tests || status=1; \
 	$(MAKE) -C $(ECO1_SRC) four-state clock-controller-sim ppm-long unit demod-exact BUILD=$(ECO1_BUILD) \
