@@ -123,13 +123,20 @@ def compare(arguments):
             changed_pins += not same
             rewired.append((name, "same pins" if same else "pins changed"))
 
+    added = [name for name in final_nets if name not in start_nets and wiring(final, final_nets[name])]
+
     with open(arguments.report, "w") as handle:
         for name, kind in rewired:
             handle.write(f"{name} {kind}\n")
         for name in removed:
             handle.write(f"{name} removed\n")
+        for name in added:
+            handle.write(f"{name} new\n")
+    # The frozen check's nets_rerouted of the third trial, 2,155, was the
+    # sum of the three kinds below (1,377 + 52 + 726)
     print(f"nets of the start whose wiring differs {len(rewired)}: pins changed {changed_pins},"
-          f" pins unchanged {len(rewired) - changed_pins}; nets of the start removed {len(removed)}")
+          f" pins unchanged {len(rewired) - changed_pins}; nets of the start removed {len(removed)};"
+          f" new routed nets {len(added)}; all three {len(rewired) + len(removed) + len(added)}")
     return 0
 
 

@@ -44,7 +44,7 @@ ECO1_START   := $(FLOW_DIR)/6_final.odb
 ECO1_CHAINS  := $(FLOW_DIR)/scan_chains.txt
 ECO1_DB      := $(FLOW_DIR)/7_eco1.odb
 ECO1_SCRIPTS := flow/eco1_critical.tcl flow/eco1.tcl flow/eco1_route.tcl flow/eco1_load.tcl flow/eco1_finish.tcl flow/def_nets.py \
-                flow/eco1_report.tcl flow/clock_tree.tcl flow/scan_domains.tcl
+                flow/eco1_report.tcl flow/eco1_clock_slew.tcl flow/clock_tree.tcl flow/scan_domains.tcl
 ECO1_MODES   := func shift capture
 
 # The ECO's records were made at four layout threads, and the router's
@@ -75,8 +75,9 @@ $(FLOW_DIR)/7_eco1.sha: $(ECO1_START) $(ECO1_CHAINS) $(ECO1_LOGIC) $(ECO1_SCRIPT
 # The release's nets to hold, the patch and its repairs, then the route
 # of the changed nets alone in a session that holds every other wire,
 # spliced into the patched DEF and read back for extraction and the
-# results, which stop make on any miss. The frozen check's count of
-# rerouted nets comes from the two DEFs.
+# results, which stop make on any miss, and the clock pins' slew at the
+# typical corner. The frozen check's count of rerouted nets comes from the
+# two DEFs.
 $(ECO1_DB): $(FLOW_DIR)/7_eco1.sha
 	$(call back_stage,flow/eco1_critical.tcl,7_eco1_critical)
 	$(call back_stage,flow/eco1.tcl,7_eco1,ECO1_NETLIST=$(ECO1_LOGIC) ECO1_CHAINS=$(ECO1_CHAINS))
@@ -85,6 +86,8 @@ $(ECO1_DB): $(FLOW_DIR)/7_eco1.sha
 	    $(FLOW_DIR)/7_eco1_3_route.def
 	$(call back_stage,flow/eco1_load.tcl,7_eco1_load)
 	$(call back_stage,flow/eco1_finish.tcl,7_eco1_finish)
+	$(call back_stage,flow/eco1_clock_slew.tcl,7_eco1_clock_slew)
+	@cat $(FLOW_DIR)/reports/7_eco1_clock_slew.txt | head -1 >> $(FLOW_DIR)/reports/7_eco1_summary.txt
 	python3 flow/def_nets.py compare $(ECO1_START:.odb=.def) $(FLOW_DIR)/7_eco1.def \
 	    $(FLOW_DIR)/reports/7_eco1_rewired.txt >> $(FLOW_DIR)/reports/7_eco1_summary.txt
 	@cat $(FLOW_DIR)/reports/7_eco1_summary.txt
@@ -134,7 +137,7 @@ eco1-equiv: $(ECO1_DB) $(ECO1_SRC)/applied.txt
 ECO1_GDS    := $(FLOW_DIR)/$(TOP)_eco1.gds
 ECO1_DESIGN := $(ECO1_DIR)/design.json
 
-.PHONY: eco1-gds eco1-design signoff-eco
+.PHONY: eco1-gds eco1-design eco1-handoff eco1-check-handoff signoff-eco
 
 $(ECO1_GDS): $(ECO1_DB) flow/gds.py $(GDS_LEFS)
 	$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/7_eco1.def --out $@ \
@@ -154,6 +157,17 @@ $(ECO1_DESIGN): $(ECO1_SRC)/applied.txt
 	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@
 
 eco1-design: $(ECO1_DESIGN)
+
+# Hand-off views of the ECO's layout and their check, in a folder of their
+# own beside release 1.1's
+ECO1_HANDOFF = HANDOFF_STAGE=7_eco1 HANDOFF_GDS=$(ECO1_GDS) HANDOFF_NETLIST=$(FLOW_DIR)/7_eco1.v \
+               HANDOFF_DIR=$(BUILD)/handoff_eco1
+
+eco1-handoff: $(ECO1_GDS)
+	$(MAKE) handoff $(ECO1_HANDOFF)
+
+eco1-check-handoff: $(ECO1_GDS)
+	$(MAKE) check-handoff $(ECO1_HANDOFF)
 
 # The whole ECO from a clean checkout: release 1.1's layout, the ECO on it,
 # the sign-off command on the ECO's configuration and the project's checks

@@ -661,6 +661,7 @@ proc key_before {a b} {
 
 set leaf_rows {}
 set leaf_groups {}
+set group_most {}
 foreach {group rtl width master suffix gate sibling} $flop_groups {
     set leaves [expr {$gate eq "" ? [ungated_leaves clk_core] : [gate_leaves $gate]}]
     set most 0
@@ -751,6 +752,7 @@ foreach {group rtl width master suffix gate sibling} $flop_groups {
                                [expr {1000 * [leaf_estimate $spots]}] [expr {1000 * [dict get $leaf_limit $name]}]]
     }
     dict set leaf_groups $group [list [expr {$gate eq "" ? "clk_core" : $gate}] [dict keys $leaf_spots] $group_copies]
+    dict set group_most $group $most
     puts "eco1: $group on $used of [llength $leaves] leaves\
           ([expr {$gate eq "" ? "clk_core tree" : $gate}]), release leaves up to $most sinks,\
           [llength $homeless] registers on [llength $group_copies] new copies"
@@ -837,18 +839,23 @@ for {set round 0} {$round < 40} {incr round} {
 }
 
 # Cells go down at their wanted centres, in the region that holds them
-foreach inst $new_cells {
-    lassign [dict get $wanted [$inst getName]] x y
+proc put_down {inst x y} {
     set master [$inst getMaster]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
-    foreach region [$block getRegions] {
+    if {[$inst getRegion] ne "NULL"} {
+        return
+    }
+    foreach region [$::block getRegions] {
         foreach box [$region getBoundaries] {
             if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
                 $region addInst $inst
             }
         }
     }
+}
+foreach inst $new_cells {
+    put_down $inst {*}[dict get $wanted [$inst getName]]
 }
 set_dont_touch [list [$enable_cell getName] {*}[dict keys $new_copies]]
 
@@ -1119,6 +1126,150 @@ foreach inst $new_cells {
     }
 }
 puts [format "eco1: largest displacement from the wanted place %.1f um (%s)" $worst_move $worst_cell]
+
+# ============================================================================
+# Clock leaves on the placed registers
+# ============================================================================
+
+# The leaves were chosen on the registers' wanted places. In the third
+# trial legalization moved registers of sum_difference up to 69 um from
+# theirs, and two leaves that had taken them ended with 130 and 171 um of
+# wire and up to 155.71 ps of slew at tt, against 150 ps. Each leaf that
+# took new registers is therefore judged again on the placed pins, its
+# driver's included, against the same load limits. Where a leaf is over,
+# its new registers (all of a new copy's registers) are split again as the
+# tree step splits a gate's sinks: a new copy keeps the first group and
+# stands at its centre, and each other group gets a copy of the leaf's
+# driver. The new cells are legalized again, and the round repeats, at
+# most three times.
+proc placed_load {driver sinks} {
+    set spots [list [inst_centre $driver]]
+    foreach iterm $sinks {
+        lappend spots [iterm_location $iterm]
+    }
+    set xs [lmap spot $spots {lindex $spot 0}]
+    set ys [lmap spot $spots {lindex $spot 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {[llength $sinks] * $::sink_load + [um $span] * $::wire_load}]
+}
+
+proc leaf_driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    fail "clock leaf [$net getName] has no driver"
+}
+
+set new_flop_set {}
+dict for {group insts} $new_flops {
+    foreach inst $insts {
+        dict set new_flop_set [$inst getName] 1
+    }
+}
+
+proc judge_placed_leaves {} {
+    set rows {}
+    dict for {group entry} $::leaf_groups {
+        lassign $entry gate leaf_nets copies
+        foreach name $leaf_nets {
+            set net [$::block findNet $name]
+            set sinks [input_loads $net]
+            set added {}
+            set kept {}
+            foreach iterm $sinks {
+                if {[dict exists $::new_flop_set [[$iterm getInst] getName]]} {
+                    lappend added $iterm
+                } else {
+                    lappend kept $iterm
+                }
+            }
+            if {![llength $added]} {
+                continue
+            }
+            set driver [leaf_driver_of $net]
+            set copy [dict exists $::new_copies [$driver getName]]
+            if {$copy} {
+                set limit $::cluster_load
+            } elseif {[regexp {__s?dlclkp_} [[$driver getMaster] getName]]} {
+                set limit [expr {max($::cluster_load, [placed_load $driver $kept])}]
+            } else {
+                set limit [expr {min($::cluster_load, [placed_load $driver $kept] + $::cluster_growth)}]
+            }
+            set load [placed_load $driver $sinks]
+            lappend rows [list $group $name [$driver getName] [llength $kept] [llength $sinks] \
+                              $load $limit [expr {$copy ? $sinks : $added}] $driver $copy]
+        }
+    }
+    return $rows
+}
+
+set placed_rounds 0
+for {set round 1} {$round <= 3} {incr round} {
+    set over_rows {}
+    foreach row [judge_placed_leaves] {
+        if {[lindex $row 5] > [lindex $row 6]} {
+            lappend over_rows $row
+        }
+    }
+    puts "eco1: placed leaves, round $round: [llength $over_rows] over their load limit"
+    if {![llength $over_rows]} {
+        break
+    }
+    incr placed_rounds
+    foreach row $over_rows {
+        lassign $row group name driver_name kept_count sink_total load limit movers driver copy
+        set items [lmap iterm $movers {list {*}[iterm_location $iterm] [$iterm getInst]}]
+        set parts [split_spots $items [dict get $group_most $group]]
+        lassign [dict get $leaf_groups $group] gate leaf_nets copies
+        foreach part $parts {
+            set centre [list [expr {round([mean [lmap item $part {lindex $item 0}]])}] \
+                             [expr {round([mean [lmap item $part {lindex $item 1}]])}]]
+            if {$copy && $part eq [lindex $parts 0]} {
+                dict set wanted [$driver getName] $centre
+                put_down $driver {*}$centre
+                continue
+            }
+            lassign [copy_leaf $driver [lmap item $part {lindex $item 2}] $centre] net new_copy
+            put_down $new_copy {*}$centre
+            set_dont_touch [list [$new_copy getName]]
+            lappend leaf_nets [$net getName]
+            lappend copies [$new_copy getName]
+        }
+        dict set leaf_groups $group [list $gate $leaf_nets $copies]
+        puts [format "eco1: leaf %s of %s at %.1f fF against %.1f fF: %d registers in %d groups" \
+                  $name $group [expr {1000 * $load}] [expr {1000 * $limit}] [llength $movers] [llength $parts]]
+    }
+    legalize_new
+}
+
+set report [open ${report_prefix}_leaves_placed.txt w]
+puts $report [format "%-20s %-36s %-40s %6s %6s %9s %9s  %s" group leaf driver before after "load fF" "limit fF" verdict]
+set over_leaves 0
+foreach row [judge_placed_leaves] {
+    lassign $row group name driver_name kept_count sink_total load limit
+    set over [expr {$sink_total > [dict get $group_most $group] || $load > $limit}]
+    incr over_leaves $over
+    puts $report [format "%-20s %-36s %-40s %6d %6d %9.1f %9.1f  %s" $group $name $driver_name $kept_count $sink_total \
+                      [expr {1000 * $load}] [expr {1000 * $limit}] [expr {$over ? "over" : "within"}]]
+}
+close $report
+puts "eco1: $over_leaves placed leaves over their sink count or load limit after $placed_rounds rounds of new copies"
+
+set worst_move 0
+set worst_cell ""
+foreach inst $new_cells {
+    lassign [dict get $wanted [$inst getName]] x y
+    lassign [inst_centre $inst] px py
+    set move [um [expr {abs($px - $x) + abs($py - $y)}]]
+    if {$move > $worst_move} {
+        set worst_move $move
+        set worst_cell [$inst getName]
+    }
+}
+puts [format "eco1: largest displacement from the wanted place after the leaf rounds %.1f um (%s)" $worst_move $worst_cell]
 
 write_db $flow_dir/${eco_output}_2_place.odb
 
