@@ -9,6 +9,7 @@ HANDOFF_MODES   := func shift capture
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_FINAL   := $(BUILD)/flow/$(HANDOFF_STAGE).odb
 HANDOFF_GDS     := $(BUILD)/flow/$(TOP).gds
+HANDOFF_NETLIST := $(BUILD)/flow/$(TOP)_final.v
 STA             ?= sta
 
 HANDOFF_ENV = FLOW_DIR=$(BUILD)/flow THREADS=$(LAYOUT_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -34,7 +35,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 
 $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_FINAL)
 	@mkdir -p $(@D)
-	cp $(BUILD)/flow/$(TOP)_final.v $@
+	cp $(HANDOFF_NETLIST) $@
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).pins $(HANDOFF_DIR)/$(TOP)_pg.v &: \
         $(HANDOFF_FINAL) flow/handoff_abstract.tcl flow/handoff_lef.py flow/settings.tcl
@@ -125,7 +126,7 @@ check-handoff: $(HANDOFF_CHECKED) $(HANDOFF_VIEW_SDC) $(HANDOFF_DIR)/$(TOP)_tt_0
 	python3 flow/handoff_check.py layout --lef $(HANDOFF_VIEWS)/$(TOP).lef \
 	    --def $(BUILD)/flow/$(HANDOFF_STAGE).def --pins $(HANDOFF_VIEWS)/$(TOP).pins || status=1; \
 	python3 flow/handoff_check.py files --netlist $(HANDOFF_VIEWS)/$(TOP).v --pg $(HANDOFF_VIEWS)/$(TOP)_pg.v \
-	    --reference-netlist $(BUILD)/flow/$(TOP)_final.v --def $(BUILD)/flow/$(HANDOFF_STAGE).def \
+	    --reference-netlist $(HANDOFF_NETLIST) --def $(BUILD)/flow/$(HANDOFF_STAGE).def \
 	    --gds $(HANDOFF_VIEWS)/$(TOP).gds --reference-gds $(HANDOFF_GDS) \
 	    --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(TOP)_$(corner).spef) \
 	    --reference-spef $(HANDOFF_FLAT_SPEF_ss_100C_1v60) - $(HANDOFF_FLAT_SPEF_ff_n40C_1v95) || status=1; \
