@@ -45,7 +45,11 @@ reason = "ECO 1 adds the margin's flops on copies of their gates and leaves, and
 # Goals of the ECO
 # ----------------------------------------------------------------------------
 
-# Bounds from the second trial, 10% above its figures (runs/eco1.rst)
+# Bounds 10% above the trials' figures (runs/eco1.rst): cells added and
+# removed from the second trial, nets rerouted from the fourth. The frozen
+# check counts as rerouted every net of the start whose wiring differs, every
+# net of the start removed and every new routed net; the third trial's 2,155
+# was exactly that sum.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -64,7 +68,7 @@ max    = 57
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1730
+max    = 2380
 
 # ----------------------------------------------------------------------------
 # Faults of the new comparison
