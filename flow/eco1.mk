@@ -171,8 +171,9 @@ eco1-check-handoff: $(ECO1_GDS)
 
 # The whole ECO from a clean checkout: release 1.1's layout, the ECO on it,
 # the sign-off command on the ECO's configuration and the project's checks
-# on the ECO's layout and patched RTL. Every step runs, and the target fails
-# if any failed.
+# on the ECO's layout and patched RTL, and the flow gate on the rebuilt
+# start; the ECO's own stage stops make on any miss of its checks. Every
+# step runs, and the target fails if any failed.
 ECO1_CONFIG := signoff/$(TOP)_eco1.toml
 
 signoff-eco:
@@ -188,4 +189,5 @@ signoff-eco:
 	    TESTS_BUILD=$(ECO1_DIR)/tests || status=1; \
 	$(MAKE) -C $(ECO1_SRC) four-state clock-controller-sim ppm-long unit demod-exact BUILD=$(ECO1_BUILD) \
 	    || status=1; \
+	python3 scripts/flow_gate.py || status=1; \
 	exit $$status
