@@ -187,7 +187,8 @@ signoff-eco:
 	$(MAKE) clock-report CLOCK_STAGE=7_eco1 LAYOUT_THREADS=$(ECO1_THREADS) || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/7_eco1.v SCAN_CHAINS=$(FLOW_DIR)/7_eco1_scan_chains.txt \
 	    TESTS_BUILD=$(ECO1_DIR)/tests || status=1; \
-	$(MAKE) -C $(ECO1_SRC) four-state clock-controller-sim ppm-long unit demod-exact BUILD=$(ECO1_BUILD) \
-	    || status=1; \
+	for target in four-state clock-controller-sim ppm-long unit demod-exact; do \
+	    $(MAKE) -C $(ECO1_SRC) $$target BUILD=$(ECO1_BUILD) || status=1; \
+	done; \
 	python3 scripts/flow_gate.py || status=1; \
 	exit $$status

@@ -602,3 +602,145 @@ name:
 No ``make signoff-eco`` from a clean checkout, no ``make handoff`` or
 ``make check-handoff`` on the ECO's layout and no release run of the ECO
 were made.
+
+12. Fourth trial
+****************
+
+The fourth trial closes the clock-pin slew and the count of rerouted nets
+of section 11. Its figures come from runs of the commands below on the
+tree of commit ef945f9, with the release stages kept as built, twice, with
+the same figures::
+
+    make eco1 eco1-timing eco1-chains eco1-gds LAYOUT_THREADS=4
+    make clock-report CLOCK_STAGE=7_eco1 LAYOUT_THREADS=4
+
+12.1 Clock leaves on the placed registers
+=========================================
+
+The leaves of section 9.1 were chosen on the registers' wanted places.
+Legalization then moved sum_difference registers up to 69.3 um, and two
+leaves of the release that had taken three of them each ended far longer
+than their estimate. On sign-off's typical extraction of the third trial
+the leaves were as listed below.
+
+=================================  ==========  =====  ===========
+Leaf                               Wire (um)   Pins   Slew at tt
+=================================  ==========  =====  ===========
+clock_gate_copy_239 (release)      171.5       7      155.7 ps
+clock_gate_copy_242 (release)      129.9       7      141.0 ps
+eco1_clock_gate_copy_15 (new)      145.2       6      136.3 ps
+Worst leaf of the release alone    80.0        11     127.0 ps
+=================================  ==========  =====  ===========
+
+``flow/eco1.tcl`` now judges each leaf that took new registers again
+after legalization, on the placed clock pins and the placed driver, with
+the limits of section 9.1. A leaf over its limit gives its new registers
+(all of a new copy's registers) to new groups, split as the tree step
+splits a gate's sinks; a new copy keeps the first group and moves to its
+centre, and each other group gets a copy of the leaf's driver. The new
+cells are legalized again, and the round repeats, at most three times.
+In this trial four leaves were over in the first round (43.6, 38.3, 31.4
+and 33.8 fF against 30 fF), six copies were added, and none was over in
+the second round. No sum_difference register now hangs on a leaf of the
+release: the 25 are on eleven copies of u_gate_sums, with one to four
+registers each (``reports/7_eco1_leaves_placed.txt``).
+
+12.2 Clock-pin slew at tt in the ECO's own run
+==============================================
+
+The layout sessions load the slow and fast corners alone, so the ECO did
+not see the slew at tt. ``flow/eco1_clock_slew.tcl`` now reads the
+typical cells with the ECO's own extraction at the maximum rules, and
+stops make when a clock pin of a register or latch is over 150 ps. Its
+readings are listed below against sign-off's.
+
+================================  ================  =================
+Layout                            This stage (ps)   Sign-off at tt
+================================  ================  =================
+Release, routed stage 5_eco       142.3             127.23 (run I)
+ECO 1, third trial                166.5, 11 over    155.71, 6 over
+ECO 1, fourth trial               142.2             126.99
+================================  ================  =================
+
+It failed on the third trial's layout, as it should, and reads 11 to
+15 ps above sign-off, since the maximum rules give more resistance and
+capacitance than the typical ones. Its worst pin in the fourth trial is
+the release's own, u_status_handshake.receive_data[17] on
+clock_gate_copy_2240.
+
+12.3 Rerouted nets
+==================
+
+The frozen check's nets_rerouted of the third trial, 2,155, is the sum of
+the start nets whose wiring differs (1,377), the start nets removed (52)
+and the new routed nets (726). The ECO's DEF comparison counted only the
+first, so ``flow/def_nets.py`` now prints all three and their sum. The
+bound of the configuration is set again on that measure, 10% above the
+fourth trial's 2,165, at 2,380. Less the bounds' share of new and
+removed nets of this trial (731 and 52), that leaves 1,597 start nets,
+under the 1,730 that the old bound allowed for start nets alone.
+
+12.4 A narrower release, tried and dropped
+==========================================
+
+Of the 2,165 nets, 1,121 are start nets whose pins did not change, all
+released for access to a changed pin (section 10). One trial released
+only the nets over pins that had no room for an access via: a point along
+the middle of the pin's li1 shape where a 0.29 um met1 pad keeps 0.14 um
+from every held met1 shape, supply rails included, with the wider rule
+kept as a fallback if the router still found a pin without access
+(DRT-0073). It judged 888 of the 2,435 changed pins shut and released 891
+nets, and gave 1,932 rerouted nets, but the route then released 17 held
+nets for violations, 14 pins ended from 0.76 to 0.79 ns against the
+0.75 ns slew limit, and the worst setup at ss fell to +0.006 ns. With a
+clearance of 0.255 um the router found pins without access, and the
+fallback released 629 more nets. The change was not kept, and the 1,121
+rewired start nets remain a weakness of the ECO.
+
+12.5 Results
+============
+
+The fourth trial is listed below against the third, on the flow's own
+extraction and ``make clock-report``.
+
+==============================================  ============  ============  ============
+Figure                                          Release       Third trial   Fourth trial
+==============================================  ============  ============  ============
+Cells added                                                   726           731
+Leaf copies among them                                        16            22
+Repair buffers among them                                     310           309
+Cells removed, resized, moved                                 52, 0, 0      52, 0, 0
+Start nets rewired, pins changed                              263           261
+Start nets rewired, pins unchanged                            1,114         1,121
+Start nets removed, new nets                                  52, 726       52, 731
+Nets rerouted, frozen check's measure                         2,155         2,165
+Leaves over their limit on placed pins                        not judged    0
+Router violations, antenna violations                         0, 0          0, 0
+Global route overflow (tracks)                                0             0
+Pins over the slew or capacitance limit         0             0             0
+Clock-pin slew at tt, this stage (ps)           142.3         166.5         142.2
+Worst setup at ss, func and capture (ns)        +0.054        +0.051        +0.047
+Worst setup at ss, shift (ns)                                 +0.757        +0.753
+Worst hold at ff, func and capture (ns)         +0.136        +0.134        +0.134
+Worst hold at ff, shift (ns)                                  +0.062        +0.062
+clk_core insertion at ss, func (ns)             4.359         4.444         4.398
+clk_core insertion at ss, shift (ns)                          4.451         4.404
+clk_core skew at ss (ns)                        0.355         0.427         0.381
+clk_pb insertion at ss (ns)                     4.065         4.108         4.109
+clk_axi insertion at ss (ns)                    4.233         4.307         4.306
+clk_core and clk_axi pair at ss (ns)            0.413         0.461         0.413
+==============================================  ============  ============  ============
+
+All 66 clock figures pass, and ``make eco1-chains`` passes every chain
+with the lengths of section 6. The new sum_difference registers reach
+4.206 to 4.358 ns at ss, 5 ps before the earliest other sink of their
+gate and 37 ps before its latest.
+
+A sign-off run of this layout with ``--only clocks,frozen,goals`` (its
+own --out, without --record) read 126.99 ps of clock-pin slew at tt on
+the release's own worst pin, passed frozen 7 of 7, and met every goal of
+the ECO (cells added 731, removed 52, resized 0, moved 0, nets rerouted
+2,165 against 2,380). Its clocks check failed only on the pending row of
+the slew, which then had nothing left to list, and its goals check
+reported the two figures that the partial run did not make. Both pending
+rows and the record row were removed for the whole run of section 13.
