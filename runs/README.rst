@@ -52,6 +52,8 @@ int23 (reset pin nets)   detailed route   +0.054      0.000      +0.136 ff   0  
 ECO 1, first trial       detailed route   +0.048      0.000      +0.058 ff   1           0         0        n/a
 ECO 1, second trial      detailed route   +0.009      0.000      +0.135 ff   0           0         0        n/a
 ECO 1, third trial       detailed route   +0.051      0.000      +0.134 ff   0           0         0        n/a
+ECO 1, fourth trial      detailed route   +0.047      0.000      +0.134 ff   0           0         0        n/a
+e550d17, run J, 1.2      detailed route   +0.047      0.000      +0.134 ff   0           0         0        n/a
 =======================  ===============  ==========  =========  ==========  ==========  ========  =======  ==========
 
 For run I, the release run of release 1.1, the area is the standard-cell

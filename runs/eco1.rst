@@ -744,3 +744,127 @@ the ECO (cells added 731, removed 52, resized 0, moved 0, nets rerouted
 the slew, which then had nothing left to list, and its goals check
 reported the two figures that the partial run did not make. Both pending
 rows and the record row were removed for the whole run of section 13.
+
+13. Release 1.2: sign-off of ECO 1 (run J)
+******************************************
+
+Release 1.2 is commit e550d17. Run J was ``make signoff-eco`` from a clean
+checkout of that commit, placed beside the lock, with an empty build
+folder. It rebuilt release 1.1's layout, applied the patches, synthesized
+the patched RTL and the patch logic, ran the ECO at four layout threads
+with the figures of section 12 exactly, and then ran ``signoff run
+signoff/rubythroat_bsc_eco1.toml --record`` and the project's checks. It
+took 100 minutes to the end of the checks. The sign-off run ended as
+follows::
+
+    PASS  frozen       7 of 7 items passed, 784 s
+    PASS  clocks       27 of 27 items passed, 1059 s
+    PASS  slack        66 of 66 items passed, 688 s
+    PASS  electrical   28 of 28 items passed, 674 s
+    PASS  lvs          11 of 11 items passed, 2393 s
+    PASS  drc          3 of 3 items passed, 3974 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 223 s
+    SIGNOFF PASS rubythroat_bsc-eco1: 31 passed; not applicable: rebuilt, levels, record
+
+The record check had nothing to compare, since ``runs/signoff.csv`` held no
+row of this configuration before; the run wrote its 14 rows. Then, on the
+same build, ``signoff run signoff/rubythroat_bsc_eco1.toml --release``
+(with its own --out) ended in SIGNOFF PASS, 32 passed, the record check
+among them (16 of 16 figures equal to the rows just written), in 67
+minutes. ``make eco1-handoff`` wrote 24 files, and ``make
+eco1-check-handoff`` passed (0 timing checks failed) on the same build.
+
+13.1 Frozen figures and goals
+=============================
+
+======================  ==========  ==========
+Figure                  Run J       Bound
+======================  ==========  ==========
+cells_added             731         790
+cells_removed           52          57
+cells_resized           0           0
+cells_moved             0           0
+nets_rerouted           2,165       2,380
+======================  ==========  ==========
+
+The frozen check passed ports, pins, pin order, outline, placement and
+clock tree with no change outside the exceptions, and found no exception
+name that matched no change.
+
+13.2 Slack before and after
+===========================
+
+Sign-off's slack per mode and corner, release 1.1 (run I) against release
+1.2 (run J), in ns:
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode       Setup ss    Setup tt    Setup ff    Hold ss     Hold tt     Hold ff
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+func, I    +0.130
+func, J    +0.107      +2.432      +2.956      +0.469      +0.227      +0.123
+shift, I   +0.610                                                      +0.050
+shift, J   +0.566      +4.266      +5.840      +0.219      +0.109      +0.051
+capture,J  +0.107      +2.432      +2.956      +0.469      +0.227      +0.123
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Run I's record gives only the worst figures listed (``runs/release.rst``);
+its func and capture hold at ff was +0.125 ns. Recovery at ss is +1.080 ns
+in func (run I +1.167) and removal +1.269 ns.
+
+13.3 Other sign-off figures
+===========================
+
+======================================  ==============  ==============
+Figure                                  Run I           Run J
+======================================  ==============  ==============
+Clock-pin slew at tt (ps)               127.23          126.99
+Port skew at ss, clk_core (ns)          n/a             0.167
+Power at tt, func (mW, estimate)        266.7           267.7
+Static IR drop, vssd1 and vccd1         0.15%, 0.07%    0.15%, 0.07%
+Coverage, lines and branches            97.5%, 96.7%    97.4%, 96.5%
+Mutants caught, all and control         30/30, 18/20    30/30, 19/20
+Faults of the new comparison            none            2 of 2 caught
+======================================  ==============  ==============
+
+The power of run J splits as clock network 50.2 mW, registers 42.2 mW,
+logic 64.9 mW and SRAMs 110.4 mW, the last with the specification's
+per-macro figures that the configuration adds, as for run I.
+
+13.4 Project checks on the ECO's layout
+=======================================
+
+- ``make clock-report CLOCK_STAGE=7_eco1``: 0 of 66 figures fail;
+  clk_core insertion at ss is 4.398 ns in func and 4.404 ns in shift.
+- Scan shift through the eight chains with their new lengths (1,851 five
+  times, 1,916, 1,917 and 520): PASS, 13,608 flops, 0 errors.
+- ``make eco1-chains``: every chain rule of the floorplan check passes.
+- Equivalence of the ECO's netlist, ``7_eco1.v``, with the patched RTL:
+  EQUIVALENT.
+- Four-state on the patched RTL: PASS, 7,312 checks.
+- Clock controllers: 0 errors over 50 phases at the three periods.
+- The +/-50 ppm runs over 100,000 symbols: both pass.
+- Unit runs on the patched copy: 32 of 33 pass; demod_exact256 is the
+  listed miss of release 1.1, and ``make signoff-eco`` exits non-zero on
+  it.
+- The flow gate on the rebuilt start: FLOW GATE PASS.
+- demod-exact did not run inside run J: the target ran the patched copy's
+  checks in one make, which stopped at the unit miss. It was run on the
+  same build afterwards (``make -C build/eco1/src demod-exact``) and
+  passed. The commit that follows e550d17 runs each of these checks in a
+  make of its own; it changes only that recipe.
+
+13.5 What failed or went unchecked
+==================================
+
+- demod_exact256 stays a listed miss, in release 1.2 as in 1.1.
+- 1,121 start nets whose pins did not change were rerouted for access to
+  changed pins (section 12.4); the goal of rerouting only changed nets is
+  met only as the bound of section 12.3 counts it.
+- The ECO's own setup at ss is +0.047 ns on the flow's extraction, against
+  sign-off's +0.107 ns.
+- clk_core insertion has 0.096 ns left at ss in shift.
+- Crosstalk is not checked, the SRAM views are typical-only, and the deck
+  checks neither density nor the SRAMs' insides, as for release 1.1.
+- No layout picture of the ECO was made; ``doc/layout.png`` is release
+  1.1's layout, which differs by the ECO's 731 cells.
