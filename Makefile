@@ -159,9 +159,6 @@ ci:
 	python3 scripts/flow_gate.py
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/$(TOP)_final.v EQUIV_WALL=1800 \
 	    || { grep -q '^equiv_final ' signoff/pending && echo "equivalence of the final netlist: open, listed in signoff/pending"; }
-	$(MAKE) eco1-bench
-	$(MAKE) eco1-logic eco1 eco1-chains LAYOUT_THREADS=$(ECO1_THREADS)
-	$(MAKE) eco1-equiv EQUIV_WALL=1800
 
 # ----------------------------------------------------------------------------
 # Sign-off

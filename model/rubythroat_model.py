@@ -11,7 +11,9 @@ Bit-accurate, from the specification and the interface specification:
 * the alignment word and the frame metric sums (3.3, 7.5),
 * the order of the output stream: one symbol per working symbol, with no
   loss or repeat while fec_ready keeps its rule, frames paired by their
-  starts, frame k taken on the sums over frame k-1 with ties kept (7.3 to 7.6),
+  starts, frame k taken on the sums over frame k-1, where the other branch
+  must be lower by more than SELECT_MARGIN and a tie keeps the carrying
+  branch (7.3 to 7.6),
 * the record, bank, valid-bit and switch rules of the shadow state manager,
   the switch outcomes and the seed stream (3.4, 3.5, 5),
 * the protection demodulator, cycle by cycle from a restart: soft symbols,
@@ -257,12 +259,14 @@ def frame_sums(rows):
 # -----------------------------------------------------------------------------
 
 def select_frames(frames, wk_sums, pb_sums, first_paired, carrier=0,
-                  force=None):
+                  force=None, select_margin=0):
     """Branch of every paired frame, 0 working and 1 protection.
 
     frames lists the frame numbers in order. wk_sums and pb_sums map a frame
     number to its metric sum, or to None where the sum is not known well
-    enough to decide. A choice that rests on an unknown sum is None.
+    enough to decide. A choice that rests on an unknown sum is None. The
+    branch that carried frame k-1 keeps frame k unless the other branch's
+    sum is lower by more than select_margin (the SELECT_MARGIN register).
     """
     choices = {}
     previous = carrier
@@ -280,9 +284,9 @@ def select_frames(frames, wk_sums, pb_sums, first_paired, carrier=0,
             pb = pb_sums.get(frame - 1)
             if wk is None or pb is None or previous is None:
                 choice = None
-            elif wk < pb:
+            elif wk - pb < -select_margin:
                 choice = 0
-            elif pb < wk:
+            elif wk - pb > select_margin:
                 choice = 1
             else:
                 choice = previous

@@ -18,6 +18,7 @@ module axi_core_transfer (
   input  logic [5:0]  uw_threshold,
   input  logic        force_en,
   input  logic        force_pb,
+  input  logic [15:0] select_margin,
   output logic [7:0]  axi_events,
 
   input  logic        core_clk,
@@ -35,7 +36,8 @@ module axi_core_transfer (
   output logic [31:0] core_uw_pattern,
   output logic [5:0]  core_uw_threshold,
   output logic        core_force_en,
-  output logic        core_force_pb
+  output logic        core_force_pb,
+  output logic [15:0] core_select_margin
 );
 
   // --------------------------------------------------------------------------
@@ -97,6 +99,7 @@ module axi_core_transfer (
       core_uw_threshold   <= 6'd60;
       core_force_en       <= 1'b0;
       core_force_pb       <= 1'b0;
+      core_select_margin  <= 16'd0;
     end else begin
       switch_seen         <= switch_strobe;
       clear_snap_seen     <= clear_snap_discard;
@@ -109,6 +112,7 @@ module axi_core_transfer (
       core_uw_threshold   <= uw_threshold;
       core_force_en       <= force_en;
       core_force_pb       <= force_pb;
+      core_select_margin  <= select_margin;
     end
   end
 

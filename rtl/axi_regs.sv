@@ -34,6 +34,7 @@ module axi_regs #(
   output logic        force_pb,
   output logic        track_en,
   output logic [15:0] frame_len,
+  output logic [15:0] select_margin,
   output logic [31:0] uw_pattern,
   output logic [5:0]  uw_threshold,
   output logic [23:0] loop_gains,
@@ -80,7 +81,7 @@ module axi_regs #(
 
   typedef logic [9:0] word_address_t;
 
-  // Word offsets, with 0x12 reserved
+  // Word offsets
   localparam int ID                 = 'h00;
   localparam int CONFIG             = 'h01;
   localparam int CONTROL            = 'h02;
@@ -99,6 +100,7 @@ module axi_regs #(
   localparam int METRIC_PB          = 'h0F;
   localparam int COUNT_SNAP_DISCARD = 'h10;
   localparam int COUNT_FEC_OVERFLOW = 'h11;
+  localparam int SELECT_MARGIN      = 'h12;
   localparam int COUNT_WK_MISMATCH  = 'h13;
   localparam int PB_AGC_GAIN        = 'h14;
   localparam int PB_CARRIER_FREQ    = 'h15;
@@ -208,7 +210,7 @@ module axi_regs #(
 
   assign settings_write = written[CONTROL] | written[FRAME_LEN] | written[UW_PATTERN]
                         | written[UW_THRESHOLD] | written[LOOP_GAINS] | written[AGC_TARGET]
-                        | written[IRQ_ENABLE] | written[SWITCH];
+                        | written[IRQ_ENABLE] | written[SWITCH] | written[SELECT_MARGIN];
 
   // Every gate in front of reset registers also opens during reset. The
   // registers then see clock edges in reset, which a simulation that starts
@@ -230,6 +232,7 @@ module axi_regs #(
       agc_target     <= 12'h400;
       irq_enable     <= '0;
       switch_channel <= 3'd0;
+      select_margin  <= 16'd0;
     end else begin
       if (written[CONTROL])
         control <= 6'(merge(32'(control), w_data_in, strobe_mask));
@@ -247,6 +250,8 @@ module axi_regs #(
         irq_enable <= enable_written;
       if (written[SWITCH])
         switch_channel <= w_data_in[2:0];
+      if (written[SELECT_MARGIN])
+        select_margin <= 16'(merge(32'(select_margin), w_data_in, strobe_mask));
     end
   end
 
@@ -383,6 +388,7 @@ module axi_regs #(
       METRIC_PB:          read_value = 32'(metric_pb_seen);
       COUNT_SNAP_DISCARD: read_value = 32'(count_snap_seen);
       COUNT_FEC_OVERFLOW: read_value = 32'(count_fec_seen);
+      SELECT_MARGIN:      read_value = 32'(select_margin);
       COUNT_WK_MISMATCH:  read_value = 32'(count_wk_seen);
       PB_AGC_GAIN:        read_value = 32'(pb_agc_gain);
       PB_CARRIER_FREQ:    read_value = pb_carrier_freq;

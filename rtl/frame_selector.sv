@@ -10,6 +10,7 @@ module frame_selector (
   input  logic [15:0] frame_len,
   input  logic        force_en,
   input  logic        force_pb,
+  input  logic [15:0] select_margin,
   input  logic        clear_fec_overflow,
   input  logic        clear_wk_mismatch,
   input  logic        switch_accept,
@@ -77,14 +78,16 @@ module frame_selector (
   logic [15:0] frame_len_q;
   logic        force_en_q;
   logic        force_pb_q;
+  logic [15:0] select_margin_q;
   logic        clear_fec_overflow_q;
   logic        clear_wk_mismatch_q;
 
   always_ff @(posedge clk) begin
-    mod_order_q <= mod_order;
-    frame_len_q <= frame_len;
-    force_en_q  <= force_en;
-    force_pb_q  <= force_pb;
+    mod_order_q     <= mod_order;
+    frame_len_q     <= frame_len;
+    force_en_q      <= force_en;
+    force_pb_q      <= force_pb;
+    select_margin_q <= select_margin;
   end
 
   // Offset limits
@@ -511,10 +514,20 @@ module frame_selector (
   assign mismatch_now  = pair_data && wk_word_start != pb_word_start;
   assign boundary      = pair_data && wk_word_start && pb_word_start;
 
+  // Running difference of the sums, wk less pb
+  logic signed [24:0] sum_difference;
+  logic signed [24:0] metric_difference;
+  logic signed [24:0] margin;
+
+  assign metric_difference = 25'(wk_read_word[6:0]) - 25'(pb_read_word[6:0]);
+  assign margin            = 25'(select_margin_q);
+
   // Choice stage
   // The read words wait one cycle here while the sums of frame k-1 are
-  // compared into registers, so that the 24-bit compare and the symbol
-  // multiplexer never share a cycle.
+  // compared into registers, so that the compare and the symbol
+  // multiplexer never share a cycle. The working test adds the margin to
+  // the difference rather than comparing with its negation, which keeps it
+  // to one carry chain.
   logic        choice_wk_valid;
   logic        choice_pb_valid;
   logic        choice_pair;
@@ -555,8 +568,8 @@ module frame_selector (
       choice_carrier_pb    <= carrier_pb;
       choice_pb_in_service <= pb_in_service;
       choice_wk_in_service <= wk_in_service;
-      pb_sum_lower         <= sum_pb < sum_wk;
-      wk_sum_lower         <= sum_wk < sum_pb;
+      pb_sum_lower         <= sum_difference > margin;
+      wk_sum_lower         <= sum_difference + margin < 0;
     end
   end
 
@@ -572,8 +585,9 @@ module frame_selector (
     choice_pb_word <= pb_read_word[31:7];
   end
 
-  // Frame k goes to the lower sum over frame k-1, a tie keeps the branch
-  // that carried frame k-1, and the first paired frame stays where it was
+  // Frame k goes to the other branch when its sum over frame k-1 is lower
+  // by more than the margin, otherwise the branch that carried frame k-1
+  // keeps it, and the first paired frame stays where it was
   assign forced = force_en_q && (force_pb_q ? choice_pb_in_service : choice_wk_in_service);
 
   always_comb begin
@@ -646,14 +660,17 @@ module frame_selector (
 
   always_ff @(posedge clk_sums or negedge rst_n) begin
     if (!rst_n) begin
-      sum_wk <= 24'd0;
-      sum_pb <= 24'd0;
+      sum_wk         <= 24'd0;
+      sum_pb         <= 24'd0;
+      sum_difference <= 25'sd0;
     end else if (boundary) begin
-      sum_wk <= {17'd0, wk_read_word[6:0]};
-      sum_pb <= {17'd0, pb_read_word[6:0]};
+      sum_wk         <= {17'd0, wk_read_word[6:0]};
+      sum_pb         <= {17'd0, pb_read_word[6:0]};
+      sum_difference <= metric_difference;
     end else begin
-      sum_wk <= sum_wk + {17'd0, wk_read_word[6:0]};
-      sum_pb <= sum_pb + {17'd0, pb_read_word[6:0]};
+      sum_wk         <= sum_wk + {17'd0, wk_read_word[6:0]};
+      sum_pb         <= sum_pb + {17'd0, pb_read_word[6:0]};
+      sum_difference <= sum_difference + metric_difference;
     end
   end
 

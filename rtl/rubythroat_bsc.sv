@@ -167,6 +167,7 @@ module rubythroat_bsc #(
   logic        axi_force_pb;
   logic        axi_track_en;
   logic [15:0] axi_frame_len;
+  logic [15:0] axi_select_margin;
   logic [31:0] axi_uw_pattern;
   logic [5:0]  axi_uw_threshold;
   logic [23:0] axi_loop_gains;
@@ -234,6 +235,7 @@ module rubythroat_bsc #(
     .force_pb             (axi_force_pb),
     .track_en             (axi_track_en),
     .frame_len            (axi_frame_len),
+    .select_margin        (axi_select_margin),
     .uw_pattern           (axi_uw_pattern),
     .uw_threshold         (axi_uw_threshold),
     .loop_gains           (axi_loop_gains),
@@ -283,6 +285,7 @@ module rubythroat_bsc #(
   logic        core_clear_wk_mismatch;
   logic [1:0]  core_mod_order;
   logic [15:0] core_frame_len;
+  logic [15:0] core_select_margin;
   logic [31:0] core_uw_pattern;
   logic [5:0]  core_uw_threshold;
   logic        core_force_en;
@@ -304,6 +307,7 @@ module rubythroat_bsc #(
     .uw_threshold            (axi_uw_threshold),
     .force_en                (axi_force_en),
     .force_pb                (axi_force_pb),
+    .select_margin           (axi_select_margin),
     .axi_events              (axi_events),
     .core_clk                (core_clk),
     .core_rst_n              (core_rst_n),
@@ -320,7 +324,8 @@ module rubythroat_bsc #(
     .core_uw_pattern         (core_uw_pattern),
     .core_uw_threshold       (core_uw_threshold),
     .core_force_en           (core_force_en),
-    .core_force_pb           (core_force_pb)
+    .core_force_pb           (core_force_pb),
+    .core_select_margin      (core_select_margin)
   );
 
   // --------------------------------------------------------------------------
@@ -538,6 +543,7 @@ module rubythroat_bsc #(
     .uw_threshold         (core_uw_threshold),
     .force_en             (core_force_en),
     .force_pb             (core_force_pb),
+    .select_margin        (core_select_margin),
     .switch_request       (core_switch_request),
     .switch_channel       (core_switch_channel),
     .clear_snap_discard   (core_clear_snap_discard),

@@ -14,6 +14,22 @@ def   = "build/flow/6_final.def"
 gds   = "build/flow/rubythroat_bsc.gds"
 
 # ----------------------------------------------------------------------------
+# Faults of the selection margin
+# ----------------------------------------------------------------------------
+
+# Each damages the frame selector's compare against SELECT_MARGIN in the
+# copy of the project that the check plants it in
+[[fault]]
+name  = "margin_tie_switches"
+build = "sed -i 's/pb_sum_lower         <= sum_difference > margin;/pb_sum_lower         <= sum_difference >= margin;/' rtl/frame_selector.sv"
+fails = "bench"
+
+[[fault]]
+name  = "margin_ignored"
+build = "sed -i \"s/assign margin            = 25'(select_margin_q);/assign margin            = 25'd0;/\" rtl/frame_selector.sv"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -23,6 +23,9 @@ FRAMES_PER_SEGMENT = 1024
 RECORD_SLOTS = 8
 TAP_VARIANTS = (8, 10, 12, 14, 16, 18, 20)
 
+# Settings word of the SELECT_MARGIN value, which stays 0 unless a case sets it
+SELECT_MARGIN_WORD = 5
+
 # Exact words of segment s from EXACT_BASE + EXACT_WORDS * s: known flags,
 # samples before the pause, W, F, g, lock cycle, offset and record slot
 EXACT_BASE = 96
@@ -223,8 +226,14 @@ class Segment:
         uw = model.UW_LENGTH * (127 if self.mod_order > 0 else 0)
         return max(0, total - uw)
 
-    def choices(self):
-        """0 working, 1 protection, 3 either, for every frame number."""
+    def choices(self, select_margin=0):
+        """0 working, 1 protection, 3 either, for every frame number.
+
+        A frame is decided only where the sums differ by more than
+        select_margin beyond the estimate's tolerance. A frame that keeps
+        the branch before it is left as either, because that branch depends
+        on when the pair formed and on resets that the case cannot see.
+        """
         wk = self.wk_sums()
         pb = self.pb_estimates()
         decided = {}
@@ -234,9 +243,9 @@ class Segment:
             wk_part = self.payload_part(wk_sum, frame)
             pb_part = self.payload_part(pb[frame], frame)
             margin = 0.35 * max(wk_part, pb_part) + 64
-            if wk_part - pb_part < -margin:
+            if wk_part - pb_part < -(margin + select_margin):
                 decided[frame] = 0
-            elif wk_part - pb_part > margin:
+            elif wk_part - pb_part > margin + select_margin:
                 decided[frame] = 1
             else:
                 decided[frame] = None
@@ -350,7 +359,7 @@ def write_case(folder, name, segments, settings, records, exact=None):
             if total is not None and 0 < frame < last:
                 pb_sums.append((frame_base + frame, (1 << 24) | total))
 
-        choices, wk_sums, _ = segment.choices()
+        choices, wk_sums, _ = segment.choices(settings.get(SELECT_MARGIN_WORD, 0))
         for frame, choice in choices.items():
             total = wk_sums.get(frame, 0xFFFFFF)
             sel.append((frame_base + frame, (min(total, 0xFFFFFF) << 8)

@@ -101,6 +101,7 @@ module axi_core_transfer_tb;
     .uw_threshold            (6'd40),
     .force_en                (1'b1),
     .force_pb                (1'b0),
+    .select_margin           (16'd0),
     .axi_events              (axi_events),
     .core_clk                (core_clk),
     .core_rst_n              (core_rst_n),

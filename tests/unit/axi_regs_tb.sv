@@ -43,6 +43,7 @@ module axi_regs_tb;
   logic        force_pb;
   logic        track_en;
   logic [15:0] frame_len;
+  logic [15:0] select_margin;
   logic [31:0] uw_pattern;
   logic [5:0]  uw_threshold;
   logic [23:0] loop_gains;
@@ -105,6 +106,7 @@ module axi_regs_tb;
     .force_pb             (force_pb),
     .track_en             (track_en),
     .frame_len            (frame_len),
+    .select_margin        (select_margin),
     .uw_pattern           (uw_pattern),
     .uw_threshold         (uw_threshold),
     .loop_gains           (loop_gains),
@@ -283,6 +285,7 @@ module axi_regs_tb;
 
   logic [31:0] data;
   logic [31:0] model [8];
+  logic [31:0] margin;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -343,11 +346,30 @@ module axi_regs_tb;
     write(12'hFFC, 32'hFFFF_FFFF);
     check_read("unused address", 12'h05C, 32'h0);
     check_read("unused address", 12'hFFC, 32'h0);
+
+    // SELECT_MARGIN holds bits 15:0 under byte strobes, and goes to clk_core
+    // only
     settings_count = 0;
+    if (select_margin !== 16'h0)
+      fail("select_margin output differs from the reset value");
     write(12'h048, 32'hFFFF_FFFF);
-    check_read("reserved address", 12'h048, 32'h0);
+    check_read("SELECT_MARGIN", 12'h048, 32'h0000_FFFF);
+    margin = 32'h0000_FFFF;
+    for (int strobes = 0; strobes < 16; strobes++) begin
+      logic [31:0] value;
+      logic [31:0] byte_mask;
+      value     = (32'h0101_0101 * (strobes + 1)) ^ 32'h5A5A_A5A5;
+      byte_mask = {{8{strobes[3]}}, {8{strobes[2]}}, {8{strobes[1]}}, {8{strobes[0]}}};
+      write(12'h048, value, 4'(strobes));
+      margin = ((margin & ~byte_mask) | (value & byte_mask)) & 32'h0000_FFFF;
+      check_read($sformatf("SELECT_MARGIN after strobes %b", 4'(strobes)), 12'h048, margin);
+      if (select_margin !== margin[15:0])
+        fail($sformatf("select_margin output %h, the register holds %h", select_margin, margin[15:0]));
+    end
+    write(12'h048, 32'h0);
+    check_read("SELECT_MARGIN written back to 0", 12'h048, 32'h0);
     if (settings_count != 0)
-      fail("a write to the reserved address flagged as a demodulator setting");
+      fail("a write to SELECT_MARGIN flagged as a demodulator setting");
 
     // Settings changes are flagged only for what goes to clk_pb
     settings_count = 0;

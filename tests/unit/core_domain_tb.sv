@@ -90,6 +90,7 @@ module core_domain_tb;
     .uw_threshold         (6'd60),
     .force_en             (1'b0),
     .force_pb             (1'b0),
+    .select_margin        (16'd0),
     .switch_request       (switch_request),
     .switch_channel       (switch_channel),
     .clear_snap_discard   (1'b0),

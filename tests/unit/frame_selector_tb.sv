@@ -86,6 +86,7 @@ module frame_selector_tb;
     .frame_len           (frame_len),
     .force_en            (force_en),
     .force_pb            (force_pb),
+    .select_margin       (16'd0),
     .clear_fec_overflow  (clear_fec_overflow),
     .clear_wk_mismatch   (clear_wk_mismatch),
     .switch_accept       (switch_accept),
