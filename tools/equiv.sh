@@ -107,8 +107,8 @@ def root(net):
         return (net, inverted)
     sys.exit("equiv.sh: a buffer loop at " + net)
 
-# Copies made by the tree step, and by ECO 1 on the routed design
-copy_prefixes = ("clock_gate_copy_", "eco1_clock_gate_copy_")
+# Copies made by the tree step
+copy_prefixes = ("clock_gate_copy_",)
 
 originals = {}
 for master, name, pins, match in cells:

@@ -24,20 +24,6 @@ define synth_run
 	cat $(SYNTH_DIR)/results.txt
 endef
 
-# A functional ECO's logic alone, with the design's cell rules: top, source,
-# constraints, output folder
-ECO_SYNTH_TCL := tools/eco_synth.tcl
-
-define eco_synth_run
-	mkdir -p $(4)
-	ECO_TOP=$(1) ECO_RTL=$(2) ECO_SDC=$(3) ECO_SYNTH_DIR=$(4) THREADS=$(THREADS) \
-	    gatesyn --run-record $(4)/run.json $(ECO_SYNTH_TCL) > $(4)/synth.log 2>&1 \
-	    || { tail -40 $(4)/synth.log; exit 1; }
-	grep -h 'FLOW-040\|FLOW-042' $(4)/synth.log || true
-	grep -q 'PROOF-001.*proved' $(4)/synth.log || { echo "$(4): the self-check did not prove the netlist"; exit 1; }
-	cat $(4)/results.txt
-endef
-
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
