@@ -161,6 +161,20 @@ ci:
 	    || { grep -q '^equiv_final ' signoff/pending && echo "equivalence of the final netlist: open, listed in signoff/pending"; }
 
 # ----------------------------------------------------------------------------
+# Power analysis
+# ----------------------------------------------------------------------------
+
+# Power by group and unit, gate and macro duties, from a sign-off run
+# folder that holds the power check's results
+POWER_RUN ?= $(BUILD)/signoff/full
+
+.PHONY: power-analysis
+
+power-analysis:
+	python3 scripts/power_analysis.py $(POWER_RUN) $(BUILD)/power_analysis.txt
+	@sed -n '1,12p' $(BUILD)/power_analysis.txt
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
