@@ -79,11 +79,18 @@ module align_buffer (
     seek_address_q <= seek_address;
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_write) begin
-      held_address <= write_pointer;
-      held_word    <= write_word;
-    end
+  logic clk_held;
+
+  clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (hold_write),
+    .test_enable (scan_en),
+    .gated_clk   (clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_address <= write_pointer;
+    held_word    <= write_word;
   end
 
   assign write_address = write_pointer;
@@ -141,6 +148,7 @@ module align_buffer (
   for (genvar m = 0; m < 4; m++) begin : g_macro
     sram_512x32 u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (macro_enable[m]),
       .write      (macro_write[m]),
       .address    (macro_address[m]),

@@ -55,10 +55,17 @@ module seed_loader #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (seed_valid & ~seed_read) begin
-      word <= seed_word;
-    end
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (seed_valid & ~seed_read),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= seed_word;
   end
 
   // --------------------------------------------------------------------------
@@ -130,15 +137,31 @@ module seed_loader #(
     tap_words <= {word[31:0], tap_words[EQ_TAPS*32-1:32]};
   end
 
-  always_ff @(posedge clk) begin
-    if (take_loop) begin
-      timing_freq_word  <= timing_phase_word;
-      timing_phase_word <= carrier_freq_word;
-      carrier_freq_word <= word[31:0];
-    end
-    if (take_last) begin
-      agc_gain_word <= word[15:0];
-    end
+  logic loop_clk;
+  logic last_clk;
+
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (take_loop),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    timing_freq_word  <= timing_phase_word;
+    timing_phase_word <= carrier_freq_word;
+    carrier_freq_word <= word[31:0];
+  end
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (take_last),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    agc_gain_word <= word[15:0];
   end
 
   // --------------------------------------------------------------------------

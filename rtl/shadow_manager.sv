@@ -385,6 +385,7 @@ module shadow_manager #(
 
   sram_256x32 u_bank_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (macro_enable[0]),
     .write      (macro_write[0]),
     .address    (macro_address[0]),
@@ -394,6 +395,7 @@ module shadow_manager #(
 
   sram_256x32 u_bank_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (macro_enable[1]),
     .write      (macro_write[1]),
     .address    (macro_address[1]),
@@ -403,6 +405,7 @@ module shadow_manager #(
 
   sram_256x32 u_loop_state (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (macro_enable[2]),
     .write      (macro_write[2]),
     .address    (macro_address[2]),
@@ -452,18 +455,27 @@ module shadow_manager #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+  // Each entry loads on a push to its place or, below the last, on a pop
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic push_here;
+    logic clk_entry;
+
+    assign push_here = push && push_position == 3'(i);
+
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (push_here || (pop && i < 3)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) begin
         queue[i] <= 34'd0;
-      end
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (push && push_position == 3'(i)) begin
-          queue[i] <= push_word;
-        end else if (pop && i < 3) begin
-          queue[i] <= queue[(i + 1) % 4];
-        end
+      end else if (push_here) begin
+        queue[i] <= push_word;
+      end else begin
+        queue[i] <= queue[(i + 1) % 4];
       end
     end
   end
