@@ -116,3 +116,35 @@ The review also found sound: offset 0x048 is free in the register map, so no
 port changes; the largest sum plus 65,535 stays below 2^23; a margin of 0
 with a strict comparison is the released rule; and the lock check accepts an
 ECO configuration that includes the locked limits.
+
+4. Review of release 2.0
+************************
+
+Release 2.0 recovers power on release 1.2's function (``runs/power.rst``).
+Its plan was reviewed in the same way before any RTL change, and the cases
+below were fixed in the plan. The SRAM clock gating itself was worked
+through and found sound: the clk0 gate on the registered macro enable
+passes exactly the access edge, the delayed enable exactly the next edge,
+and back-to-back and held writes, a one-domain reset in either phase, shift
+with the test enable high and capture behave as released.
+
+=====  =====================================================  ========  ======================================================  ============================================
+Item   Failing case                                           Severity  Fix                                                     Test or run
+=====  =====================================================  ========  ======================================================  ============================================
+P1     Operand isolation of the equalizer's product stage,    high      No isolation on the product stage; isolation only       placed timing of the changed RTL at ss, the
+       which switches once more per symbol, puts an AND on              where placed slack at ss covers the cell, its enable    slack check of the release 2.0 sign-off run,
+       384 weight bits and the line_valid tree onto the                 tree and the margin; its waste may be removed only by   and the locked bench
+       worst setup path (0.2 to 0.5 ns at ss)                           changing when existing registers load
+P2     An enable chosen from measured duty gates 26 flops     high      Each new enable is the group's full load condition in   equivalence of each changed module against
+       of the protection correlator with valid_4, and drops             the RTL, with every flush, restart, load and clear      release 1.2's RTL with gates read as
+       the switch flush in a cycle without a symbol                     term                                                    enables, and a unit test per enable with a
+                                                                                                                                rare term, asserted while the common term
+                                                                                                                                is low
+P3     The SRAM measures come to about 26.7 mW against the    medium    Each measure estimated from per-instance power before   the power analysis (``runs/power.rst``) and
+       27.7 mW needed, and the other measures carry no                  any RTL change; the analysis names the measures that    sign-off's power_mw goal
+       figure                                                           cover the rest; a miss after three attempts is listed
+                                                                        with its best figure and cause
+P4     After the fold, ECO 1's patches no longer apply, so    medium    The fold commit retires ECO 1's targets, CI steps and   CI on the fold commit, and the README's
+       CI fails, and release 1.2's commit holds release                 configuration; each release is rebuilt from its own     table of releases with commit and command
+       1.1's bench, which the new lock rejects                          commit beside the lock as it stood then
+=====  =====================================================  ========  ======================================================  ============================================

@@ -14,6 +14,40 @@ def   = "build/flow/6_final.def"
 gds   = "build/flow/rubythroat_bsc.gds"
 
 # ----------------------------------------------------------------------------
+# Goal of release 2.0
+# ----------------------------------------------------------------------------
+
+# 10% below release 1.2's 267.7 mW, rounded down (runs/power.rst)
+[[goal]]
+figure = "power_mw"
+max    = 240.0
+
+# ----------------------------------------------------------------------------
+# Faults of the clock gates of release 2.0
+# ----------------------------------------------------------------------------
+
+# A power-saving enable stuck off loses data, and the bench must see it
+[[fault]]
+name  = "alignment_macro_clock_off"
+build = "sed -i 's/^    .enable      (enable),$/    .enable      (1'\\''b0),/' rtl/sram_512x32.sv"
+fails = "bench"
+
+[[fault]]
+name  = "read_data_clock_off"
+build = "sed -i 's/read_done <= enable && !write;/read_done <= 1'\\''b0;/' rtl/sram_512x32.sv rtl/sram_256x32.sv"
+fails = "bench"
+
+[[fault]]
+name  = "seed_queue_pop_dropped"
+build = "sed -i 's/(push_here || (pop && i < 3))/(push_here)/' rtl/shadow_manager.sv"
+fails = "bench"
+
+[[fault]]
+name  = "seed_loop_words_off"
+build = "sed -i 's/^    .enable      (take_loop),$/    .enable      (1'\\''b0),/' rtl/seed_loader.sv"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
 # Faults of the selection margin
 # ----------------------------------------------------------------------------
 
