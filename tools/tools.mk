@@ -61,3 +61,12 @@ define equiv_run
 	THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) MACRO_LIBS="$(MACRO_LIBS)" \
 	    sh $(EQUIV_SH) $(TOP) $(1) $(2) $(3) $(SYNTH_DIR)/stages
 endef
+
+# One module's RTL against its release form: top, work folder, modules kept
+# as boxes, and the modules that it reads
+RTL_EQUIV_SH := tools/rtl_equiv.sh
+
+define rtl_equiv_run
+	THREADS=$(THREADS) EQUIV_WALL=$(RTL_EQUIV_WALL) MACRO_LIBS="$(MACRO_LIBS)" \
+	    sh $(RTL_EQUIV_SH) $(1) $(2) $(RTL_EQUIV_RELEASE) $(RTL_EQUIV_RTL) "$(3)" $(4)
+endef
