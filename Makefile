@@ -152,6 +152,7 @@ bench:
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) demod-exact
+	$(MAKE) rtl-equiv RTL_EQUIV_LISTED=pass
 	$(MAKE) synth
 	$(MAKE) $(FLOW_CI_TARGETS) route final
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
@@ -192,6 +193,7 @@ signoff:
 	$(MAKE) clock-controller-sim || status=1; \
 	$(MAKE) ppm-long || status=1; \
 	$(MAKE) unit || status=1; \
+	$(MAKE) rtl-equiv || status=1; \
 	$(MAKE) demod-exact || status=1; \
 	python3 scripts/flow_gate.py || status=1; \
 	exit $$status

@@ -37,6 +37,9 @@ unit_modules_core_domain       := clock_gate core_domain shadow_manager snapshot
                                   sram_512x32 sram_256x32
 unit_modules_protection_demod  := $(unit_demod_modules)
 unit_modules_carrier_recovery  := clock_gate carrier_recovery sine_table
+unit_modules_sram              := clock_gate sram_512x32 sram_256x32
+unit_modules_align_buffer      := clock_gate align_buffer sram_512x32
+unit_modules_seed_loader       := clock_gate seed_loader
 
 # ----------------------------------------------------------------------------
 # Runs: each names its bench, and may add parameters and plusargs
@@ -57,6 +60,22 @@ unit_args_handshake_pb_to_axi   := +send_half=4.4642 +receive_half=8.928
 
 # clk_core units
 UNIT_RUNS += uw_correlator shadow_manager frame_selector core_domain
+
+# SRAM wrappers, alignment buffer and seed loader
+# A _scan run holds scan_en high, which opens every clock gate of the unit.
+# The wrappers' read data then follows the macro at every edge, and the
+# buffer must still return every word that it is asked for.
+UNIT_RUNS += sram_512x32 sram_512x32_scan sram_256x32 sram_256x32_scan \
+             align_buffer align_buffer_scan seed_loader
+
+$(foreach depth,512 256, \
+    $(eval unit_bench_sram_$(depth)x32       := sram) \
+    $(eval unit_params_sram_$(depth)x32      := -GDEPTH=$(depth)) \
+    $(eval unit_bench_sram_$(depth)x32_scan  := sram) \
+    $(eval unit_params_sram_$(depth)x32_scan := -GDEPTH=$(depth)) \
+    $(eval unit_args_sram_$(depth)x32_scan   := +scan_en))
+unit_bench_align_buffer_scan := align_buffer
+unit_args_align_buffer_scan  := +scan_en
 
 # Demodulator: the tests of the default EQ_TAPS build
 unit_demod_tests := exact exact256 carrier slow fast hold seed channel

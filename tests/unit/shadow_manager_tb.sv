@@ -103,6 +103,8 @@ module shadow_manager_tb;
   int          discards = 0;
   int          dones = 0;
   bit          full_random = 1'b0;
+  int          full_period = 0;
+  int          full_cycle = 0;
 
   always @(posedge clk) begin
     if (seed_write) begin
@@ -121,7 +123,30 @@ module shadow_manager_tb;
 
   always @(negedge clk) begin
     if (full_random) begin
-      seed_full <= ($urandom_range(0, 2) == 0);
+      if (full_period > 0) begin
+        seed_full  <= full_cycle % full_period != 0;
+        full_cycle <= full_cycle + 1;
+      end else begin
+        seed_full <= ($urandom_range(0, 2) == 0);
+      end
+    end
+  end
+
+  // Seed queue cycles: a pop without a push that moves a held word into
+  // entry i, and a pop beside a push into entry i. A push into the last
+  // entry never meets a pop, because the queue and the reads in flight hold
+  // at most four words.
+  int shift_alone [3] = '{0, 0, 0};
+  int push_and_pop [3] = '{0, 0, 0};
+
+  always @(posedge clk) begin
+    if (rst_n && dut.pop && !dut.push) begin
+      for (int i = 0; i < 3; i++) begin
+        shift_alone[i] += i + 1 < dut.queue_count;
+      end
+    end
+    if (rst_n && dut.pop && dut.push && dut.push_position < 3) begin
+      push_and_pop[dut.push_position]++;
     end
   end
 
@@ -191,7 +216,7 @@ module shadow_manager_tb;
       end else begin
         expected = {(n == WORDS) ? 2'd3 : 2'd2, record_word(label, n - 1)};
       end
-      if (seed_seen[n] != expected) begin
+      if (seed_seen[n] !== expected) begin
         $display("ERROR seed word %0d: %h, expected %h", n, seed_seen[n], expected);
         errors++;
       end
@@ -340,6 +365,28 @@ module shadow_manager_tb;
     check(switch_result[0], "accepted after the FIFO empties");
     wait_seed_end();
     check_seed(4, 0, 'h4);
+
+    // A FIFO with room in one cycle of four, then of seven, keeps the seed
+    // queue near full, so pops come alone and beside pushes at every entry
+    full_random = 1'b1;
+    full_period = 4;
+    command(4);
+    wait_seed_end();
+    check_seed(4, 1, 'h4);
+    full_period = 7;
+    command(4);
+    wait_seed_end();
+    full_random = 1'b0;
+    full_period = 0;
+    seed_full   = 1'b0;
+    check_seed(4, 2, 'h4);
+
+    $display("queue shifts without a push %0d %0d %0d, pushes beside a pop %0d %0d %0d",
+             shift_alone[0], shift_alone[1], shift_alone[2], push_and_pop[0], push_and_pop[1], push_and_pop[2]);
+    foreach (shift_alone[i]) begin
+      check(shift_alone[i] > 0, $sformatf("queue entry %0d shifted without a push", i));
+      check(push_and_pop[i] > 0, $sformatf("push into queue entry %0d with a pop", i));
+    end
 
     if (errors == 0) begin
       $display("PASS shadow_manager_tb");
