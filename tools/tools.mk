@@ -29,8 +29,9 @@ endef
 # ----------------------------------------------------------------------------
 
 # The router takes OpenROAD's commands; each stage script is run to its end
-# Layout stages run at a fixed thread count, so that runs repeat exactly
-LAYOUT_THREADS := 8
+# Layout stages run at a fixed thread count, so that runs repeat exactly;
+# release 2.0 was laid out at four
+LAYOUT_THREADS := 4
 
 # Stage scripts source this for the router's own wire estimate setting
 export ESTIMATE_HOOK := tools/estimate_hook.tcl
