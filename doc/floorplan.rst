@@ -146,14 +146,22 @@ against 4.01 ns with double spacing.
 ==========
 
 Every register hangs off a clock gate, a copy of one, or a cluster buffer,
-so no buffer level stands below a functional gate. Each SRAM clock pin has
-a buffer of its own. A cluster holds at most 10 sinks within 120 um, and
-is split further until its estimated load is 30 fF or less. The estimate
-counts 1.7 fF for each clock pin and 0.25 fF for each micron of the
-half-perimeter of the sinks, because the routed wire of a cluster carries
-0.18 to 0.25 fF for each micron and is most of its load. The largest gate,
-sdlclkp_4, then drives its sinks in about 120 ps at tt, against 150 ps
-allowed at every clock pin.
+so no buffer level stands below a functional gate. Each SRAM clock pin is
+driven by its own clock gate, placed 8 um west of the pin,
+where a leaf buffer would otherwise stand. A cluster holds at most 10
+sinks within 120 um and an estimated load of 30 fF or less. The estimate
+counts each sink's own clock-pin capacitance (1.66 fF for a plain scan
+flop and 2.42 fF for one with reset, at ss) and 0.25 fF for each micron of
+the half-perimeter of the sinks, because the routed wire of a cluster
+carries 0.18 to 0.25 fF for each micron and is most of its load. The
+largest gate, sdlclkp_4, then drives its sinks in about 120 ps at tt,
+against 150 ps allowed at every clock pin.
+
+Clusters are grown rather than cut. Each starts at the westmost free sink
+and takes the free sink that widens its box least while the limits hold.
+Every cluster of a gate costs a copy of the gate, whose clock pin toggles
+every cycle (about 8.8 uW each), and halving a gate's spread registers had
+left 938 of 2,412 gates driving fewer than four registers.
 
 The tree step times the slow corner only. The routed clock pins see 1.6 to
 1.7 times their tt slew at ss, so the leaves are held to 0.19 ns at ss.

@@ -80,41 +80,82 @@ set gate_pattern  {__s?dlclkp_}
 set cluster_cell  sky130_fd_sc_hd__clkbuf_4
 set cluster_sinks 10
 set cluster_span  120.0
+set macro_offset  8.0
 
-# Cluster load estimate in pF, pins and wire by half-perimeter
-set sink_load     0.0017
+# Cluster load estimate in pF, the sinks' own pins and wire by half-perimeter
 set wire_load     0.00025
 set cluster_load  0.030
 
 # The largest gate (sdlclkp_4) cannot be sized up, so clusters are split by
-# load. Routed gates within 30 fF by this estimate gave 121 ps at most at
-# tt, and those over 40 fF up to 206 ps.
-proc cluster_estimate {count width height} {
-    return [expr {$count * $::sink_load + ($width + $height) * $::wire_load}]
+# load. Routed gates within 30 fF, with 1.7 fF counted for every pin, gave
+# 121 ps at most at tt, and those over 40 fF up to 206 ps. A reset flop's
+# clock pin takes 2.4 fF, so each pin counts its own capacitance: clusters
+# of reset flops filled to 30 fF by the flat count gave the worst leaves.
+proc cluster_estimate {pin_load width height} {
+    return [expr {$pin_load + ($width + $height) * $::wire_load}]
 }
 
-# Sinks {x y pin} split by halves of their bounding box until each group
-# has at most size sinks, spans at most span microns and stays within the
-# cluster load.
+# Sinks {x y pin load} in groups that each meet the cluster limits. A group
+# starts at the westmost free sink and takes the free sink that widens its
+# box least, until none fits. Halving the bounding box left many groups of
+# one to three sinks where a gate's registers are spread, and every group
+# costs a gate copy.
 proc split_by_location {items size span} {
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set load [cluster_estimate [llength $items] $width $height]
-    if {[llength $items] <= $size && max($width, $height) <= $span && $load <= $::cluster_load ||
-        [llength $items] < 2} {
-        return [list $items]
+    set free  [lsort -real -index 0 $items]
+    set parts {}
+    while {[llength $free]} {
+        set free [lassign $free seed]
+        set part [list $seed]
+        lassign $seed west low name load
+        set east $west
+        set high $low
+        while {[llength $part] < $size} {
+            set best -1
+            set index 0
+            foreach item $free {
+                lassign $item x y name pin_load
+                if {$x - $west > $span} {
+                    break
+                }
+                set width  [expr {max($east, $x) - $west}]
+                set height [expr {max($high, $y) - min($low, $y)}]
+                if {$height <= $span && ($best < 0 || $width + $height < $best_perimeter) &&
+                    [cluster_estimate [expr {$load + $pin_load}] $width $height] <= $::cluster_load} {
+                    set best $index
+                    set best_perimeter [expr {$width + $height}]
+                }
+                incr index
+            }
+            if {$best < 0} {
+                break
+            }
+            lassign [lindex $free $best] x y name pin_load
+            lappend part [lindex $free $best]
+            set free [lreplace $free $best $best]
+            set load [expr {$load + $pin_load}]
+            set east [expr {max($east, $x)}]
+            set low  [expr {min($low, $y)}]
+            set high [expr {max($high, $y)}]
+        }
+        lappend parts $part
     }
-    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_location [lrange $sorted 0 $half-1] $size $span] \
-                   [split_by_location [lrange $sorted $half end] $size $span]]
+    return $parts
+}
+
+# Capacitance of a sink's pin in pF, from the library its cell is linked to
+set pin_loads {}
+proc pin_load {iterm} {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $::pin_loads $key]} {
+        set port [get_property [get_pins [iterm_name $iterm]] liberty_port]
+        dict set ::pin_loads $key [get_property $port capacitance]
+    }
+    return [dict get $::pin_loads $key]
 }
 
 proc located {iterms} {
     return [lmap iterm $iterms {
-        list {*}[lmap value [iterm_location $iterm] {um $value}] [iterm_name $iterm]
+        list {*}[lmap value [iterm_location $iterm] {um $value}] [iterm_name $iterm] [pin_load $iterm]
     }]
 }
 
@@ -157,11 +198,14 @@ proc copy_gate {inst sinks} {
 
 # Every register is clocked by a cluster driver within cluster_span of it:
 # a functional clock gate or a copy of it, or a cluster buffer for the
-# registers on the root. Each SRAM clock pin has a buffer of its own.
+# registers on the root. Each SRAM clock pin has a driver of its own,
+# macro_offset west of the pin: its clock gate, or else a buffer.
 foreach {clock root} [list clk_core $core_root clk_pb $pb_root clk_axi $axi_root] {
     set registers {}
     set macros {}
     set gates 0
+    set macro_gates 0
+    set first_copy $gate_copies
     foreach iterm [input_loads $root] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} {
@@ -175,7 +219,22 @@ foreach {clock root} [list clk_core $core_root clk_pb $pb_root clk_axi $axi_root
         if {![regexp $gate_pattern [[$inst getMaster] getName]]} {
             error "$clock: [iterm_name $iterm] is neither a register nor a clock gate"
         }
-        set sinks [located [input_loads [lindex [output_nets $inst] 0]]]
+        set loads [input_loads [lindex [output_nets $inst] 0]]
+        set sinks [located $loads]
+
+        # A gate of SRAMs alone stands where their buffer would and is not
+        # copied, so that the macro's clock branch is no longer than before.
+        set macro_pins 0
+        foreach load $loads {
+            incr macro_pins [[[$load getInst] getMaster] isBlock]
+        }
+        if {$macro_pins == [llength $loads]} {
+            lassign [centre $sinks] x y
+            place_inst -name [$inst getName] -location [list [expr {$x - $macro_offset}] $y] -status PLACED
+            incr macro_gates
+            continue
+        }
+
         set parts [split_by_location $sinks $cluster_sinks $cluster_span]
         place_inst -name [$inst getName] -location [centre [lindex $parts 0]] -status PLACED
         foreach part [lrange $parts 1 end] {
@@ -195,12 +254,12 @@ foreach {clock root} [list clk_core $core_root clk_pb $pb_root clk_axi $axi_root
     foreach item [located $macros] {
         lassign $item x y pin
         set buffer [insert_buffer -buffer_cell $cluster_cell -load_pins [get_pins $pin] \
-                        -location [list [expr {$x - 8.0}] $y] \
+                        -location [list [expr {$x - $macro_offset}] $y] \
                         -buffer_name ${clock}_macro -net_name ${clock}_macro_net]
         lappend leaf_cells [get_name $buffer]
     }
-    puts "clusters $clock: $gates gates, [llength $parts] register clusters, [llength $macros] SRAMs,\
-          [llength [input_loads $root]] drivers"
+    puts "clusters $clock: $gates gates, [expr {$gate_copies - $first_copy}] copies, [llength $parts] register\
+          clusters, $macro_gates SRAM gates, [llength $macros] SRAM buffers, [llength [input_loads $root]] drivers"
 }
 
 # ============================================================================
