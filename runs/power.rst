@@ -170,3 +170,156 @@ holds the worst setup path (review case P1), and isolation there would
 put logic on that path. The other arithmetic units (front end 22.8 mW,
 carrier recovery 7.1 mW) load their results on every cycle that they
 switch, at the duties of section 4.
+
+8. Run P2, the RTL measures
+***************************
+
+Run P2 is the sign-off command's power, slack, electrical and clocks
+checks (``--only``) on a layout of the changed RTL built from synthesis
+at e83fd46's settings, at four layout threads. It passed all four: slack
+66 of 66 (setup +0.447 ns, hold +0.131 ns), electrical 28 of 28 and
+clocks 27 of 27, and gave 230.57 mW. ``make clock-report`` on the same
+layout failed none of its 66 figures (clk_core insertion 4.229 ns at ss
+in shift, against 4.404 ns in run J).
+
+=============  ==========  ==========  ========
+Group          P1, mW      P2, mW      Change
+=============  ==========  ==========  ========
+Clock network  50.19       46.76       -3.43
+Registers      42.22       39.23       -2.99
+Logic          64.87       59.65       -5.22
+SRAMs          110.40      84.93       -25.47
+Total          267.68      230.57      -37.11
+=============  ==========  ==========  ========
+
+The saving of each measure is counted below from the instances that it
+changed, with its new gates and their copies.
+
+=====================================  =========  ========  ===============================================
+Measure                                Estimate   Measured  Instances
+=====================================  =========  ========  ===============================================
+1a. SRAM clock gates                   25.5       25.51     views 31.40 to 5.93; 11 gates +0.06; 11 leaf buffers -0.10
+1b. Read-data registers on a gate      1.2        1.16      352 flops 1.715 to 0.183; 11 read_done +0.06; 11 gates, 57 copies +0.31
+2. Register groups behind gates        1.4        1.51      372 flops 1.773 to 0.029; 9 gates, 66 copies +0.23
+Measures 1 and 2                       28.1       28.18
+=====================================  =========  ========  ===============================================
+
+The other 8.9 mW of the change come with the new layout rather than from
+a measure. Release 1.2 kept release 1.1's repaired layout with ECO 1 on
+it, and P2 is built anew from synthesis: the logic of the equalizer and
+the front end reads 6.0 mW lower (34.54 and 11.20 mW, against 37.85 and
+13.89), and the alignment buffers' read-data multiplexers 0.9 mW lower,
+since the read-data registers no longer pass on the unknowns that the
+kit's SRAM model drives after every clock edge. No part of this is
+claimed for a measure.
+
+Measures 3 and 5 were then tried on their own layouts (section 10).
+
+9. Checks of the change
+***********************
+
+The changed RTL was checked against release 1.2's RTL (the fold of ECO 1)
+as listed below.
+
+==============================  ==================================================================
+Check                           Result
+==============================  ==================================================================
+``make rtl-equiv``              seed_loader proved; align_buffer and shadow_manager proved with
+                                their SRAM wrappers kept as boxes; the SRAM wrappers, and the two
+                                units with them, not equivalent at the macro's clk0 pin (listed)
+``make unit``                   40 runs, all pass but the listed demod_exact256
+Unit runs on damaged RTL        each new enable stuck off, or with a rare term dropped, fails at
+                                least one run: the SRAM, alignment buffer, seed loader and shadow
+                                manager benches
+Faults of the sign-off command  4 new faults, each caught by the bench (``--only faults``)
+Placed timing at ss             func +0.661 ns, capture +0.661 ns, shift +1.919 ns (see below)
+==============================  ==================================================================
+
+The checker compares a macro at its pins, so the gate in front of clk0 is
+a difference there, also with the clock gates read as enables and clk0
+among the box controls. The wrapper's change therefore rests on
+simulation: its own unit runs (reads against a reference memory, clk0
+pulsing exactly on access edges, read data held between reads, and with
+scan_en high every edge passed), the runs of the units around it, the
+locked bench and the faults. A formal proof of it is open.
+
+One weakness was found by the new checks in an existing bench: the
+shadow manager bench compared seed words with ``!=``, so words that were
+all unknown passed. It now uses ``!==``. The frame selector bench has the
+same form of compare at one place, which was not examined. The seed
+loader's ``~seed_read`` term in the word enable saves power only: a copy
+without it still passes every run and is proved equal to release 1.2.
+
+The worst placed setup paths at ss (placement estimate, ideal clocks)
+are those of release 1.2, none through a changed module: the carrier
+loop's rotation (cosine to rotate_low_i, +0.66 ns) and the equalizer's
+product stage (accumulator_i to middle_i, +0.66 ns).
+
+10. Measures 3 and 5
+********************
+
+10.1 Clock network
+==================
+
+The clock tree step had split the registers of each gate by halving their
+bounding box until every part met the cluster limits (10 sinks, 120 um,
+30 fF), and each part costs a copy of the gate. Halving a spread group
+left many parts of one to three registers: in run P2, 2,395 copies and
+616 cluster buffers, fed by 351 taps. The step now grows each cluster
+from the westmost free sink, taking the free sink that widens its box
+least while the limits hold, and counts each sink's own clock-pin
+capacitance (2.42 fF for a flop with reset against the 1.7 fF counted for
+every pin before), since clusters of reset flops filled by the flat count
+gave the worst leaves. Each SRAM's clock gate is placed where its leaf
+buffer stood, 8 um west of the pin, and is not copied.
+
+Run P3 is the same four checks as run P2 (``--only power,slack,electrical,
+clocks``) on a layout of commit e83fd46 with this change, built from the
+same placement. ``make clock-report`` on that layout failed none of its
+66 figures.
+
+================================  =========  =========
+Figure                            P2         P3
+================================  =========  =========
+Gate copies                       2,395      1,681
+Cluster buffers                   616        408
+Taps                              351        216
+Clock network power, mW           46.76      36.06
+Total power, mW                   230.57     218.25
+Setup at ss, func and capture     +0.447 ns  +0.411 ns
+Setup at ss, shift                +0.988 ns  +0.987 ns
+Hold at ff                        +0.131 ns  +0.141 ns
+Clock-pin slew at tt              130.63 ps  113.68 ps
+clk_core insertion at ss, shift   4.229 ns   4.143 ns
+================================  =========  =========
+
+Of the 12.32 mW saved, 10.70 mW is in the clock network: the gate copies
+5.03 mW, the taps 4.31 mW, the cluster buffers 1.30 mW and the trunks
+and hubs 0.11 mW. The estimate of section 7 (5 to 7 mW for the copies)
+left out the taps that the fewer drivers need. The other 1.6 mW is in
+logic that the new clock tree's placement moved, and is not claimed.
+
+10.2 Layout recovery
+====================
+
+A recovery stage after the routed timing ECO was written and tried on
+release 1.2's routed layout (the fourth ECO 1 trial, equal to run J). The
+router's own power recovery (``repair_timing -recover_power``) resized
+no cell on this layout at setup margins of 0 to 0.15 ns, and resized
+cells only when the clocks were relaxed to 12 ns. The trial stage
+therefore stepped each cell down one size at a time and kept a step only
+where every path through the cell and through the cells driving its
+inputs kept 0.25 ns of setup slack at ss in func, and every load stayed
+within 0.5 ns of slew. Of six trials of margin and slew bound, the kept
+one downsized 8,319 cells and rerouted 19,225 nets, with no router or
+antenna violation and no pin over a limit.
+
+The sign-off command's power check gave 266.55 mW against 267.68 mW on
+the same layout, 1.13 mW less: logic 64.87 to 63.75 mW. Slack (66 of 66)
+and electrical (28 of 28) passed, but setup in shift fell from +0.566 to
++0.390 ns and in func from +0.107 to +0.081 ns. Logic power is mostly the
+switching of wires and pins, which a smaller cell does not change. The
+stage is not part of release 2.0: its 1.1 mW would have cost a stage of
+its own, 19,000 rerouted nets and 0.18 ns of shift setup, where measure 3
+already brings the block 21.7 mW under the goal. Its scripts were not
+committed.
