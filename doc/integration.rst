@@ -56,33 +56,36 @@ The LEF closes met5 on the straps only. The chip may route met5 across the
 block in the 50.15 um between two straps, and must keep the kit's met5
 spacing to the straps themselves.
 
-The block's own static drop in sign-off run I was 0.15% (2.68 mV) on
-vssd1 and 0.07% (1.32 mV) on vccd1, against a limit of 3%. The drops of
+The block's own static drop in sign-off run L was 0.12% (2.11 mV) on
+vssd1 and 0.06% (1.04 mV) on vccd1, against a limit of 3%. The drops of
 the two levels add, so the chip's grid must hold its own drop at the strap
 ends within what the chip's budget leaves above that figure.
 
-The block's power in run I was 266.7 mW at tt in func, on the bench's
-workload at the signed-off period. Its parts are listed below.
+The block's power in run L, the release run of release 2.0 at commit
+380764c, was 218.3 mW at tt in func, on the bench's workload at the
+signed-off period. Its parts are listed below.
 
 ==========================================  ==========
 Part                                        mW
 ==========================================  ==========
-Clock network (trees and gates)             49.7
-Registers                                   42.0
-Logic                                       64.6
-SRAM macros                                 110.4
-Total                                       266.7
+Clock network (trees and gates)             36.1
+Registers                                   39.2
+Logic                                       58.1
+SRAM macros                                 84.9
+Total                                       218.3
 ==========================================  ==========
 
-The SRAM figure is an estimate. 31.4 mW of it is the power that the kit's
-typical-only SRAM views give under the workload (31.2 mW internal, mostly
-at the clock pins, which every macro sees each cycle, and 0.2 mW leakage).
-The other 79.0 mW are the specification's per-macro figures, 8 mW for each
-of the eight 512x32 macros and 5 mW for each of the three 256x32 macros,
-which the locked sign-off configuration adds to every instance. The two
-parts overlap where the view already counts the same power, so the macro
-figure is an upper estimate, and no slow or fast SRAM view exists to
-check it.
+The SRAM figure is an estimate. 5.9 mW of it is the power that the kit's
+typical-only SRAM views give under the workload, mostly internal power at
+the clock pins. Each macro's clock is gated by its access, so a macro of
+the alignment buffers sees about one clock edge in four, and a shadow
+macro almost none. The other 79.0 mW are the specification's per-macro
+figures, 8 mW for each of the eight 512x32 macros and 5 mW for each of the
+three 256x32 macros, which the locked sign-off configuration adds to every
+instance. The two parts overlap where the view already counts the same
+power, so the macro figure is an upper estimate, and no slow or fast SRAM
+view exists to check it. A chip that budgets the macros' clock power by
+the view should note that it charges every clock edge whatever csb0 is.
 
 3. Clocks
 *********
@@ -109,18 +112,18 @@ The port budgets of section 6 count from the clock at the block's
 registers. The chip balances the clock of each register that talks to a
 pin to the block's insertion delay, which is given as the early and late
 arrival at the register that the budgets name. The delays of each mode and
-corner are listed below (figures from run I, the release run at commit 7519c8f).
+corner are listed below (figures from run L, the release run at commit 380764c).
 
 =======  ==========  =============  =============  =============
 Mode     Clock       ss (ns)        tt (ns)        ff (ns)
 =======  ==========  =============  =============  =============
-func     clk_core    3.628, 4.010   1.988, 2.197   1.319, 1.458
-func     clk_axi     3.607, 3.986   1.953, 2.159   1.292, 1.428
-func     clk_pb      3.386, 3.742   1.844, 2.038   1.224, 1.353
-shift    scan_clk    3.467, 3.832   1.890, 2.089   1.255, 1.387
-capture  clk_core    3.628, 4.010   1.988, 2.197   1.319, 1.458
-capture  clk_pb      3.386, 3.742   1.844, 2.038   1.224, 1.353
-capture  scan_clk    3.588, 3.966   1.935, 2.139   1.282, 1.417
+func     clk_core    3.485, 3.852   1.902, 2.102   1.264, 1.397
+func     clk_axi     3.460, 3.824   1.905, 2.105   1.261, 1.394
+func     clk_pb      3.288, 3.635   1.789, 1.978   1.190, 1.316
+shift    scan_clk    3.369, 3.724   1.835, 2.028   1.220, 1.348
+capture  clk_core    3.485, 3.852   1.902, 2.102   1.264, 1.397
+capture  clk_pb      3.288, 3.635   1.789, 1.978   1.190, 1.316
+capture  scan_clk    3.436, 3.797   1.883, 2.081   1.248, 1.380
 =======  ==========  =============  =============  =============
 
 In shift the functional clocks reach only the capture sequencers, at
@@ -137,15 +140,15 @@ pins adds to the skew of the block's own paths between the two clocks, and
 the Liberty views do not see it, because those paths lie inside the block.
 
 The worst slack between the two clocks in func is listed below (figures
-from run I, the release run at commit 7519c8f, written by ``make pair-slack``: the router's
+from run L, the release run at commit 380764c, written by ``make pair-slack``: the router's
 timer with sign-off's parasitics, one corner a session).
 
 =========  ==========================  ==========================
 Corner     clk_axi to clk_core (ns)    clk_core to clk_axi (ns)
 =========  ==========================  ==========================
-ss         setup 6.975, hold 0.822     setup 3.071, hold 0.683
-tt         setup 7.946, hold 0.381     setup 5.650, hold 0.325
-ff         setup 8.321, hold 0.218     setup 6.770, hold 0.174
+ss         setup 6.843, hold 0.714     setup 3.503, hold 0.834
+tt         setup 7.874, hold 0.366     setup 5.891, hold 0.345
+ff         setup 8.289, hold 0.203     setup 6.900, hold 0.178
 =========  ==========================  ==========================
 
 A late clk_axi edge eats the clk_core to clk_axi hold slack, and an early
@@ -199,14 +202,14 @@ capture    1          0        one or two pulses of clk_core and clk_pb,
 
 Eight chains shift on scan_clk at up to 25 MHz from scan_in[7:0] to
 scan_out[7:0]. scan_clk must be low while scan_en changes. The chains are
-listed below (figures from run I, the release run at commit 7519c8f).
+listed below (figures from run L, the release run at commit 380764c).
 
 =======  =========  =====
 Chain    Domain     Flops
 =======  =========  =====
 0 to 4   clk_pb     1851 each
-5, 6     clk_core   1888 each
-7        clk_axi    504
+5, 6     clk_core   1922 each
+7        clk_axi    520
 =======  =========  =====
 
 A capture starts when scan_en falls. Each clock controller synchronizes the
@@ -361,16 +364,16 @@ shares part of its clock path with that register. Flat timing takes back
 the early-to-late spread of the shared part, and a view cannot, since it
 has no clock network. The view is therefore pessimistic at the outputs by
 up to the late less early arrival of the clock (section 3.1), which is
-0.310 ns at ss, 0.166 ns at tt and 0.138 ns at ff on the worst pin
-(figures from run I, the release run at commit 7519c8f). The check compares the view with flat
+0.367 ns at ss, 0.200 ns at tt and 0.133 ns at ff on the worst pin
+(figures from run L, the release run at commit 380764c). The check compares the view with flat
 timing read without that credit, and checks the credit against the spread
 apart.
 
 What is left comes from reading the view's tables between their index
 points and from the pin capacitance that stands for each input's net. It
-was at most 0.008 ns at ss (s_axi_rdata[12] setup), 0.006 ns at tt and
-0.002 ns at ff, at any pin, mode and corner (figures from run I, the release run at
-commit 7519c8f).
+was at most 0.008 ns at ss (fec_valid setup), 0.006 ns at tt and
+0.002 ns at ff, at any pin, mode and corner (figures from run L, the release
+run at commit 380764c).
 The tolerance is 0.03 ns, the worst such figure of the views of the
 layout at commit 9283661 (0.023 ns, snap_data[5] setup) rounded up to the
 next 10 ps. It is below 1% of the tightest budget (3.6 ns), so a view that
@@ -385,24 +388,23 @@ but not judged.
 ===========
 
 The results of the check on the final views are listed below (figures from
-run I, the release run at commit 7519c8f).
+run L, the release run at commit 380764c).
 
 ==========  =============================================  ===================================
 Check       Result                                         Runtime in run D
 ==========  =============================================  ===================================
 Layout      pass, 258 pins, 25 met5 straps                 4 s
 Pin order   pass, 256 signal pins                          with layout
-Files       pass, 127,644 cells, 134,933 nets each SPEF    6 s
+Files       pass, 114,134 cells, 122,584 nets each SPEF    6 s
 Test top    pass, 9 sessions each in router and timer,     with Liberty
             256 pins routed with no violation
 Liberty     pass, worst -0.008 ns, within 0.03 ns          about 70 s for all sessions
 Flat top    pass, internal slack equal in all 9 sessions   with Liberty
 ==========  =============================================  ===================================
 
-``make handoff`` took 1 min 56 s and ``make check-handoff`` 2 min 4 s at
-eight layout threads, one session at a time, in run I, while the release
-run of the sign-off command ran beside them (1 min 1 s and 1 min 20 s
-alone, after run H).
+``make handoff`` and ``make check-handoff`` took 3 min 53 s together at
+four layout threads in run L, while the release run of the sign-off
+command ran beside them.
 
 8.3 Checks seen to fail
 =======================

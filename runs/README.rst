@@ -54,6 +54,9 @@ ECO 1, second trial      detailed route   +0.009      0.000      +0.135 ff   0  
 ECO 1, third trial       detailed route   +0.051      0.000      +0.134 ff   0           0         0        n/a
 ECO 1, fourth trial      detailed route   +0.047      0.000      +0.134 ff   0           0         0        n/a
 e550d17, run J, 1.2      detailed route   +0.047      0.000      +0.134 ff   0           0         0        n/a
+e83fd46, runs P2 and K   detailed route   +0.264      0.000      +0.138 ff   0           0         0        0.860
+2.0 trial P3, clusters   detailed route   +0.262      0.000      +0.146 ff   0           0         0        0.860
+380764c, run L, 2.0      detailed route   +0.262      0.000      +0.146 ff   0           0         0        0.860
 =======================  ===============  ==========  =========  ==========  ==========  ========  =======  ==========
 
 For run I, the release run of release 1.1, the area is the standard-cell
@@ -78,8 +81,12 @@ Record                     Decision
 ``closure.rst``            function fixes, layout classes, reset trees, run D,
                            int9 to int23 and runs E to G
 ``release.rst``            release 1.1: run I, the hand-off and the release run
-``signoff.csv``            figures of sign-off run I, written by ``signoff run --record``
-                           (equal to run H's)
+``signoff.csv``            figures of sign-off run L (rubythroat_bsc) and run J
+                           (rubythroat_bsc-eco1), written by ``signoff run --record``
 ``eco1.rst``               ECO 1 on the routed release: patch, leaves, chains, timing,
-                           three trials and the sign-off run of the third
+                           four trials and release 1.2's run J
+``power.rst``              release 2.0: power analysis, measures, trials P2 and P3,
+                           and the release run L
+``power/``                 power analysis tables, written by
+                           ``scripts/power_analysis.py`` from sign-off runs
 =========================  =====================================================
