@@ -323,3 +323,65 @@ stage is not part of release 2.0: its 1.1 mW would have cost a stage of
 its own, 19,000 rerouted nets and 0.18 ns of shift setup, where measure 3
 already brings the block 21.7 mW under the goal. Its scripts were not
 committed.
+
+11. Run L, the release run
+**************************
+
+Run L is ``make signoff`` from a clean checkout of commit 380764c, placed
+beside the lock: the whole build from synthesis, the sign-off command
+with ``--record`` and the project's checks, then ``make handoff``, ``make
+check-handoff`` and ``signoff run --release`` on the same build. Its
+layout is the layout of run P3 (the final DEF files are equal), so the
+figures of P3 hold for it. The analysis of its power check is in
+``runs/power/release_2_0.txt``.
+
+The power by unit before and after is listed below, with the fixed
+per-macro figures left out as in section 3.
+
+======================================  ==========  ==========
+Unit                                    P1, mW      L, mW
+======================================  ==========  ==========
+Equalizer                               54.53       50.07
+Clock network                           50.19       36.06
+Front end                               22.83       20.17
+Alignment buffer, protection            15.60       4.89
+Alignment buffer, working               15.30       4.62
+Shadow manager                          8.63        1.06
+Carrier recovery                        7.11        7.90
+Frame selector                          3.25        3.73
+Correlators (two)                       4.13        5.11
+Output ports' buffers                   2.11        1.68
+Other units                             4.78        3.83
+======================================  ==========  ==========
+
+The alignment buffers and the shadow manager fall with their macros'
+clocks. The equalizer and front end fall by 7.1 mW in all and carrier
+recovery, the frame selector and the correlators rise by 2.2 mW, with
+the new layout's cells and wires; no measure changed their RTL.
+
+The verdicts of run L are listed below.
+
+=======================================  ==================================================================
+Step                                     Result
+=======================================  ==================================================================
+``signoff run --record``                 SIGNOFF PASS, 30 passed: slack 66 of 66 (setup +0.411 ns, hold
+                                         +0.141 ns), electrical 28 of 28, clocks 27 of 27 (113.68 ps),
+                                         power 218.25 mW, goals 3 of 3, DRC 3 of 3, LVS 11 of 11, faults
+                                         6 of 6, coverage 97.4% and 96.5%, mutants 30 of 30 and 19 of 20
+``make clock-report``                    0 of 66 figures fail; clk_core insertion 4.143 ns at ss in shift
+``make scan-shift``                      8 chains, 13,619 flops, 0 errors
+``make four-state``                      7,312 checks pass
+``make clock-controller-sim``            0 errors in all six runs
+``make ppm-long``                        both runs pass over 100,000 symbols
+``make unit``                            39 of 40 pass; demod_exact256 fails, listed
+``make rtl-equiv``                       3 of 7 proved; the SRAM wrappers and the two units with them
+                                         fail, listed
+``make demod-exact``                     pass
+Flow gate                                pass; SRAM input slew 0.134 ns worst
+``make handoff``                         24 files
+``make check-handoff``                   every check passes
+``make pair-slack``                      hold 0.178 ns at ff, clk_core to clk_axi, the least
+``signoff run --release``                SIGNOFF PASS, 31 passed, record 16 of 16
+=======================================  ==================================================================
+
+``make signoff`` therefore ended non-zero, on the listed misses alone.
