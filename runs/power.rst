@@ -216,8 +216,8 @@ claimed for a measure.
 Run K was ``make signoff`` from a clean checkout of e83fd46, whose layout
 equals run P2's. Its sign-off run with ``--record`` ended in SIGNOFF PASS
 (30 checks passed), but its make was stopped before the project checks
-when measure 3 was adopted, so it is kept only as a record and its
-figures in runs/signoff.csv were replaced by run L's.
+when measure 3 was adopted, so it is kept only as a record, and the
+figures that it recorded in its own checkout were not committed.
 
 Measures 3 and 5 were then tried on their own layouts (section 10).
 
