@@ -110,9 +110,10 @@ def root(net):
 # Copies made by the tree step
 copy_prefixes = ("clock_gate_copy_",)
 
+# A spare gate drives nothing and has no GCLK net
 originals = {}
 for master, name, pins, match in cells:
-    if gate_cell.match(master) and not name.startswith(copy_prefixes):
+    if gate_cell.match(master) and not name.startswith(copy_prefixes) and "GCLK" in pins:
         key = (root(pins["CLK"]), root(pins["GATE"]), root(pins["SCE"]))
         originals.setdefault(key, pins["GCLK"])
 
@@ -150,7 +151,9 @@ if [ "$(cat "$work/kept_copies")" -gt 0 ]; then
 fi
 
 # Several clocks need the pulse rule off, so glitches and crossings are left
-# to the crossing check of sign-off.
+# to the crossing check of sign-off. The spare flops, registers that the RTL
+# lacks, need no setting: nothing reads them with scan_en held low, and free
+# registers need no partner.
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
