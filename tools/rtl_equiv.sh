@@ -13,6 +13,12 @@ boxes=$5
 shift 5
 names="$*"
 
+# Behavioural models of macros, read into both forms alike
+models=""
+for model in ${MODELS:-}; do
+    models="$models $(realpath "$model")"
+done
+
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # The checker refuses paths through links and inputs in its own folder, so
@@ -34,10 +40,19 @@ for name in $names; do
     release_sources="$release_sources $work/release/$name.sv"
     sources="$sources $rtl/$name.sv"
 done
+release_sources="$release_sources $models"
+sources="$sources $models"
 
+# A macro that a model stands for loses its Liberty view, which would
+# otherwise keep it a box compared at its pins.
 libs="'$cells'"
 lib_options="--lib $cells"
 for view in $MACRO_LIBS; do
+    cell=$(sed -n 's/^[[:space:]]*cell[[:space:]]*([[:space:]]*\([A-Za-z0-9_]*\).*/\1/p' "$view" | head -1)
+    if [ -n "$models" ] && grep -q -E "^[[:space:]]*module[[:space:]]+$cell([[:space:]]|\(|$)" $models; then
+        echo "rtl_equiv.sh: $cell read from its model"
+        continue
+    fi
     cp "$view" "$work/in/"
     libs="$libs, 'in/$(basename "$view")'"
     lib_options="$lib_options --lib $work/in/$(basename "$view")"
@@ -113,8 +128,14 @@ gatesyn ref --top "$module" $lib_options $box_options --findings "$work/in/curre
 # clk_core period, in picoseconds
 period_ps=8928
 
+# A modelled macro is built from registers, 16,384 bits for the larger one
+memory_options=""
+if [ -n "$models" ]; then
+    memory_options="--mem-max-bits 16384"
+fi
+
 gatesyn --top "$module" $lib_options $box_options --same-polarity --registers keep \
-    --period $period_ps --threads "$THREADS" --hints "$work/in/stages" \
+    --period $period_ps --threads "$THREADS" --hints "$work/in/stages" $memory_options \
     -o "$work/in/net.v" $sources > "$work/synth.log" 2>&1 \
     || { tail -20 "$work/synth.log"; exit 1; }
 

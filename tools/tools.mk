@@ -64,10 +64,10 @@ define equiv_run
 endef
 
 # One module's RTL against its release form: top, work folder, modules kept
-# as boxes, and the modules that it reads
+# as boxes, the modules that it reads, and macro models read into both forms
 RTL_EQUIV_SH := tools/rtl_equiv.sh
 
 define rtl_equiv_run
-	THREADS=$(THREADS) EQUIV_WALL=$(RTL_EQUIV_WALL) MACRO_LIBS="$(MACRO_LIBS)" \
+	THREADS=$(THREADS) EQUIV_WALL=$(RTL_EQUIV_WALL) MACRO_LIBS="$(MACRO_LIBS)" MODELS="$(5)" \
 	    sh $(RTL_EQUIV_SH) $(1) $(2) $(RTL_EQUIV_RELEASE) $(RTL_EQUIV_RTL) "$(3)" $(4)
 endef
