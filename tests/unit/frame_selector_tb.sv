@@ -354,7 +354,7 @@ module frame_selector_tb;
           if (seen != expected_source) begin
             fail($sformatf("frame %0d from %0d, expected %0d", f, seen, expected_source));
           end
-          if (metric_wk != 24'(frame_sum(f - 1, 1'b0)) || metric_pb != 24'(frame_sum(f - 1, 1'b1))) begin
+          if (metric_wk !== 24'(frame_sum(f - 1, 1'b0)) || metric_pb !== 24'(frame_sum(f - 1, 1'b1))) begin
             fail($sformatf("frame %0d metrics %0d %0d, expected %0d %0d", f - 1, metric_wk, metric_pb,
                            frame_sum(f - 1, 1'b0), frame_sum(f - 1, 1'b1)));
           end
@@ -418,7 +418,7 @@ module frame_selector_tb;
     set_pb_qualified(1'b1);
     wait_frames(2);
     check(paired && pb_in_service && pb_entries == 1, "paired with the working branch leading");
-    check(align_offset == 11'd300 && !align_pb_led, $sformatf("offset %0d led %b", align_offset, align_pb_led));
+    check(align_offset === 11'd300 && !align_pb_led, $sformatf("offset %0d led %b", align_offset, align_pb_led));
     wait_frames(12);
     check(frames_checked >= 10 && ties_checked >= 1, $sformatf("frames %0d ties %0d", frames_checked, ties_checked));
 
@@ -435,7 +435,7 @@ module frame_selector_tb;
     pb_slip = 1'b1;
     wait_frames(3.5);
     check(pb_losses == 1 && pb_entries == 2, "start flags that differ end the pairing");
-    check(paired && align_offset == 11'd299, $sformatf("aligned again at offset %0d", align_offset));
+    check(paired && align_offset === 11'd299, $sformatf("aligned again at offset %0d", align_offset));
 
     // Surplus delay in the working buffer drains with one branch left
     set_pb_qualified(1'b0);
@@ -446,7 +446,7 @@ module frame_selector_tb;
     lead = 200;
     set_pb_qualified(1'b1);
     wait_frames(2.5);
-    check(paired && (align_offset == 11'd200 || align_offset == 11'd201) && align_pb_led,
+    check(paired && (align_offset === 11'd200 || align_offset === 11'd201) && align_pb_led,
           $sformatf("offset %0d led %b", align_offset, align_pb_led));
     wait_frames(4);
 
@@ -483,7 +483,7 @@ module frame_selector_tb;
         end
       end
     join
-    check(count_fec_overflow == 16'd0 && overflows == 0, "no overflow within the stall rule");
+    check(count_fec_overflow === 16'd0 && overflows == 0, "no overflow within the stall rule");
     check(frames_checked > mark + 8, "frames checked under stalls");
 
     // A long stall overflows the FIFO and is counted
@@ -493,18 +493,18 @@ module frame_selector_tb;
     fec_ready  = 1'b1;
     allow_jump = 1'b1;
     wait_cycles(20);
-    check(count_fec_overflow > 16'd30 && count_fec_overflow == 16'(overflows), $sformatf("overflow count %0d", count_fec_overflow));
+    check(count_fec_overflow > 16'd30 && count_fec_overflow === 16'(overflows), $sformatf("overflow count %0d", count_fec_overflow));
     @(negedge clk);
     clear_fec_overflow = 1'b1;
     @(negedge clk);
     clear_fec_overflow = 1'b0;
     wait_cycles(4);
-    check(count_fec_overflow == 16'd0, "overflow count cleared");
+    check(count_fec_overflow === 16'd0, "overflow count cleared");
 
     // wk_frame that disagrees with the frame start is counted
     frame_flips = 3;
     wait_cycles(16);
-    check(count_wk_mismatch == 16'd3, $sformatf("mismatch count %0d", count_wk_mismatch));
+    check(count_wk_mismatch === 16'd3, $sformatf("mismatch count %0d", count_wk_mismatch));
 
     // A switch to another channel drops the pairing and the working buffer
     choice_checked  = 1'b0;
@@ -521,7 +521,7 @@ module frame_selector_tb;
     switch_accept      = 1'b0;
     switch_new_channel = 1'b0;
     wait_cycles(4);
-    check(!paired && !pb_in_service && align_offset == 11'd0, "switch clears the alignment");
+    check(!paired && !pb_in_service && align_offset === 11'd0, "switch clears the alignment");
     check(fill(0) < 4, $sformatf("working buffer emptied, %0d words", fill(0)));
     check(pb_losses == 2, "a switch is no loss of lock");
     mark = taken;
@@ -547,7 +547,7 @@ module frame_selector_tb;
     starts_expected = 1'b1;
     set_pb_qualified(1'b1);
     wait_frames(1.5);
-    check(paired && align_offset == 11'd2000 && !align_pb_led, $sformatf("offset %0d led %b", align_offset, align_pb_led));
+    check(paired && align_offset === 11'd2000 && !align_pb_led, $sformatf("offset %0d led %b", align_offset, align_pb_led));
     mark = frames_checked;
     for (int n = 0; n < 400; n++) begin
       @(negedge clk);
@@ -556,7 +556,7 @@ module frame_selector_tb;
       fec_ready = 1'b1;
       wait_cycles(80);
     end
-    check(count_fec_overflow == 16'd0, $sformatf("no overflow at the largest delay, %0d", count_fec_overflow));
+    check(count_fec_overflow === 16'd0, $sformatf("no overflow at the largest delay, %0d", count_fec_overflow));
     check(frames_checked >= mark + 4, "frames checked at the largest delay");
 
     if (errors == 0) begin
