@@ -157,6 +157,8 @@ ci:
 	$(MAKE) $(FLOW_CI_TARGETS) route final
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 	$(MAKE) $(FLOORPLAN_CHECK)
+	$(MAKE) spare-coverage
+	$(MAKE) spare-clocks
 	python3 scripts/flow_gate.py
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/$(TOP)_final.v EQUIV_WALL=1800 \
 	    || { grep -q '^equiv_final ' signoff/pending && echo "equivalence of the final netlist: open, listed in signoff/pending"; }
@@ -188,12 +190,15 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) spare-coverage || status=1; \
+	$(MAKE) spare-clocks || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-controller-sim || status=1; \
 	$(MAKE) ppm-long || status=1; \
 	$(MAKE) unit || status=1; \
 	$(MAKE) rtl-equiv || status=1; \
+	$(MAKE) rtl-equiv-models || status=1; \
 	$(MAKE) demod-exact || status=1; \
 	python3 scripts/flow_gate.py || status=1; \
 	exit $$status

@@ -25,7 +25,7 @@ define back_stage
 	echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: cts hold route final gds eco clock-report picture
+.PHONY: cts hold route final gds eco clock-report picture spare-picture
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -236,6 +236,18 @@ doc/layout.png: $(FLOW_DIR)/6_final.odb $(CELL_LEF) flow/final_picture.tcl
 	    > $(BACK_LOGS)/picture.log 2>&1 || { tail -20 $(BACK_LOGS)/picture.log; exit 1; }
 
 picture: doc/layout.png
+
+# The final stage writes the DEF after the database
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb ;
+
+doc/spares.png: $(FLOW_DIR)/6_final.def $(MACRO_LEFS) flow/spare_picture.py
+	@mkdir -p $(BACK_LOGS)
+	FLOW_DIR=$(FLOW_DIR) MACRO_LEFS="$(MACRO_LEFS)" SPARE_DEF=$< PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/spare_picture.py \
+	    > $(BACK_LOGS)/spare_picture.log 2>&1 || { tail -20 $(BACK_LOGS)/spare_picture.log; exit 1; }
+	@grep '^spare_picture:' $(BACK_LOGS)/spare_picture.log
+
+spare-picture: doc/spares.png
 
 # ----------------------------------------------------------------------------
 # Coupling of the nets ahead of set and reset pins

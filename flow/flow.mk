@@ -25,7 +25,7 @@ define flow_run
 	    || { tail -30 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan pdn scan place place-timing trunk check-floorplan placed-picture
+.PHONY: floorplan pdn gp spares scan place place-timing trunk check-floorplan placed-picture
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -59,7 +59,23 @@ $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.sha
 	$(call flow_run,flow/scan_replace.tcl,3_scan)
 	grep -E '^(Scan flops|Left unscanned)' $(FLOW_LOGS)/3_scan.log
 
-$(FLOW_DIR)/3_stitch.sha: $(FLOW_DIR)/3_scan.odb flow/scan_stitch.tcl flow/scan_domains.tcl \
+$(FLOW_DIR)/3_gp.sha: $(FLOW_DIR)/3_scan.odb flow/global_place.tcl flow/fanout_tree.tcl $(FLOW_SETTINGS) \
+                      $(ESTIMATE_HOOK) $(FUNC_SDC) $(COMMON_SDC) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/3_gp.odb: $(FLOW_DIR)/3_gp.sha
+	$(call flow_run,flow/global_place.tcl,3_gp)
+	grep -E '^(Port buffers|SRAM drivers|Control region|Handshake region|Reset trees)' $(FLOW_LOGS)/3_gp.log
+
+$(FLOW_DIR)/3_spares.sha: $(FLOW_DIR)/3_gp.odb flow/spares.tcl flow/spare_table.tcl flow/scan_domains.tcl \
+                          flow/clock_tree.tcl scripts/spares.py $(FLOW_SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/3_spares.odb: $(FLOW_DIR)/3_spares.sha
+	$(call flow_run,flow/spares.tcl,3_spares)
+	grep -E '^(spare|spares)' $(FLOW_LOGS)/3_spares.log
+
+$(FLOW_DIR)/3_stitch.sha: $(FLOW_DIR)/3_spares.odb flow/scan_stitch.tcl flow/scan_domains.tcl \
                           $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
@@ -76,6 +92,8 @@ $(FLOW_DIR)/3_place.odb $(PLACED_DEF) $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/3_pla
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn:       $(FLOW_DIR)/2_pdn.odb
+gp:        $(FLOW_DIR)/3_gp.odb
+spares:    $(FLOW_DIR)/3_spares.odb
 scan:      $(FLOW_DIR)/3_stitch.odb
 place:     $(FLOW_DIR)/3_place.odb
 

@@ -54,6 +54,11 @@ $(HANDOFF_DIR)/$(TOP)_ff_n40C_1v95.spef: $(HANDOFF_FINAL)
 $(HANDOFF_DIR)/$(TOP)_tt_025C_1v80.spef: $(HANDOFF_FINAL) flow/handoff_extract.tcl flow/settings.tcl
 	$(call handoff_run,flow/handoff_extract.tcl,extract_tt)
 
+# The spare map is written from the table of the final layout
+$(HANDOFF_DIR)/$(TOP)_spares.txt: $(BUILD)/flow/spares/$(HANDOFF_STAGE).txt scripts/spares.py
+	@mkdir -p $(@D)
+	python3 scripts/spares.py map --table $< --out $@
+
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
@@ -95,7 +100,7 @@ $(HANDOFF_CHIP_SDC) &: $(HANDOFF_TEMPLATES) constraints/crossings.sdc $(HANDOFF_
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_VIEWS_BUILT := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).pins \
                        $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pg.v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) \
-                       $(HANDOFF_CHIP_SDC)
+                       $(HANDOFF_CHIP_SDC) $(HANDOFF_DIR)/$(TOP)_spares.txt
 
 handoff: $(HANDOFF_VIEWS_BUILT)
 	@echo "handoff: $(words $^) files in $(HANDOFF_DIR)"
@@ -119,7 +124,7 @@ HANDOFF_FLAT_SPEF_tt_025C_1v80 := $(HANDOFF_DIR)/$(TOP)_tt_025C_1v80.spef
 HANDOFF_FLAT_SPEF_ff_n40C_1v95 := $(BUILD)/flow/$(HANDOFF_STAGE)_fast.spef
 
 check-handoff: $(HANDOFF_CHECKED) $(HANDOFF_VIEW_SDC) $(HANDOFF_DIR)/$(TOP)_tt_025C_1v80.spef \
-               flow/handoff_check.py flow/handoff_top.py flow/handoff_timing.tcl
+               flow/handoff_check.py flow/handoff_top.py flow/handoff_timing.tcl scripts/spares.py
 	@test -n "$(ROUTER)" || { echo "handoff.mk: ROUTER is not set in tools/tools.mk"; exit 1; }
 	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
 	@status=0; \
@@ -130,6 +135,8 @@ check-handoff: $(HANDOFF_CHECKED) $(HANDOFF_VIEW_SDC) $(HANDOFF_DIR)/$(TOP)_tt_0
 	    --gds $(HANDOFF_VIEWS)/$(TOP).gds --reference-gds $(HANDOFF_GDS) \
 	    --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(TOP)_$(corner).spef) \
 	    --reference-spef $(HANDOFF_FLAT_SPEF_ss_100C_1v60) - $(HANDOFF_FLAT_SPEF_ff_n40C_1v95) || status=1; \
+	python3 scripts/spares.py check --map $(HANDOFF_VIEWS)/$(TOP)_spares.txt --def $(BUILD)/flow/$(HANDOFF_STAGE).def \
+	    --sites $(BUILD)/flow/spares/sites.txt || status=1; \
 	python3 flow/handoff_top.py --lef $(HANDOFF_VIEWS)/$(TOP).lef --out $(HANDOFF_CHECK)/rubythroat_chip_test.v || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_CORNERS); do \

@@ -90,6 +90,14 @@ def unmatched_pin(views):
     edit(views / "sdc" / "func.sdc", change)
 
 
+def moved_spare(views):
+    # The first spare cell of the map one site east
+    def change(text):
+        return re.sub(r"^(cell \S+ \S+ )(\S+)", lambda m: f"{m.group(1)}{float(m.group(2)) + 0.46:.3f}",
+                      text, count=1, flags=re.M)
+    edit(views / f"{TOP}_spares.txt", change)
+
+
 KINDS = {
     "moved-pin": moved_pin,
     "buried-pin": buried_pin,
@@ -98,6 +106,7 @@ KINDS = {
     "fast-arc": fast_arc,
     "netlist": netlist,
     "unmatched-pin": unmatched_pin,
+    "moved-spare": moved_spare,
 }
 
 

@@ -6,13 +6,12 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan_domains.tcl]
 set_thread_count $threads
 
-read_db $flow_dir/3_scan.odb
+# The spare stage's first placement gives the flops their places, the
+# spare flops' among them
+read_db $flow_dir/3_spares.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-# First placement, only to give the flops their places
-global_placement -density $place_density -skip_io
 
 # ============================================================================
 # Flops by domain
@@ -85,6 +84,24 @@ proc port_net {name} {
     return [list $bterm [$bterm getNet]]
 }
 
+# The held buffer at a port, if the port's net holds one
+proc port_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isDoNotTouch] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Rewires a pin of a held port buffer, whose mark is lifted for the change
+proc rewire {inst pin net} {
+    $inst setDoNotTouch 0
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect $net
+    $inst setDoNotTouch 1
+}
+
 set list_file [open $flow_dir/scan_chains.txt w]
 foreach chain $chains {
     lassign $chain index domain ordered
@@ -92,7 +109,16 @@ foreach chain $chains {
     set scan_out "${scan_port_out}\[$index\]"
     puts $list_file "$index $domain $scan_in $scan_out [llength $ordered]"
 
+    # A scan input enters through its port buffer
     lassign [port_net $scan_in] in_bterm previous
+    set buffer [port_buffer $previous]
+    if {$buffer ne ""} {
+        set previous [[$buffer findITerm X] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$buffer getName]_net"]
+            [$buffer findITerm X] connect $previous
+        }
+    }
     foreach inst $ordered {
         [$inst findITerm SCD] disconnect
         [$inst findITerm SCD] connect $previous
@@ -104,17 +130,28 @@ foreach chain $chains {
         puts $list_file [$inst getName]
     }
 
-    # The scan output was tied low in the netlist
+    # The scan output was tied low in the netlist, through its port buffer
     lassign [port_net $scan_out] out_bterm old_net
+    set buffer [port_buffer $old_net]
+    if {$buffer ne ""} {
+        set old_net [[$buffer findITerm A] getNet]
+    }
     foreach iterm [$old_net getITerms] {
         set tie [$iterm getInst]
+        if {$tie eq $buffer} {
+            continue
+        }
         $iterm disconnect
         if {[[$tie getMaster] getName] eq $tie_cell} {
             odb::dbInst_destroy $tie
         }
     }
-    $out_bterm disconnect
-    $out_bterm connect $previous
+    if {$buffer ne ""} {
+        rewire $buffer A $previous
+    } else {
+        $out_bterm disconnect
+        $out_bterm connect $previous
+    }
     odb::dbNet_destroy $old_net
 }
 close $list_file

@@ -135,6 +135,60 @@ set dont_use_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups for metal-only changes (flow/spares.tcl). A group's cells by short
+# name, and the rows it is packed in, from the south row up. The flops are
+# the scan flop with asynchronous reset that most reset registers use; the
+# gate is the cell of clock_gate; the logic is of drive 2 but the buffer.
+set spare_masters {
+    flop sky130_fd_sc_hd__sdfrtp_1
+    gate sky130_fd_sc_hd__sdlclkp_4
+    nand sky130_fd_sc_hd__nand2_2
+    nor  sky130_fd_sc_hd__nor2_2
+    inv  sky130_fd_sc_hd__inv_2
+    and  sky130_fd_sc_hd__and2_2
+    or   sky130_fd_sc_hd__or2_2
+    mux  sky130_fd_sc_hd__mux2_2
+    xor  sky130_fd_sc_hd__xor2_2
+    aoi  sky130_fd_sc_hd__a21oi_2
+    oai  sky130_fd_sc_hd__o21ai_2
+    buf  sky130_fd_sc_hd__buf_4
+    tie  sky130_fd_sc_hd__conb_1
+}
+set spare_rows {
+    {flop flop}
+    {gate xor mux aoi oai}
+    {nand nand nor nor inv tie inv and or buf}
+}
+
+# Count, the groups of each domain held in the control region, and the
+# coverage bars (Manhattan, um): every standard cell to the nearest group,
+# every register to the nearest spare flop of its domain. The plan covers
+# the row area on a grid as well as the placed cells, for the cells that
+# repair and the tree add later.
+set spare_groups               140
+set spare_control_groups       {clk_axi 12 clk_core 12}
+set spare_cell_bar             150.0
+set spare_register_bar         250.0
+set spare_plan_cell_radius     150.0
+set spare_plan_register_radius 240.0
+
+# Keep-outs: the core edges (port buffers), the macros with their pin strips
+# and tie cells, the gaps (soft blockages), and a band of rows round the
+# trunks (rows from the tree step's centre line) where the express stages,
+# hubs and taps stand. A group stands within the longest reach of a leaf of
+# its domain's reset tree, less a margin.
+set spare_edge_margin  20.0
+set spare_macro_margin 20.0
+set spare_trunk_band   {-15 4}
+set spare_leaf_margin  40.0
+set spare_area_grid    10.0
+set spare_width_slack  2.0
+set spare_pack_reach   50.0
+
+# ----------------------------------------------------------------------------
 # Clock trunk
 # ----------------------------------------------------------------------------
 
