@@ -187,6 +187,33 @@ def main():
     write("  %-16s %10.2f %10.2f" % ("total", figures["power_mw"], sum(by_group.values()) + macro_mw - listed_macro))
     write()
 
+    # Spare cells' own power, and the cluster leaves whose loads include
+    # spare flops (their power is shared with the registers on them)
+    spare_kinds = collections.defaultdict(lambda: [0, 0.0])
+    for name, row in power.items():
+        match = re.match(r"spare_clk_[a-z]+_\d{3}_([a-z]+)\d+$", name)
+        if match:
+            kind = {"flop": "flops", "gate": "clock gates", "tie": "tie cells"}.get(match.group(1), "logic")
+            spare_kinds[kind][0] += 1
+            spare_kinds[kind][1] += row[4] * 1000.0
+    spare_total = sum(mw for _, mw in spare_kinds.values())
+    spare_count = sum(count for count, _ in spare_kinds.values())
+    write("Spare cells' own power, mW")
+    for kind in ("flops", "clock gates", "logic", "tie cells"):
+        count, mw = spare_kinds.get(kind, [0, 0.0])
+        write("  %-16s %6d %10.3f" % (kind, count, mw))
+    write("  %-16s %6d %10.3f  (%.2f %% of the total)" % ("all", spare_count, spare_total,
+                                                          100.0 * spare_total / float(figures["power_mw"])))
+    leaves = set()
+    for name in power:
+        if re.match(r"spare_clk_[a-z]+_\d{3}_flop\d+$", name) and name in netlist:
+            clock_net = netlist[name][1].get("CLK")
+            if clock_net in driver:
+                leaves.add(driver[clock_net][0])
+    leaf_mw = sum(power[name][4] * 1000.0 for name in leaves if name in power)
+    write("  cluster leaves that clock spare flops: %d, %.3f mW in all (shared with their registers)" % (len(leaves), leaf_mw))
+    write()
+
     # Units: named cells to their unit, unnamed logic to the units it drives
     memo = {}
 
