@@ -148,3 +148,37 @@ P4     After the fold, ECO 1's patches no longer apply, so    medium    The fold
        CI fails, and release 1.2's commit holds release                 configuration; each release is rebuilt from its own     table of releases with commit and command
        1.1's bench, which the new lock rejects                          commit beside the lock as it stood then
 =====  =====================================================  ========  ======================================================  ============================================
+
+5. Review of release 2.1
+************************
+
+Release 2.1 lays out release 2.0's netlist again with spare cell groups for
+metal-only changes (``runs/spares.rst``). Its plan was reviewed before any
+layout, and the cases below were fixed in the plan. Found sound: spare flops
+with no partner and no reader pass the equivalence checks without a
+setting, the frozen check's base_layers mode compares cell types and places
+so a metal-only change passes it, and chains stay balanced by domain when
+the spares join them before the stitch.
+
+=====  =====================================================  ========  ======================================================  ============================================
+Item   Failing case                                           Severity  Fix                                                     Test or run
+=====  =====================================================  ========  ======================================================  ============================================
+S1     A group gate enabled from a tie cell is folded to a    high      The spare flops hang on their domain's clock root like  ``make spare-clocks`` on the trial layout
+       constant by the timer, which then sees no clock on               any register and take a cluster leaf in the tree step;  and on the release layout (every spare flop
+       the spare flops in any mode                                      the group's gate stays a spare with its inputs tied     clocked in func, shift and capture); the
+                                                                                                                                slack, clocks and constrained checks
+S2     [[allow]] entries planned for the spares' tied         medium    Nothing is listed for the spares; the tied inputs and   the structure check of the release run,
+       inputs and open outputs match no finding of the                  open outputs are stated in the spare map and the        with no [[allow]] entry for a spare
+       logic check, whose items cover ports only                        integration notes
+S3     Groups placed by density pile into the equalizer and   high      Groups placed greedily for coverage of every cell, the  ``make spare-coverage``, and the same check
+       leave the logic beside bank B, east of the loop-state            row area that holds logic and each domain's             seen to fail with the control region's
+       macro and under the sample ports 150 to 400 um away              registers, never in macro gaps, pin strips or the       groups left out
+                                                                        trunk band; coverage measured in the spare stage
+                                                                        before the groups are fixed
+S4     The control region holds too few spares for an ECO     medium    At least 12 groups of clk_axi and 12 of clk_core in     the coverage check's region counts, and its
+       the size of ECO 1, and non-members there are moved               the region, every spare there a member, and every       comparison of each spare's site with the
+       out by legalization                                              spare fixed from its stage to the end                   one where the stage fixed it
+S5     A spare flop used with RESET_B still tied is never     medium    The recipe joins RESET_B to the nearest leaf of its     the spare map's reset-leaf column, the
+       reset, so a reset of its domain alone leaves the new             domain's reset tree; the map names that leaf and its    coverage check's reset-leaf bound and the
+       register unchanged                                               distance, and the coverage check bounds it              integration notes (section 9)
+=====  =====================================================  ========  ======================================================  ============================================

@@ -304,3 +304,33 @@ but the clocks is driven by a buffer placed beside its pin, and the
 constraints hold these pins to 0.2 ns at the slow corner. The final stage of
 the layout reports the worst slew of each pin class against that limit, and
 the flow's gate fails on any class above it.
+
+7. Spare cells
+**************
+
+Spare cell groups for metal-only changes are placed by their own stage
+between global placement and the stitch. The placement stages run in the
+order below.
+
+=========  ====================  ===============================================================
+Stage      Script                Result
+=========  ====================  ===============================================================
+3_gp       global_place.tcl      port buffers, SRAM drivers, regions, global placement, reset
+                                 trees with their repeaters
+3_spares   spares.tcl            spare groups planned, built, measured for coverage and fixed
+3_stitch   scan_stitch.tcl       chains stitched by location, the spare flops among them
+3_place    place.tcl             scan_en tree, repair, legalization
+=========  ====================  ===============================================================
+
+A group is placed for coverage, not density. The plan covers every cell of
+the placed design, a 10 um grid over the channel and over the rest of the
+row area within 200 um of a cell, and each domain's registers, with the
+bars of 150 um from a cell to a group and 250 um from a register to a spare
+flop of its domain (Manhattan). No group stands in a macro gap, within
+20 um of a macro or of the core's edge, across the control region's edge,
+or in the band of rows from 15 below to 4 above the tree step's trunk line,
+where the express stages, hubs and taps stand. Each group stands within the
+reach of a leaf of its own domain's reset tree (runs/spares.rst, section 2).
+The control region holds at least 12 groups of clk_axi and 12 of clk_core,
+each a member of the region. The spare flops hang on their domain's clock
+root and take cluster leaves in the tree step like any register.

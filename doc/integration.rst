@@ -425,3 +425,71 @@ fast-arc        clock-to-output of fec_valid 0.1 ns early in func at ss   Libert
 netlist         one net of the netlist renamed                            Files, netlist hash
 unmatched-pin   a budget in func.sdc names wk_vaild                       Test top, unmatched port and open pin wk_valid
 ==============  ========================================================  ==================================================
+
+9. Spare cells
+**************
+
+The block holds spare cell groups for metal-only changes. Every cell of a
+group is named ``spare_<domain>_<nnn>_<cell><k>`` (for example
+spare_clk_core_007_nand1), so a later frozen check can name them all as
+``spare*``. A group holds the cells listed below, packed in three adjacent
+rows about 27 um wide, and every cell is fixed.
+
+==========  ===============================  =====  =================================================
+Short name  Cell                             Count  Connection as delivered
+==========  ===============================  =====  =================================================
+flop        sky130_fd_sc_hd__sdfrtp_1        2      D on LO, RESET_B on HI, SCE on scan_en, SCD and Q
+                                                    in the domain's chain, CLK on a cluster leaf
+gate        sky130_fd_sc_hd__sdlclkp_4       1      CLK, GATE and SCE on LO, GCLK open
+nand        sky130_fd_sc_hd__nand2_2         2      inputs on LO, output open
+nor         sky130_fd_sc_hd__nor2_2          2      inputs on LO, output open
+inv         sky130_fd_sc_hd__inv_2           2      input on LO, output open
+and         sky130_fd_sc_hd__and2_2          1      inputs on LO, output open
+or          sky130_fd_sc_hd__or2_2           1      inputs on LO, output open
+mux         sky130_fd_sc_hd__mux2_2          1      inputs on LO, output open
+xor         sky130_fd_sc_hd__xor2_2          1      inputs on LO, output open
+aoi         sky130_fd_sc_hd__a21oi_2         1      inputs on LO, output open
+oai         sky130_fd_sc_hd__o21ai_2         1      inputs on LO, output open
+buf         sky130_fd_sc_hd__buf_4           1      input on LO, output open
+tie         sky130_fd_sc_hd__conb_1          1      the group's own tie cell, LO and HI nets named
+                                                    ``spare_<domain>_<nnn>_lo`` and ``_hi``
+==========  ===============================  =====  =================================================
+
+The spare flops are clocked in every mode like the registers of their
+domain, and they shift in its chain, so a capture or shift pattern sees
+them as ordinary scan flops that always capture 0. Nothing reads their Q in
+the functional mode. The tied inputs and open outputs are not findings of
+the sign-off logic check, and nothing is waived for them.
+
+9.1 Spare map
+=============
+
+``make handoff`` writes rubythroat_bsc_spares.txt beside the other views,
+from the final layout. For each group it gives the name, domain, region
+(``control`` for the west control region), centre, the nearest leaf of the
+domain's reset tree and its distance from the group's flops, and for each
+cell its master, origin and orientation. ``make check-handoff`` compares
+the map with the final DEF and with the sites where the spare stage fixed
+the cells.
+
+9.2 A metal-only change
+=======================
+
+A change uses the nearest group of the right domain. Each input to be used
+is cut from the group's LO net and joined to its new driver, and each output
+is joined to its loads, by metal and vias alone. A spare flop used as a
+register also needs the following.
+
+1. D is cut from LO and joined to the new logic.
+2. The clock needs no change, since CLK already hangs on a cluster leaf of
+   the domain's tree. A register that must be gated uses the group's gate:
+   its CLK is cut from LO and joined to the same leaf, its GATE to the
+   enable, its SCE to scan_en, and the flop's CLK moved to GCLK.
+3. RESET_B is cut from HI and joined to the leaf of the domain's reset
+   tree that the map names, so that a reset of that domain alone clears the
+   new register. A register without a reset keeps RESET_B on HI.
+4. SCD and Q stay in the chain, so scan needs no change.
+
+The change is checked by the sign-off command's frozen check against the
+released database, with keep including base_layers and the spares named in
+except as ``spare*``, which passes exactly when only metal and vias changed.

@@ -308,6 +308,10 @@ logic that the new clock tree's placement moved, and is not claimed.
 10.2 Layout recovery
 ====================
 
+The figures of this section come from an uncommitted trial: the stage's
+scripts were not committed and are no longer at hand, so nothing in the
+repository can rebuild them, and they stand only as a trial's record.
+
 A recovery stage after the routed timing ECO was written and tried on
 release 1.2's routed layout (the fourth ECO 1 trial, equal to run J). The
 router's own power recovery (``repair_timing -recover_power``) resized
@@ -327,8 +331,7 @@ and electrical (28 of 28) passed, but setup in shift fell from +0.566 to
 switching of wires and pins, which a smaller cell does not change. The
 stage is not part of release 2.0: its 1.1 mW would have cost a stage of
 its own, 19,000 rerouted nets and 0.18 ns of shift setup, where measure 3
-already brings the block 21.7 mW under the goal. Its scripts were not
-committed.
+already brings the block 21.7 mW under the goal.
 
 11. Run L, the release run
 **************************
