@@ -354,6 +354,8 @@ Liberty           setup and hold slack at every pin agrees with flat timing of t
 Flat top          the same top with the block's netlist and SPEF loads every mode file with no
                   object left unmatched, and its register-to-register slack inside the block
                   equals flat timing within the tolerance
+Spare map         every spare cell of the final DEF is in the map with its master, origin and
+                  orientation, fixed, and at the site where the spare stage fixed it
 ================  ==============================================================================
 
 8.1 Tolerance
@@ -424,6 +426,7 @@ dropped-arc     setup arc of fec_ready taken out of func at ss            Libert
 fast-arc        clock-to-output of fec_valid 0.1 ns early in func at ss   Liberty, fec_valid outside 0.03 ns
 netlist         one net of the netlist renamed                            Files, netlist hash
 unmatched-pin   a budget in func.sdc names wk_vaild                       Test top, unmatched port and open pin wk_valid
+moved-spare     the map's first spare cell one site east                  @MOVED_SPARE@
 ==============  ========================================================  ==================================================
 
 9. Spare cells
@@ -447,7 +450,7 @@ inv         sky130_fd_sc_hd__inv_2           2      input on LO, output open
 and         sky130_fd_sc_hd__and2_2          1      inputs on LO, output open
 or          sky130_fd_sc_hd__or2_2           1      inputs on LO, output open
 mux         sky130_fd_sc_hd__mux2_2          1      inputs on LO, output open
-xor         sky130_fd_sc_hd__xor2_2          1      inputs on LO, output open
+xor         sky130_fd_sc_hd__xor2_2          1      A on LO, B on HI, output open
 aoi         sky130_fd_sc_hd__a21oi_2         1      inputs on LO, output open
 oai         sky130_fd_sc_hd__o21ai_2         1      inputs on LO, output open
 buf         sky130_fd_sc_hd__buf_4           1      input on LO, output open

@@ -15,7 +15,8 @@
 # enable came from a tie cell would be folded to a constant and leave them
 # unclocked. Their D is tied low, RESET_B tied high, SCE on scan_en. Every
 # other input of the group, the clock gate's included, is tied low by the
-# group's own tie cell, and every other output is left open. The cells but
+# group's own tie cell (the xor's B input high), and every other output is
+# left open. The cells but
 # the flops, and the tie nets, are held (dont_touch), so that no repair sizes
 # or buffers them; the flops stay free for the stitch and the tree step to
 # connect, like any register, and their sites are fixed.
@@ -206,6 +207,12 @@ foreach group $groups {
                 tie {
                     tie $inst LO $lo
                     tie $inst HI $hi
+                }
+                xor {
+                    # Vias of one net on both inputs of xor2_2 broke the
+                    # kit's mcon spacing at sign-off, so B takes HI
+                    tie $inst A $lo
+                    tie $inst B $hi
                 }
                 default {
                     foreach iterm [$inst getITerms] {

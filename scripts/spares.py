@@ -758,7 +758,7 @@ def spare_map(args):
         out.write("# group: name, domain, region (control or -), centre x y (um), nearest leaf of the\n")
         out.write("#        domain's reset tree and its distance from the group's flops (Manhattan um)\n")
         out.write("# cell:  name, master, origin x y (um), orientation; inputs tied to the group's tie cell\n")
-        out.write("#        (LO; RESET_B of the flops to HI), flops' SCE on scan_en, SCD and Q in their\n")
+        out.write("#        (LO; the flops' RESET_B and the xor's B to HI), flops' SCE on scan_en, SCD and Q in their\n")
         out.write("#        domain's chain, CLK on a cluster leaf of the domain's tree; other outputs open\n")
         for name in sorted(groups, key=lambda n: (DOMAINS.index(groups[n]["domain"]), n)):
             group = groups[name]
