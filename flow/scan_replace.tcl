@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set domain [register_domain $inst]
+    if {[regexp -- $scan_kept_out [$inst getName]]} {
+        set domain "kept out"
+    }
     if {[lsearch -exact [dict keys $scan_chains] $domain] < 0} {
         lappend skipped($domain) [$inst getName]
         continue
@@ -77,7 +80,7 @@ close $report
 # A register on a clock that is neither one domain nor shifted by scan_clk
 # has no place in any chain.
 foreach reason [array names skipped] {
-    if {$reason ne "synchronizer" && ![string match "raw *" $reason]} {
+    if {$reason ni {synchronizer "kept out"} && ![string match "raw *" $reason]} {
         error "registers without a scan domain ($reason): [lrange $skipped($reason) 0 9]"
     }
 }

@@ -96,6 +96,13 @@ set scan_clock_port  scan_clk
 # First stages of the synchronizer module stay out of the chains
 set sync_first_stage {\.first_stage(\\?\[\d+\\?\])?(\$\S*)?$}
 
+# Registers kept out of the chains. The working port's ready register holds
+# wk_ready, which is high whenever clk_core is out of reset. The testbench
+# raises scan_en at a clk_core edge before test_mode, so every clk_core chain
+# shifts once on entering test mode; scanned, this register took its chain
+# neighbour's value there (a spare flop's 0) until the first capture pulse.
+set scan_kept_out {^u_core_domain\.u_correlator_wk\.in_ready}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
