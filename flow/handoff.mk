@@ -55,9 +55,9 @@ $(HANDOFF_DIR)/$(TOP)_tt_025C_1v80.spef: $(HANDOFF_FINAL) flow/handoff_extract.t
 	$(call handoff_run,flow/handoff_extract.tcl,extract_tt)
 
 # The spare map is written from the table of the final layout
-$(HANDOFF_DIR)/$(TOP)_spares.txt: $(BUILD)/flow/spares/$(HANDOFF_STAGE).txt scripts/spares.py
+$(HANDOFF_DIR)/$(TOP)_spares.txt: $(BUILD)/flow/spares/$(HANDOFF_STAGE).txt flow/spare_map.py
 	@mkdir -p $(@D)
-	python3 scripts/spares.py map --table $< --out $@
+	python3 flow/spare_map.py write --table $< --out $@
 
 # ----------------------------------------------------------------------------
 # Timing views
@@ -124,7 +124,7 @@ HANDOFF_FLAT_SPEF_tt_025C_1v80 := $(HANDOFF_DIR)/$(TOP)_tt_025C_1v80.spef
 HANDOFF_FLAT_SPEF_ff_n40C_1v95 := $(BUILD)/flow/$(HANDOFF_STAGE)_fast.spef
 
 check-handoff: $(HANDOFF_CHECKED) $(HANDOFF_VIEW_SDC) $(HANDOFF_DIR)/$(TOP)_tt_025C_1v80.spef \
-               flow/handoff_check.py flow/handoff_top.py flow/handoff_timing.tcl scripts/spares.py
+               flow/handoff_check.py flow/handoff_top.py flow/handoff_timing.tcl flow/spare_map.py
 	@test -n "$(ROUTER)" || { echo "handoff.mk: ROUTER is not set in tools/tools.mk"; exit 1; }
 	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
 	@status=0; \
@@ -135,8 +135,8 @@ check-handoff: $(HANDOFF_CHECKED) $(HANDOFF_VIEW_SDC) $(HANDOFF_DIR)/$(TOP)_tt_0
 	    --gds $(HANDOFF_VIEWS)/$(TOP).gds --reference-gds $(HANDOFF_GDS) \
 	    --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(TOP)_$(corner).spef) \
 	    --reference-spef $(HANDOFF_FLAT_SPEF_ss_100C_1v60) - $(HANDOFF_FLAT_SPEF_ff_n40C_1v95) || status=1; \
-	python3 scripts/spares.py check --map $(HANDOFF_VIEWS)/$(TOP)_spares.txt --def $(BUILD)/flow/$(HANDOFF_STAGE).def \
-	    --sites $(BUILD)/flow/spares/sites.txt || status=1; \
+	python3 flow/spare_map.py check --map $(HANDOFF_VIEWS)/$(TOP)_spares.txt \
+	    --def $(BUILD)/flow/$(HANDOFF_STAGE).def || status=1; \
 	python3 flow/handoff_top.py --lef $(HANDOFF_VIEWS)/$(TOP).lef --out $(HANDOFF_CHECK)/rubythroat_chip_test.v || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_CORNERS); do \
