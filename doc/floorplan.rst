@@ -323,8 +323,8 @@ Stage      Script                Result
 =========  ====================  ===============================================================
 
 A group is placed for coverage, not density. The plan covers every cell of
-the placed design, a 10 um grid over the channel and over the rest of the
-row area within 200 um of a cell, and each domain's registers, with the
+the placed design, a 10 um grid over the whole row area outside the macros
+and their gaps, and each domain's registers, with the
 bars of 150 um from a cell to a group and 250 um from a register to a spare
 flop of its domain (Manhattan). No group stands in a macro gap, within
 20 um of a macro or of the core's edge, across the control region's edge,

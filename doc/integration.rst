@@ -56,23 +56,23 @@ The LEF closes met5 on the straps only. The chip may route met5 across the
 block in the 50.15 um between two straps, and must keep the kit's met5
 spacing to the straps themselves.
 
-The block's own static drop in sign-off run L was 0.12% (2.11 mV) on
+The block's own static drop in sign-off run N was 0.12% (2.11 mV) on
 vssd1 and 0.06% (1.04 mV) on vccd1, against a limit of 3%. The drops of
 the two levels add, so the chip's grid must hold its own drop at the strap
 ends within what the chip's budget leaves above that figure.
 
-The block's power in run L, the release run of release 2.0 at commit
-380764c, was 218.3 mW at tt in func, on the bench's workload at the
+The block's power in run N, the release run of release 2.1 at commit
+3de66e8, was 224.5 mW at tt in func, on the bench's workload at the
 signed-off period. Its parts are listed below.
 
 ==========================================  ==========
 Part                                        mW
 ==========================================  ==========
-Clock network (trees and gates)             36.1
-Registers                                   39.2
-Logic                                       58.1
+Clock network (trees and gates)             37.8
+Registers                                   41.0
+Logic                                       60.8
 SRAM macros                                 84.9
-Total                                       218.3
+Total                                       224.5
 ==========================================  ==========
 
 The SRAM figure is an estimate. 5.9 mW of it is the power that the kit's
@@ -112,18 +112,18 @@ The port budgets of section 6 count from the clock at the block's
 registers. The chip balances the clock of each register that talks to a
 pin to the block's insertion delay, which is given as the early and late
 arrival at the register that the budgets name. The delays of each mode and
-corner are listed below (figures from run L, the release run at commit 380764c).
+corner are listed below (figures from run N, the release run at commit 3de66e8).
 
 =======  ==========  =============  =============  =============
 Mode     Clock       ss (ns)        tt (ns)        ff (ns)
 =======  ==========  =============  =============  =============
-func     clk_core    3.485, 3.852   1.902, 2.102   1.264, 1.397
-func     clk_axi     3.460, 3.824   1.905, 2.105   1.261, 1.394
-func     clk_pb      3.288, 3.635   1.789, 1.978   1.190, 1.316
-shift    scan_clk    3.369, 3.724   1.835, 2.028   1.220, 1.348
-capture  clk_core    3.485, 3.852   1.902, 2.102   1.264, 1.397
-capture  clk_pb      3.288, 3.635   1.789, 1.978   1.190, 1.316
-capture  scan_clk    3.436, 3.797   1.883, 2.081   1.248, 1.380
+func     clk_core    3.573, 3.949   1.947, 2.152   1.292, 1.428
+func     clk_axi     3.578, 3.954   1.935, 2.138   1.275, 1.409
+func     clk_pb      3.387, 3.744   1.847, 2.042   1.227, 1.356
+shift    scan_clk    3.439, 3.801   1.873, 2.070   1.242, 1.373
+capture  clk_core    3.573, 3.949   1.947, 2.152   1.292, 1.428
+capture  clk_pb      3.387, 3.744   1.847, 2.042   1.227, 1.356
+capture  scan_clk    3.598, 3.976   1.943, 2.147   1.276, 1.410
 =======  ==========  =============  =============  =============
 
 In shift the functional clocks reach only the capture sequencers, at
@@ -140,20 +140,20 @@ pins adds to the skew of the block's own paths between the two clocks, and
 the Liberty views do not see it, because those paths lie inside the block.
 
 The worst slack between the two clocks in func is listed below (figures
-from run L, the release run at commit 380764c, written by ``make pair-slack``: the router's
+from run N, the release run at commit 3de66e8, written by ``make pair-slack``: the router's
 timer with sign-off's parasitics, one corner a session).
 
 =========  ==========================  ==========================
 Corner     clk_axi to clk_core (ns)    clk_core to clk_axi (ns)
 =========  ==========================  ==========================
-ss         setup 6.843, hold 0.714     setup 3.503, hold 0.834
-tt         setup 7.874, hold 0.366     setup 5.891, hold 0.345
-ff         setup 8.289, hold 0.203     setup 6.900, hold 0.178
+ss         setup 6.462, hold 0.766     setup 4.139, hold 0.749
+tt         setup 7.693, hold 0.368     setup 6.221, hold 0.343
+ff         setup 8.171, hold 0.208     setup 7.101, hold 0.189
 =========  ==========================  ==========================
 
 A late clk_axi edge eats the clk_core to clk_axi hold slack, and an early
 one the clk_axi to clk_core hold slack. The rising edge of clk_axi must
-therefore reach its pin within 0.17 ns of the clk_core edge at every
+therefore reach its pin within 0.18 ns of the clk_core edge at every
 corner, with the chip's own skew and uncertainty counted in.
 
 4. Resets
@@ -201,16 +201,22 @@ capture    1          0        one or two pulses of clk_core and clk_pb,
 =========  =========  =======  ===========================================
 
 Eight chains shift on scan_clk at up to 25 MHz from scan_in[7:0] to
-scan_out[7:0]. scan_clk must be low while scan_en changes. The chains are
-listed below (figures from run L, the release run at commit 380764c).
+scan_out[7:0]. scan_clk must be low while scan_en changes. test_mode must
+rise at least one clk_core cycle before scan_en does, because with test_mode
+low the registers take their functional clocks, and a clk_core edge while
+scan_en is high shifts every clk_core chain once. The register behind
+wk_ready is kept out of the chains, so wk_ready stays high through such a
+shift. The chains are
+listed below (figures from run N, the release run at commit 3de66e8). They
+hold the spare flops of their domain (section 9).
 
-=======  =========  =====
+=======  =========  ==============
 Chain    Domain     Flops
-=======  =========  =====
-0 to 4   clk_pb     1851 each
-5, 6     clk_core   1922 each
-7        clk_axi    520
-=======  =========  =====
+=======  =========  ==============
+0 to 4   clk_pb     1883 or 1884
+5, 6     clk_core   1993, 1994
+7        clk_axi    566
+=======  =========  ==============
 
 A capture starts when scan_en falls. Each clock controller synchronizes the
 fall in two stages and then passes the fourth rising edge of its functional
@@ -354,8 +360,8 @@ Liberty           setup and hold slack at every pin agrees with flat timing of t
 Flat top          the same top with the block's netlist and SPEF loads every mode file with no
                   object left unmatched, and its register-to-register slack inside the block
                   equals flat timing within the tolerance
-Spare map         every spare cell of the final DEF is in the map with its master, origin and
-                  orientation, fixed, and at the site where the spare stage fixed it
+Spare map         every spare cell of the final DEF is in the map with its master, location and
+                  orientation, and fixed, and every cell of the map is in the DEF
 ================  ==============================================================================
 
 8.1 Tolerance
@@ -366,16 +372,16 @@ shares part of its clock path with that register. Flat timing takes back
 the early-to-late spread of the shared part, and a view cannot, since it
 has no clock network. The view is therefore pessimistic at the outputs by
 up to the late less early arrival of the clock (section 3.1), which is
-0.367 ns at ss, 0.200 ns at tt and 0.133 ns at ff on the worst pin
-(figures from run L, the release run at commit 380764c). The check compares the view with flat
+up to 0.378 ns at ss, 0.205 ns at tt and 0.136 ns at ff (figures from
+run N, the release run at commit 3de66e8). The check compares the view with flat
 timing read without that credit, and checks the credit against the spread
 apart.
 
 What is left comes from reading the view's tables between their index
 points and from the pin capacitance that stands for each input's net. It
-was at most 0.008 ns at ss (fec_valid setup), 0.006 ns at tt and
-0.002 ns at ff, at any pin, mode and corner (figures from run L, the release
-run at commit 380764c).
+was at most 0.008 ns at ss (scan_out[1] setup in shift), 0.006 ns at tt
+and 0.002 ns at ff, at any pin, mode and corner (figures from run N, the
+release run at commit 3de66e8, with the map check at 0765789).
 The tolerance is 0.03 ns, the worst such figure of the views of the
 layout at commit 9283661 (0.023 ns, snap_data[5] setup) rounded up to the
 next 10 ps. It is below 1% of the tightest budget (3.6 ns), so a view that
@@ -390,18 +396,19 @@ but not judged.
 ===========
 
 The results of the check on the final views are listed below (figures from
-run L, the release run at commit 380764c).
+run N at commit 3de66e8, checked with the map check of 0765789).
 
 ==========  =============================================  ===================================
 Check       Result                                         Runtime in run D
 ==========  =============================================  ===================================
 Layout      pass, 258 pins, 25 met5 straps                 4 s
 Pin order   pass, 256 signal pins                          with layout
-Files       pass, 114,134 cells, 122,584 nets each SPEF    6 s
+Files       pass, 118,494 cells, 124,639 nets each SPEF    6 s
 Test top    pass, 9 sessions each in router and timer,     with Liberty
             256 pins routed with no violation
 Liberty     pass, worst -0.008 ns, within 0.03 ns          about 70 s for all sessions
 Flat top    pass, internal slack equal in all 9 sessions   with Liberty
+Spare map   pass, 176 groups, 2,992 cells                  under 1 s in run N
 ==========  =============================================  ===================================
 
 ``make handoff`` and ``make check-handoff`` took 3 min 53 s together at
@@ -426,7 +433,7 @@ dropped-arc     setup arc of fec_ready taken out of func at ss            Libert
 fast-arc        clock-to-output of fec_valid 0.1 ns early in func at ss   Liberty, fec_valid outside 0.03 ns
 netlist         one net of the netlist renamed                            Files, netlist hash
 unmatched-pin   a budget in func.sdc names wk_vaild                       Test top, unmatched port and open pin wk_valid
-moved-spare     the map's first spare cell one site east                  @MOVED_SPARE@
+moved-spare     the map's first spare cell one site east                  Spare map, spare_clk_pb_000_and0 at 106.26 um
 ==============  ========================================================  ==================================================
 
 9. Spare cells
@@ -458,6 +465,26 @@ tie         sky130_fd_sc_hd__conb_1          1      the group's own tie cell, LO
                                                     ``spare_<domain>_<nnn>_lo`` and ``_hi``
 ==========  ===============================  =====  =================================================
 
+The groups by region and domain are listed below (run N). The control
+region is the west 300 um of the core, and the handshake box the settings
+handshake's placement region.
+
+==============  =======  ========  =======  =====
+Region          clk_pb   clk_core  clk_axi  Total
+==============  =======  ========  =======  =====
+Control         3        17        18       38
+Handshake box   3        0         2        5
+Rest            75       55        3        133
+Total           81       72        23       176
+==============  =======  ========  =======  =====
+
+Every standard cell outside the macro gaps and the strips between a macro
+and the core's edge lies within 150 um (Manhattan) of a group, every
+register within 250 um of a spare flop of its own clock domain, and every
+spare flop within 852.4 um of a leaf of its domain's reset tree, the
+distance from the block's farthest register to such a leaf (run N:
+139.8 um, 236.6 um and 829.4 um at worst).
+
 The spare flops are clocked in every mode like the registers of their
 domain, and they shift in its chain, so a capture or shift pattern sees
 them as ordinary scan flops that always capture 0. Nothing reads their Q in
@@ -471,9 +498,9 @@ the sign-off logic check, and nothing is waived for them.
 from the final layout. For each group it gives the name, domain, region
 (``control`` for the west control region), centre, the nearest leaf of the
 domain's reset tree and its distance from the group's flops, and for each
-cell its master, origin and orientation. ``make check-handoff`` compares
-the map with the final DEF and with the sites where the spare stage fixed
-the cells.
+cell its master, DEF location and orientation. ``make check-handoff``
+compares the map with the final DEF, and ``make spare-coverage`` compares
+every spare cell with the site where the spare stage fixed it.
 
 9.2 A metal-only change
 =======================

@@ -57,12 +57,24 @@ e550d17, run J, 1.2      detailed route   +0.047      0.000      +0.134 ff   0  
 e83fd46, runs P2 and K   detailed route   +0.264      0.000      +0.138 ff   0           0         0        0.860
 2.0 trial P3, clusters   detailed route   +0.262      0.000      +0.146 ff   0           0         0        0.860
 380764c, run L, 2.0      detailed route   +0.262      0.000      +0.146 ff   0           0         0        0.860
+2.1 trial T1, old order  detailed route   +0.127      0.000      +0.141 ff   0           n/a       n/a      n/a
+2.1 trial T2, cells      detailed route   +0.224      0.000      +0.145 ff   0           n/a       n/a      n/a
+2.1 trial T3, channel    detailed route   +0.228      0.000      +0.143 ff   0           n/a       n/a      n/a
+2.1 trial T4, 200 um     detailed route   +0.308      0.000      +0.142 ff   0           n/a       n/a      n/a
+2.1 trial T5, row area   detailed route   +0.280      0.000      +0.144 ff   0           0         0        n/a
+236593c, run M           detailed route   +0.362      0.000      +0.144 ff   0           0         0        n/a
+3de66e8, run N, 2.1      detailed route   +0.231      0.000      +0.141 ff   0           0         0        n/a
 =======================  ===============  ==========  =========  ==========  ==========  ========  =======  ==========
 
 For run I, the release run of release 1.1, the area is the standard-cell
 area of the floorplan's report (``reports/floorplan.txt``); after the clock trees, repair
 and hold buffers the final design holds 1.221 mm2 of standard cells
 without taps and fill (1.227 mm2 in ECO 1's first trial).
+
+For the trials and runs of release 2.1 the flow figures come from each
+final stage, and the area column reads n/a: the spare groups add 0.033 mm2
+of cells to release 2.0's. The trials were run one after another in one
+build folder, so only the last kept its router and antenna counts.
 
 For int10 to int16 and int20 the router and antenna counts were not kept
 (their build folders were deleted for disk space), so they read n/a; every
@@ -81,7 +93,7 @@ Record                     Decision
 ``closure.rst``            function fixes, layout classes, reset trees, run D,
                            int9 to int23 and runs E to G
 ``release.rst``            release 1.1: run I, the hand-off and the release run
-``signoff.csv``            figures of sign-off run L (rubythroat_bsc) and run J
+``signoff.csv``            figures of sign-off run N (rubythroat_bsc) and run J
                            (rubythroat_bsc-eco1), written by ``signoff run --record``
 ``eco1.rst``               ECO 1 on the routed release: patch, leaves, chains, timing,
                            four trials and release 1.2's run J
@@ -89,4 +101,6 @@ Record                     Decision
                            and the release run L
 ``power/``                 power analysis tables, written by
                            ``scripts/power_analysis.py`` from sign-off runs
+``spares.rst``             release 2.1: spare groups, the stage, coverage, clocks,
+                           trials T1 to T5, run M and the release run N
 =========================  =====================================================

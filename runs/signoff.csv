@@ -1,18 +1,18 @@
 name,figure,value
 rubythroat_bsc,bench_cycles_per_symbol,2
-rubythroat_bsc,cell_area_um2,1.14804e+06
+rubythroat_bsc,cell_area_um2,1.2057e+06
 rubythroat_bsc,core_area_um2,6.87038e+06
 rubythroat_bsc,die_area_um2,6.93741e+06
-rubythroat_bsc,excepted_endpoints,13606
+rubythroat_bsc,excepted_endpoints,13610
 rubythroat_bsc,exceptions,47
-rubythroat_bsc,hold_slack_ns,0.140823
+rubythroat_bsc,hold_slack_ns,0.140201
 rubythroat_bsc,max_delays_ns,8.928
 rubythroat_bsc,period_ns,8.928
-rubythroat_bsc,power_mw,218.252
-rubythroat_bsc,setup_slack_ns,0.411144
+rubythroat_bsc,power_mw,224.502
+rubythroat_bsc,setup_slack_ns,0.409091
 rubythroat_bsc,synth_cells,89810
-rubythroat_bsc,timed_endpoints,96305
-rubythroat_bsc,wire_length_um,5.9185e+06
+rubythroat_bsc,timed_endpoints,97231
+rubythroat_bsc,wire_length_um,6.02295e+06
 rubythroat_bsc-eco1,bench_cycles_per_symbol,2
 rubythroat_bsc-eco1,cell_area_um2,1.22925e+06
 rubythroat_bsc-eco1,core_area_um2,6.87038e+06
