@@ -40,6 +40,7 @@ unit_modules_carrier_recovery  := clock_gate carrier_recovery sine_table
 unit_modules_sram              := clock_gate sram_512x32 sram_256x32
 unit_modules_align_buffer      := clock_gate align_buffer sram_512x32
 unit_modules_seed_loader       := clock_gate seed_loader
+unit_modules_equalizer         := clock_gate equalizer
 
 # ----------------------------------------------------------------------------
 # Runs: each names its bench, and may add parameters and plusargs
@@ -109,6 +110,9 @@ $(foreach taps,8 20,$(foreach test,exact channel, \
 # Carrier loop timing: derotator input to phase, filter and NCO update
 UNIT_RUNS += carrier_loop
 unit_bench_carrier_loop := carrier_recovery
+
+# Equalizer arithmetic at the ends of the tap, input and LMS_MU ranges
+UNIT_RUNS += equalizer
 
 # ----------------------------------------------------------------------------
 # Rules
