@@ -41,6 +41,7 @@ unit_modules_sram              := clock_gate sram_512x32 sram_256x32
 unit_modules_align_buffer      := clock_gate align_buffer sram_512x32
 unit_modules_seed_loader       := clock_gate seed_loader
 unit_modules_equalizer         := clock_gate equalizer
+unit_modules_seed_status       := $(basename $(notdir $(RTL_FILES)))
 
 # ----------------------------------------------------------------------------
 # Runs: each names its bench, and may add parameters and plusargs
@@ -113,6 +114,11 @@ unit_bench_carrier_loop := carrier_recovery
 
 # Equalizer arithmetic at the ends of the tap, input and LMS_MU ranges
 UNIT_RUNS += equalizer
+
+# Seed report of a switch after a clk_core reset, and of one without it
+UNIT_RUNS += seed_status seed_status_control
+unit_bench_seed_status_control := seed_status
+unit_args_seed_status_control  := +control
 
 # ----------------------------------------------------------------------------
 # Rules
