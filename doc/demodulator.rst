@@ -198,6 +198,11 @@ of what 256-QAM needs, and they save a quarter of the multiplier array. The upda
 ``w[N/2] = 0x4000`` and every other tap zero, and then ``y`` is the on-time
 interpolant ``N/4`` symbols back. The line is cleared at a restart.
 
+One tap's sum reaches +2^23 when ``vI``, ``vQ``, ``rI`` and ``rQ`` are all
+-2,048. The design therefore holds the sum of two taps in 26 bits, the sum
+of four such pairs in 30 bits and the total in 32 bits, so no sum wraps at
+any tap value.
+
 2.4 Equalizer update
 ====================
 
@@ -228,6 +233,10 @@ to ``m - D - 1``. No update is made while
 ``track_en`` is low or LMS_MU is 15, nor for the first ``D`` symbols after a
 restart or a hold. An entry is scaled as it enters the update section of the
 line, so a change of LMS_MU is exact from the ``D + N/2``-th symbol after it.
+
+At LMS_MU 0 an entry of -2,048 is scaled to -2^19, and with ``qI = qQ = -8``
+the step ``qI * sI + qQ * sQ`` is +2^23. The step is therefore held in 25
+bits and its sum with the accumulator in 26 bits ahead of ``sat_24``.
 
 2.5 Carrier recovery
 ====================

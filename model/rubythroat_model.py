@@ -941,10 +941,6 @@ class ProtectionDemod:
             q_i, q_q = self.errors[0]
             self.step_i = [q_i * s_i + q_q * s_q for s_i, s_q in self.scaled]
             self.step_q = [q_q * s_i - q_i * s_q for s_i, s_q in self.scaled]
-            # At LMS_MU 0 a step can reach 2^23, which wraps in its register
-            if lms_mu == 0:
-                self.step_i = [_wrap(step, 24) for step in self.step_i]
-                self.step_q = [_wrap(step, 24) for step in self.step_q]
         self.step_valid = update and not flush
 
         # Error FIFO

@@ -128,8 +128,8 @@ module equalizer #(
   // the cycle after an update is filtered with the taps from before it.
   logic               step_clk;
   logic               step_valid;
-  logic signed [23:0] step_i [EQ_TAPS];
-  logic signed [23:0] step_q [EQ_TAPS];
+  logic signed [24:0] step_i [EQ_TAPS];
+  logic signed [24:0] step_q [EQ_TAPS];
 
   clock_gate u_step_gate (
     .clk         (clk),
@@ -150,13 +150,17 @@ module equalizer #(
   end
 
   // Each term is a shifted entry, inverted for a negative error, and the
-  // ones that complete the negations enter the same sum.
+  // ones that complete the negations enter the same sum. A step reaches
+  // +2^23 at LMS_MU 0 (both entries -2^19, both errors -8), so it takes 25
+  // bits.
   always_ff @(posedge step_clk) begin
     for (int tap = 0; tap < EQ_TAPS; tap++) begin
-      step_i[tap] <= term(head_copy[tap / 4][7:4], scaled[tap][39:20]) + term(head_copy[tap / 4][3:0], scaled[tap][19:0])
-                     + 24'(2'(negative(head_copy[tap / 4][7:6])) + 2'(negative(head_copy[tap / 4][3:2])));
-      step_q[tap] <= term(head_copy[tap / 4][3:0], scaled[tap][39:20]) + term(head_copy[tap / 4][7:4] ^ 4'b0100, scaled[tap][19:0])
-                     + 24'(2'(negative(head_copy[tap / 4][3:2])) + 2'(negative(head_copy[tap / 4][7:6] ^ 2'b01)));
+      step_i[tap] <= 25'(term(head_copy[tap / 4][7:4], scaled[tap][39:20]))
+                     + 25'(term(head_copy[tap / 4][3:0], scaled[tap][19:0]))
+                     + 25'(2'(negative(head_copy[tap / 4][7:6])) + 2'(negative(head_copy[tap / 4][3:2])));
+      step_q[tap] <= 25'(term(head_copy[tap / 4][3:0], scaled[tap][39:20]))
+                     + 25'(term(head_copy[tap / 4][7:4] ^ 4'b0100, scaled[tap][19:0]))
+                     + 25'(2'(negative(head_copy[tap / 4][3:2])) + 2'(negative(head_copy[tap / 4][7:6] ^ 2'b01)));
     end
   end
 
@@ -193,8 +197,8 @@ module equalizer #(
       end
     end else begin
       for (int tap = 0; tap < EQ_TAPS; tap++) begin
-        accumulator_i[tap] <= saturate_24(25'(accumulator_i[tap]) + 25'(step_i[tap]));
-        accumulator_q[tap] <= saturate_24(25'(accumulator_q[tap]) + 25'(step_q[tap]));
+        accumulator_i[tap] <= saturate_24(26'(accumulator_i[tap]) + 26'(step_i[tap]));
+        accumulator_q[tap] <= saturate_24(26'(accumulator_q[tap]) + 26'(step_q[tap]));
       end
     end
   end
@@ -272,14 +276,15 @@ module equalizer #(
   // Sums of two taps
   // ==========================================================================
 
-  // A tap's product stays within 24 bits, so the sum of two takes 25
+  // A tap's sum reaches +2^23, at vQ x rI + vI x rQ with all four at
+  // -2,048, so the sum of two takes 26 bits
   localparam int PAIRS = (EQ_TAPS + 1) / 2;
 
   logic               pair_clk;
-  logic signed [24:0] pair_sum_i [PAIRS];
-  logic signed [24:0] pair_sum_q [PAIRS];
-  logic signed [24:0] pair_next_i [PAIRS];
-  logic signed [24:0] pair_next_q [PAIRS];
+  logic signed [25:0] pair_sum_i [PAIRS];
+  logic signed [25:0] pair_sum_q [PAIRS];
+  logic signed [25:0] pair_next_i [PAIRS];
+  logic signed [25:0] pair_next_q [PAIRS];
 
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
@@ -287,8 +292,8 @@ module equalizer #(
       pair_next_q[pair] = '0;
       for (int tap = 2 * pair; tap < 2 * pair + 2; tap++) begin
         if (tap < EQ_TAPS) begin
-          pair_next_i[pair] = pair_next_i[pair] + (25'(high_i[tap]) <<< 8) + (25'(middle_i[tap]) <<< 4) + 25'(low_i[tap]);
-          pair_next_q[pair] = pair_next_q[pair] + (25'(high_q[tap]) <<< 8) + (25'(middle_q[tap]) <<< 4) + 25'(low_q[tap]);
+          pair_next_i[pair] = pair_next_i[pair] + (26'(high_i[tap]) <<< 8) + (26'(middle_i[tap]) <<< 4) + 26'(low_i[tap]);
+          pair_next_q[pair] = pair_next_q[pair] + (26'(high_q[tap]) <<< 8) + (26'(middle_q[tap]) <<< 4) + 26'(low_q[tap]);
         end
       end
     end
@@ -391,10 +396,10 @@ module equalizer #(
     return nonzero_sign[1] & nonzero_sign[0];
   endfunction
 
-  function automatic logic signed [23:0] saturate_24(input logic signed [24:0] value);
-    if (value > 25'sh7F_FFFF) begin
+  function automatic logic signed [23:0] saturate_24(input logic signed [25:0] value);
+    if (value > 26'sh7F_FFFF) begin
       return 24'sh7F_FFFF;
-    end else if (value < -25'sh80_0000) begin
+    end else if (value < -26'sh80_0000) begin
       return 24'sh80_0000;
     end else begin
       return value[23:0];

@@ -26,6 +26,12 @@ RESET_TARGET = 0x400
 # fades (first symbol, last symbol, sigma), and the run's settings. The
 # overload case seeds six times the AGC gain, which drives the interpolants
 # to full scale and saturates the timing detector until the AGC settles.
+# The corner cases feed samples for NOISE_CYCLES cycles and then none. Two
+# feed noise at full scale, at LMS_MU 0 and 1 with a raised AGC target, which
+# drives the taps and the LMS step to the ends of their ranges. The third
+# holds every interpolant at -2,048 through a seed of twice unity gain, with
+# taps 0 and 1 at -1.0 on both axes and no tracking, so that the filter's
+# first pair sum is +2^24.
 CASES = {
     "workload": (101, 0, 40.0, -40.25, -15, 1e-4, 0.0, (), {}),
     "qam": (202, 2, 10.0, 60.25, 30, -2e-4, 0.0, (), {}),
@@ -41,9 +47,20 @@ CASES = {
     "switch": (606, 1, 20.0, 30.25, 10, 1.5e-4, 0.0, (), {}),
     "overload": (141, 0, 30.0, 7.75, -30, 1e-4, 0.0, (),
                  {"seed_gain": 0xC000}),
+    "corner_mu0": (151, 0, 0.0, 0.0, 0, 0.0, 0.0, (),
+                   {"noise": True, "loop_gains": 0x80A4C6,
+                    "agc_target": 0xC00}),
+    "corner_mu1": (161, 0, 0.0, 0.0, 0, 0.0, 0.0, (),
+                   {"noise": True, "loop_gains": 0x81A4C6,
+                    "agc_target": 0x900}),
+    "corner_pair": (171, 0, 0.0, 0.0, 0, 0.0, 0.0, (),
+                    {"floor": True, "seed_gain": 0x4000, "track": False}),
 }
 
-SEED_OPTIONS = ("seed_gain",)
+SEED_OPTIONS = ("seed_gain", "noise", "floor")
+FLOOR_TAP = 0x80008000
+NOISE_CYCLES = 6000
+NOISE_GAPS = 0.03
 
 FIELDS = ("cycle", "z", "err", "lock", "timing_freq", "carrier_freq",
           "agc_gain", "taps")
@@ -79,6 +96,20 @@ def stimulus(name, symbols):
     settings = {key: value for key, value in options.items()
                 if key not in SEED_OPTIONS}
     rng = np.random.default_rng(rng_seed)
+    if options.get("noise") or options.get("floor"):
+        count = 2 * symbols + 200
+        axes = rng.integers(-2047, 2048, size=(count, 2))
+        gaps = rng.random(count) < NOISE_GAPS
+        if options.get("floor"):
+            axes[:] = -2047
+        pins = [(None if gaps[k] or k >= NOISE_CYCLES
+                 else model.pack(int(axes[k, 0]), int(axes[k, 1])), True)
+                for k in range(count)]
+        first = record_words(0.0, 0, gain=options.get("seed_gain"))
+        if options.get("floor"):
+            first[:EQ_TAPS] = [FLOOR_TAP, FLOOR_TAP] + [0] * (EQ_TAPS - 2)
+        return (mod_order, pins, [(0, word) for word in seed_stream(first, 1)],
+                [first], settings)
     payload = model.Payload(256, mod_order, symbols + 200, 17, rng)
     samples, _ = model.protection_samples(
         payload, rng, 2 * symbols + 200, ppm=ppm, delay=delay,
