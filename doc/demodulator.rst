@@ -40,6 +40,7 @@ Port                   Dir  Width  Function
 ``clk``                in   1      clk_pb after its clock controller
 ``rst_n``              in   1      clk_pb domain reset, released synchronously
 ``scan_en``            in   1      test enable of the clock gates
+``core_in_reset``      in   1      clk_core in reset, as clk_pb sees it
 ``sample_data``        in   24     protection sample, I in 23:12, Q in 11:0
 ``sample_valid``       in   1      sample valid
 ``settings_valid``     in   1      the settings have arrived since the reset
@@ -54,7 +55,7 @@ Port                   Dir  Width  Function
 ``symbol_word``        out  28     protection symbol FIFO word
 ``symbol_valid``       out  1      one symbol, no back-pressure
 ``carrier_lock``       out  1      carrier lock flag
-``seeded``             out  1      the last seed was loaded
+``seeded``             out  1      a seed is loaded and may be reported (section 4.1)
 ``seed_tag``           out  2      tag of the last seed loaded
 ``agc_gain``           out  16     AGC gain (loop word 3)
 ``carrier_freq``       out  32     carrier frequency (loop word 2)
@@ -453,6 +454,8 @@ Event                                    Action
 =======================================  ===========================================
 header, in any state                     ``seeded`` and ``carrier_lock`` low, the
                                          lock detector restarts, a new seed begins
+``core_in_reset`` high                   ``seeded`` low, the seed in progress is
+                                         dropped, and words are ignored
 tap and loop words in the expected       stored in the seed buffer; the running
 order                                    demodulator is not changed
 last word that ends a complete seed      restart, ``seeded`` high, ``seed_tag``
@@ -460,6 +463,15 @@ last word that ends a complete seed      restart, ``seeded`` high, ``seed_tag``
 a word of another kind or count          the seed is dropped, and words are ignored
                                          until the next header
 =======================================  ===========================================
+
+A clk_core reset clears the seed tag in the shadow state manager, so a tag
+loaded before it would match a later seed that has not arrived
+(specification, section 3.5). ``seeded`` is therefore low from the first
+cycle in which ``core_in_reset`` is high until the next complete seed is
+loaded, and that seed begins with a header because the seed FIFO's reader
+discards the words in flight. The running demodulator and its loops are not
+changed, and a seed that completes in the first cycle of the reset still
+restarts them but is not reported.
 
 Because ``A`` restarts at a header, the carrier loop acquires from the
 header on, until the lock detector finds ``A`` below 24 x 64 again. This

@@ -204,7 +204,9 @@ demodulator has not yet reported it), and bit 5 ACTIVE (a switch has been
 accepted since the clk_core reset).
 
 The demodulator reports a seed with the first protection symbol after its
-load, so SEEDING, PB_SEEDED and SWITCH_DONE wait for protection samples. The
+load, so SEEDING, PB_SEEDED and SWITCH_DONE wait for protection samples.
+After a clk_core reset the demodulator reports no seed until it has loaded
+the seed of the next accepted switch (specification, section 3.5). The
 loaded loop state reaches PB_TIMING_FREQ, PB_CARRIER_FREQ and PB_AGC_GAIN
 with the next status transfer, without waiting for samples.
 

@@ -114,7 +114,9 @@ Reset             Action
                   writing the protection FIFO. After the release the
                   protection FIFO reader takes the synchronized write pointer,
                   and the protection branch stays out of service until the
-                  next accepted switch.
+                  next accepted switch. A seed in progress is lost, and the
+                  demodulator reports not seeded until it has loaded the
+                  seed of the next accepted switch (section 3.5).
 ``rst_pb_n``      Clears the demodulator, its settings copy and its seed state.
                   The demodulator stays idle until the register file has sent
                   every current setting again through one complete handshake,
@@ -244,7 +246,12 @@ Kind   Word            Bits 31:0
 =====  ==============  =================================================
 
 The seed tag counts accepted switches modulo four. The demodulator reports
-the tag of the last complete seed that it has loaded.
+the tag of the last complete seed that it has loaded. A clk_core reset
+clears the seed tag in the shadow state manager, and the demodulator reports
+not seeded from the time that it sees clk_core in reset (through its
+reset-state synchronizer) until it has loaded the next complete seed. A tag
+counted again from zero therefore never matches a seed loaded before the
+reset.
 
 3.6 Protection symbol FIFO word
 ===============================

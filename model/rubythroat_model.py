@@ -324,6 +324,9 @@ class ShadowManager:
         self.reset()
 
     def reset(self):
+        """A clk_core reset. The seed tag counts again from zero, and the
+        demodulator reports no seed from the reset until it has loaded the
+        next one, so no tag from before the reset is ever matched."""
         self.valid = [False] * CHANNELS
         self.current = [0] * CHANNELS
         self.banks = {}

@@ -481,6 +481,7 @@ module rubythroat_bsc #(
     .clk               (pb_clk),
     .rst_n             (pb_rst_n),
     .scan_en           (scan_en),
+    .core_in_reset     (pb_core_in_reset),
     .sample_data       (pb_data),
     .sample_valid      (pb_valid),
     .settings_valid    (pb_settings_valid),

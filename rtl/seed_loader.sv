@@ -8,6 +8,7 @@ module seed_loader #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
+  input  logic                    core_in_reset,
   input  logic [33:0]             seed_word,
   input  logic                    seed_valid,
   output logic                    seed_read,
@@ -76,14 +77,18 @@ module seed_loader #(
   logic [COUNT_WIDTH-1:0]  count;
   logic [1:0]              pending_tag;
   logic [1:0]              kind;
+  logic                    word_live;
   logic                    take_tap;
   logic                    take_loop;
   logic                    take_last;
 
+  // While clk_core is seen in reset its seed words in flight are lost, so
+  // the seed in progress is dropped and the next one starts with a header.
   assign kind      = word[33:32];
-  assign take_tap  = word_valid & (state == TAKE_TAPS) & (kind == KIND_TAP);
-  assign take_loop = word_valid & (state == TAKE_LOOP) & (kind == KIND_LOOP);
-  assign take_last = word_valid & (state == TAKE_LAST) & (kind == KIND_LAST);
+  assign word_live = word_valid & ~core_in_reset;
+  assign take_tap  = word_live & (state == TAKE_TAPS) & (kind == KIND_TAP);
+  assign take_loop = word_live & (state == TAKE_LOOP) & (kind == KIND_LOOP);
+  assign take_last = word_live & (state == TAKE_LAST) & (kind == KIND_LAST);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,10 +98,12 @@ module seed_loader #(
       header      <= 1'b0;
       load        <= 1'b0;
     end else begin
-      header <= word_valid & (kind == KIND_HEADER);
+      header <= word_live & (kind == KIND_HEADER);
       load   <= take_last;
 
-      if (word_valid) begin
+      if (core_in_reset) begin
+        state <= WAIT_HEADER;
+      end else if (word_valid) begin
         if (kind == KIND_HEADER) begin
           state       <= TAKE_TAPS;
           count       <= '0;
@@ -168,11 +175,13 @@ module seed_loader #(
   // Seed status
   // --------------------------------------------------------------------------
 
+  // A clk_core reset restarts the shadow state manager's seed tags, so the
+  // tag of a seed loaded before it must not be reported again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seeded   <= 1'b0;
       seed_tag <= 2'd0;
-    end else if (header) begin
+    end else if (header | core_in_reset) begin
       seeded <= 1'b0;
     end else if (load) begin
       seeded   <= 1'b1;

@@ -43,6 +43,7 @@ module demod_exact_tb;
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
+    .core_in_reset     (1'b0),
     .sample_data       (sample_data),
     .sample_valid      (sample_valid),
     .settings_valid    (run),

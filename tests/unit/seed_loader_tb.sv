@@ -38,6 +38,7 @@ module seed_loader_tb;
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
+    .core_in_reset     (1'b0),
     .seed_word         (seed_word),
     .seed_valid        (seed_valid),
     .seed_read         (seed_read),
