@@ -515,13 +515,16 @@ arbitrary carrier phase, 64-QAM and 256-QAM lock 400 to 950 symbols after
 the restart in the unit testbench, with an exact seed and with a seed
 frequency error of 1.5e-4 cycles per symbol.
 
-Seeded acquisition was also run in the reference model, 60 trials for each
-order and seed frequency error. Each trial has its own carrier phase, a
-carrier frequency of up to 3e-4 cycles per symbol, clk_pb 10 ppm off, a
-timing phase of half a sample, and noise of 37.5, 18.75, 10 and 5 units on
-each axis from QPSK to 256-QAM. The seed holds unity taps and the AGC gain
-at which the loop settles. The trials that locked and held lock, and the
-median symbol of lock after the restart, are listed below.
+Seeded acquisition was also run in the reference model, 60 trials (random
+seeds 1 to 60) for each order and seed frequency error, at 16 taps with
+LOOP_GAINS and AGC_TARGET at reset. Each trial has raised-cosine pulses of
+roll-off 0.5, its own carrier phase, a carrier frequency of up to 3e-4
+cycles per symbol, clk_pb 10 ppm off, the symbols half a sample off the
+seed's timing phase, and Gaussian noise of 37.5, 18.75, 10 and 5 units on
+each axis from QPSK to 256-QAM. The seed holds unity taps, the carrier
+frequency plus the seed error, and the AGC gain at which the loop settles.
+The trials that locked and held lock, and the median symbol of lock after
+the restart, are listed below.
 
 =========  ==============  ==============  ==============
 MOD_ORDER  Exact seed      Error 1.5e-4    Error 3e-4
@@ -531,6 +534,11 @@ MOD_ORDER  Exact seed      Error 1.5e-4    Error 3e-4
 2          60, at 622      60, at 661      60, at 858
 3          60, at 871      60, at 1082     54, at 1644
 =========  ==============  ==============  ==============
+
+The 256-QAM figures hold for these trials only and are not reached with
+other pulses. With raised-cosine pulses of roll-off 0.3, about three trials
+in four lock at a seed error of 1.5e-4 cycles per symbol, and the others
+stay in acquisition. Other draws at roll-off 0.5 do not all lock either.
 
 At 256-QAM the seed's AGC gain matters as much as its frequency. A gain 3.5
 percent low, which is the interpolator's loss at a timing phase of half a
