@@ -177,9 +177,10 @@ rst_core_n    wk_ready, snap_ready and fec_valid are low. Working symbols and pr
 rst_pb_n      pb_data and pb_valid are ignored. The FEC output continues from the working
               branch. IRQ_STATUS.PB_RESET is set when clk_core sees the release, and irq
               rises if that bit is enabled.
-rst_axi_n     awready, wready and arready are low, and the register file takes its reset
-              values, irq included. The data ports keep running, and the reset settings
-              reach the demodulator after the release.
+rst_axi_n     awready, wready and arready are low, and the read-write registers,
+              IRQ_STATUS and irq take their reset values. The registers that show
+              clk_core state keep it (specification, section 2.2). The data ports keep
+              running, and the reset settings reach the demodulator after the release.
 ============  ===========================================================================
 
 In test mode the synchronizers are bypassed and each pin drives its

@@ -115,6 +115,7 @@ they are seen, so they pass one gate before their register. Address bits 1:0 are
 address without a register reads zero and ignores writes, with an OKAY
 response. Byte strobes select the bytes written in read-write registers.
 A write to a command or count register acts whatever its strobes are.
+In IRQ_STATUS the strobes select the bytes whose ones clear.
 
 3. Registers
 ************
@@ -128,11 +129,11 @@ Offset   Register                 Access  Reset        Function
 0x000    ID                       RO      0x52425343   block identifier
 0x004    CONFIG                   RO      see below    build parameters
 0x008    CONTROL                  RW      0x00000020   modes and enables
-0x00C    FRAME_LEN                RW      0x00001000   frame length in symbols
+0x00C    FRAME_LEN                RW      0x00001000   frame length in symbols, bits 15:0
 0x010    UW_PATTERN               RW      0x1ACFFC1D   unique word
 0x014    UW_THRESHOLD             RW      0x0000003C   sign matches for a hit
 0x018    LOOP_GAINS               RW      see below    loop gains as right shifts
-0x01C    AGC_TARGET               RW      0x00000400   AGC target level
+0x01C    AGC_TARGET               RW      0x00000400   AGC target level, bits 11:0
 0x020    SWITCH                   RW      0x00000000   switch command and state
 0x024    SWITCH_RESULT            RO      0x00000000   outcome of the last command
 0x028    STATUS                   RO      0x00000000   lock and service state
@@ -150,11 +151,12 @@ Offset   Register                 Access  Reset        Function
 0x058    PB_TIMING_FREQ           RO      0x00000000   demodulator timing frequency word
 =======  =======================  ======  ===========  ==============================================
 
-UW_THRESHOLD holds bits 5:0 and reads other bits as 0, so the largest
-threshold is 63 of the 64 signs. Counts are 16 bits and
-saturate at 0xFFFF. In release 1.1, offset 0x048 is reserved, reads zero and
-ignores writes. The demodulator's elastic buffer can never overflow (demodulator
-specification, section 3), so it has no count there.
+Bits outside the fields given here read zero and ignore writes.
+UW_THRESHOLD holds bits 5:0, so the largest threshold is 63 of the 64
+signs. Counts are 16 bits and saturate at 0xFFFF. In release 1.1, offset
+0x048 is reserved, reads zero and ignores writes. The demodulator's
+elastic buffer can never overflow (demodulator specification, section 3),
+so it has no count there.
 
 3.1 CONFIG
 ==========
@@ -211,8 +213,9 @@ loaded loop state reaches PB_TIMING_FREQ, PB_CARRIER_FREQ and PB_AGC_GAIN
 with the next status transfer, without waiting for samples.
 
 SWITCH_RESULT holds the outcome of the last command. Bit 0 is ACCEPTED.
-Bits 3:1 give the reason of a refusal: bit 1 BUSY (a seed in progress), bit 2
-EMPTY (no valid record), bit 3 CHANNEL (channel 7). Bits 10:8 give the
+Bits 3:1 give the reason of a refusal: bit 1 BUSY (the seed words are still
+being sent or aborted, or clk_pb is in reset), bit 2 EMPTY (no valid
+record), bit 3 CHANNEL (channel 7). Bits 10:8 give the
 command's channel.
 
 3.5 STATUS
@@ -257,11 +260,15 @@ Bit    Field            Set when
 8      PB_RESET         clk_core sees a clk_pb reset end
 =====  ===============  ============================================================
 
+A clk_pb reset that overlaps a clk_core or clk_axi reset may leave PB_RESET
+clear.
+
 3.7 ALIGN
 =========
 
 Bits 10:0 give the offset of the last alignment in symbols and bit 16 is
-one when the protection branch led.
+one when the protection branch led. An accepted switch clears ALIGN until
+the next alignment.
 
 3.8 SELECT_MARGIN
 =================
@@ -314,7 +321,9 @@ AXI write and read of one register, same cycle     the read returns the value fr
 W1C write and the event it clears, same cycle      the event wins and the bit stays set
 WC write and a counted event, same cycle           the count restarts at one
 Two AXI writes to SWITCH                           each is a separate command, in write order
-Switch command during a seed                       refused, SWITCH_RESULT.BUSY
+Switch while the seed words are sent or aborted    refused, SWITCH_RESULT.BUSY
+Switch while clk_pb is in reset                    refused, SWITCH_RESULT.BUSY
+Switch after the last seed word, SEEDING high      accepted
 Switch to channel 7 or an empty channel            refused, SWITCH_RESULT.CHANNEL or EMPTY
 Switch while a record of its channel is written    accepted, the older complete record is seeded
 Record word into a macro under a seed read         waits with snap_ready low until the read ends

@@ -109,7 +109,9 @@ Reset             Action
 ================  ================================================================
 ``rst_core_n``    Clears the correlators, alignment buffers' pointers, selector,
                   output FIFO, shadow state manager (every channel's valid bit,
-                  so the stored records are lost) and the clk_core counters.
+                  so the stored records are lost) and the counts
+                  COUNT_SNAP_DISCARD, COUNT_FEC_OVERFLOW and
+                  COUNT_WK_FRAME_MISMATCH.
                   wk_ready, snap_ready and fec_valid are low. clk_pb stops
                   writing the protection FIFO. After the release the
                   protection FIFO reader takes the synchronized write pointer,
@@ -126,11 +128,14 @@ Reset             Action
                   progress and sends nothing until the FIFO reads empty. The
                   protection branch leaves service and stays out until the
                   next accepted switch. IRQ_STATUS.PB_RESET is set.
-``rst_axi_n``     Clears the register file to its reset values. awready,
-                  wready and arready are low. clk_core ignores the clk_axi
-                  strobes while the reset is seen. After the release the
-                  register file sends its reset values to clk_pb through one
-                  complete handshake.
+``rst_axi_n``     SWITCH, SWITCH_RESULT, STATUS, ALIGN, METRIC_WK, METRIC_PB
+                  and the counts show clk_core state and keep it. PB_AGC_GAIN,
+                  PB_CARRIER_FREQ and PB_TIMING_FREQ read zero until the next
+                  status transfer. The other registers take their reset
+                  values. awready, wready and arready are low. clk_core
+                  ignores the clk_axi strobes while the reset is seen. After
+                  the release the register file sends its reset values to
+                  clk_pb through one complete handshake.
 ================  ================================================================
 
 Every reset must stay low for at least 250 ns. The figure covers the slowest
@@ -295,8 +300,9 @@ they were, so a seed always reads one complete record.
 ==========
 
 A switch command names a channel (register SWITCH). It is refused, with
-IRQ_STATUS.SWITCH_REFUSED and the reason in SWITCH_RESULT, when a seed is in
-progress, when the channel is 7, or when the channel has no valid record.
+IRQ_STATUS.SWITCH_REFUSED and the reason in SWITCH_RESULT, when the seed
+words are still being sent or aborted or clk_pb is in reset, when the
+channel is 7, or when the channel has no valid record.
 Otherwise it is accepted. In the cycle that accepts it the protection branch
 leaves service, and its frame lock, resolved rotation and alignment are
 cleared. The seed tag increments and the shadow state manager sends a header,
@@ -359,6 +365,11 @@ Four consecutive misses lose lock. Symbols are corrected by the resolved
 rotation only in lock. The working correlator also counts, in
 COUNT_WK_FRAME_MISMATCH, each symbol in lock for which ``wk_frame`` differs
 from its own frame start mark.
+
+In verify only the position FRAME_LEN symbols after the first hit is
+checked, and hits in between are ignored. The unique word that gives frame
+lock is the first one checked, so the symbol after it is corrected and
+carries a frame start.
 
 7. Alignment and selection
 **************************
@@ -436,7 +447,9 @@ nearly every frame. The first paired frame comes from the branch that carried th
 output before. CONTROL.FORCE_EN with CONTROL.FORCE_PB forces the choice
 while the forced branch is in service. With one branch in service its frames
 are taken. With none in service the working symbols pass without frame
-starts.
+starts. When a branch enters service with none in service, the output goes
+on from that branch's read position, and only the words from its first
+frame start on belong to a frame.
 
 7.6 Output FIFO
 ===============
@@ -474,9 +487,11 @@ handshake runs continuously, so the status registers are at most about
 9. Test
 *******
 
-Every register but the synchronizers' first stages and the SRAM contents is
-scanned. Eight chains are stitched by location after placement, each within
-one domain: five in clk_pb, two in clk_core and one in clk_axi. No chain ends
-on a synchronizer's first stage. Clock gates are ``clock_gate`` wrappers of
+Every register is scanned except the synchronizers' first stages, the
+register behind wk_ready, the clock controllers' capture sequencers, which
+run on the raw clocks, and the SRAM contents. Eight chains are stitched by
+location after placement, each within one domain: five in clk_pb, two in
+clk_core and one in clk_axi. No chain ends on a synchronizer's first
+stage. Clock gates are ``clock_gate`` wrappers of
 sky130_fd_sc_hd__sdlclkp, whose test enable is scan_en. The SRAMs are not
 scanned.
