@@ -142,12 +142,13 @@ gatesyn --top "$module" $lib_options $box_options --same-polarity --registers ke
 # A box pin that the release's box lacks is taken off the netlist copy that
 # meets the release, but only where it carries an input that the job holds.
 python3 - "$work/in/net.v" "$work/in/release.v.boxes" "$work/in/net_release.v" $boxes <<'EOF'
+import os
 import re
 import sys
 
 source, box_file, target = sys.argv[1:4]
 boxes = sys.argv[4:]
-held = {"scan_en"}
+held = {"scan_en"} | set(os.environ.get("HELD", "").split())
 
 box_pins = {}
 for match in re.finditer(r"module\s+(\w+)\s*\(([^)]*)\)", open(box_file).read()):
@@ -201,7 +202,7 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: [clk]
-constants: {scan_en: 0}
+constants: {scan_en: 0$5}
 $reset_lines
 clock_gates: as_enables
 hints: ['in/stages']
@@ -212,8 +213,15 @@ log_file: $1.log
 EOF
 }
 
-write_job release release net_release.v "$release_top"
-write_job synthesis current net.v "$module"
+# An input in HELD, which the release lacks, is held at 0 against the
+# release form only, so the current form is still proved with it free.
+held_constants=""
+for port in ${HELD:-}; do
+    held_constants="$held_constants, $port: 0"
+done
+
+write_job release release net_release.v "$release_top" "$held_constants"
+write_job synthesis current net.v "$module" ""
 
 # ----------------------------------------------------------------------------
 # Runs
