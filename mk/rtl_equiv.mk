@@ -51,6 +51,11 @@ $(foreach unit,sram_512x32 sram_256x32 align_buffer shadow_manager, \
     $(eval rtl_equiv_modules_$(unit)_model := $(rtl_equiv_modules_$(unit))) \
     $(eval rtl_equiv_models_$(unit)_model  := $(RTL_EQUIV_SRAM_MODEL)))
 
+# The seed loader's core_in_reset is new since the release. Held at 0 against
+# the release form, the check proves that nothing else changed. Its rule
+# while high rests on the seed loader and seed status unit runs.
+rtl_equiv_held_seed_loader := core_in_reset
+
 rtl_equiv_top_of = $(or $(rtl_equiv_top_$(1)),$(1))
 
 # ----------------------------------------------------------------------------
@@ -60,7 +65,7 @@ rtl_equiv_top_of = $(or $(rtl_equiv_top_$(1)),$(1))
 .PHONY: rtl-equiv rtl-equiv-models $(addprefix rtl-equiv-,$(RTL_EQUIV_CHECKS) $(RTL_EQUIV_MODEL_CHECKS))
 
 $(addprefix rtl-equiv-,$(RTL_EQUIV_CHECKS) $(RTL_EQUIV_MODEL_CHECKS)): rtl-equiv-%: $(MACRO_LIBS) $(RTL_EQUIV_SRAM_MODEL)
-	@if $(call rtl_equiv_run,$(call rtl_equiv_top_of,$*),$(RTL_EQUIV_DIR)/$*,$(rtl_equiv_boxes_$*),$(rtl_equiv_modules_$*),$(rtl_equiv_models_$*)); then \
+	@if $(call rtl_equiv_run,$(call rtl_equiv_top_of,$*),$(RTL_EQUIV_DIR)/$*,$(rtl_equiv_boxes_$*),$(rtl_equiv_modules_$*),$(rtl_equiv_models_$*),$(rtl_equiv_held_$*)); then \
 	    echo "PROVED      rtl-equiv $*"; \
 	else \
 	    echo "NOT PROVED  rtl-equiv $*  ($(RTL_EQUIV_DIR)/$*)"; \
