@@ -35,6 +35,7 @@ unit_modules_frame_selector    := clock_gate frame_selector symbol_slicer output
 unit_modules_core_domain       := clock_gate core_domain shadow_manager snapshot_skid uw_correlator \
                                   align_buffer frame_selector symbol_slicer output_fifo event_counter \
                                   sram_512x32 sram_256x32
+unit_modules_alignment         := $(unit_modules_core_domain)
 unit_modules_protection_demod  := $(unit_demod_modules)
 unit_modules_carrier_recovery  := clock_gate carrier_recovery sine_table
 unit_modules_sram              := clock_gate sram_512x32 sram_256x32
@@ -107,6 +108,16 @@ $(foreach taps,8 20,$(foreach test,exact channel, \
     $(eval unit_bench_demod_$(test)_$(taps) := protection_demod) \
     $(eval unit_params_demod_$(test)_$(taps) := -GEQ_TAPS=$(taps)) \
     $(eval unit_args_demod_$(test)_$(taps) := +test=$(test))))
+
+# Alignment in the clk_core datapath, with pair reads under decoder stalls
+# and the largest offset in every branch role beside a control one below
+UNIT_RUNS += alignment_pacing alignment_offset_2047 alignment_offset_2046
+
+unit_bench_alignment_pacing := alignment
+unit_args_alignment_pacing  := +test=pacing
+$(foreach offset,2047 2046, \
+    $(eval unit_bench_alignment_offset_$(offset) := alignment) \
+    $(eval unit_args_alignment_offset_$(offset)  := +test=offset +offset=$(offset)))
 
 # Carrier loop timing: derotator input to phase, filter and NCO update
 UNIT_RUNS += carrier_loop
