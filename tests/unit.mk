@@ -36,6 +36,7 @@ unit_modules_core_domain       := clock_gate core_domain shadow_manager snapshot
                                   align_buffer frame_selector symbol_slicer output_fifo event_counter \
                                   sram_512x32 sram_256x32
 unit_modules_alignment         := $(unit_modules_core_domain)
+unit_modules_slip              := $(unit_modules_core_domain)
 unit_modules_protection_demod  := $(unit_demod_modules)
 unit_modules_carrier_recovery  := clock_gate carrier_recovery sine_table
 unit_modules_sram              := clock_gate sram_512x32 sram_256x32
@@ -63,6 +64,13 @@ unit_args_handshake_pb_to_axi   := +send_half=4.4642 +receive_half=8.928
 
 # clk_core units
 UNIT_RUNS += uw_correlator shadow_manager frame_selector core_domain
+
+# Pairing after a gap in either branch, a slip of the working count and a
+# missed unique word in each branch
+UNIT_RUNS += slip_gap_pb slip_gap_wk slip_drop slip_miss
+$(foreach test,gap_pb gap_wk drop miss, \
+    $(eval unit_bench_slip_$(test) := slip) \
+    $(eval unit_args_slip_$(test)  := +test=$(test)))
 
 # SRAM wrappers, alignment buffer and seed loader
 # A _scan run holds scan_en high, which opens every clock gate of the unit.
