@@ -129,50 +129,54 @@ module core_domain #(
   logic        wk_symbol_frame;
   logic        wk_symbol_start;
   logic        wk_symbol_valid;
+  logic        wk_confirmed;
+  logic        pb_confirmed;
 
   uw_correlator #(
     .SIDE_WIDTH (1)
   ) u_correlator_wk (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .in_symbol    (wk_data),
-    .in_side      (wk_frame),
-    .in_valid     (wk_valid),
-    .in_ready     (wk_ready),
-    .frame_len    (frame_len),
-    .uw_pattern   (uw_pattern),
-    .uw_threshold (uw_threshold),
-    .flush        (switch_new_channel),
-    .out_symbol   (wk_symbol),
-    .out_side     (wk_symbol_frame),
-    .out_start    (wk_symbol_start),
-    .out_valid    (wk_symbol_valid),
-    .frame_lock   (wk_frame_lock),
-    .rotation     (wk_rotation)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .in_symbol       (wk_data),
+    .in_side         (wk_frame),
+    .in_valid        (wk_valid),
+    .in_ready        (wk_ready),
+    .frame_len       (frame_len),
+    .uw_pattern      (uw_pattern),
+    .uw_threshold    (uw_threshold),
+    .flush           (switch_new_channel),
+    .out_symbol      (wk_symbol),
+    .out_side        (wk_symbol_frame),
+    .out_start       (wk_symbol_start),
+    .out_valid       (wk_symbol_valid),
+    .frame_lock      (wk_frame_lock),
+    .marks_confirmed (wk_confirmed),
+    .rotation        (wk_rotation)
   );
 
   // Protection FIFO word: symbol, carrier lock, seeded flag, seed tag
   uw_correlator #(
     .SIDE_WIDTH (4)
   ) u_correlator_pb (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .in_symbol    (pb_word[23:0]),
-    .in_side      (pb_word[27:24]),
-    .in_valid     (pb_word_valid),
-    .in_ready     (pb_word_read),
-    .frame_len    (frame_len),
-    .uw_pattern   (uw_pattern),
-    .uw_threshold (uw_threshold),
-    .flush        (switch_accept),
-    .out_symbol   (pb_symbol),
-    .out_side     (pb_flags),
-    .out_start    (pb_symbol_start),
-    .out_valid    (pb_symbol_valid),
-    .frame_lock   (pb_frame_lock),
-    .rotation     (pb_rotation)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .in_symbol       (pb_word[23:0]),
+    .in_side         (pb_word[27:24]),
+    .in_valid        (pb_word_valid),
+    .in_ready        (pb_word_read),
+    .frame_len       (frame_len),
+    .uw_pattern      (uw_pattern),
+    .uw_threshold    (uw_threshold),
+    .flush           (switch_accept),
+    .out_symbol      (pb_symbol),
+    .out_side        (pb_flags),
+    .out_start       (pb_symbol_start),
+    .out_valid       (pb_symbol_valid),
+    .frame_lock      (pb_frame_lock),
+    .marks_confirmed (pb_confirmed),
+    .rotation        (pb_rotation)
   );
 
   // ==========================================================================
@@ -262,10 +266,12 @@ module core_domain #(
     .wk_frame            (wk_symbol_frame),
     .wk_valid            (wk_symbol_valid),
     .wk_lock             (wk_frame_lock),
+    .wk_confirmed        (wk_confirmed),
     .pb_symbol           (pb_symbol),
     .pb_start            (pb_symbol_start),
     .pb_valid            (pb_symbol_valid),
     .pb_lock             (pb_frame_lock),
+    .pb_confirmed        (pb_confirmed),
     .pb_seeded           (pb_seeded),
     .pb_carrier_lock     (pb_carrier_lock),
     .wk_write_valid      (wk_write_valid),

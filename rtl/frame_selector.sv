@@ -20,10 +20,12 @@ module frame_selector (
   input  logic        wk_frame,
   input  logic        wk_valid,
   input  logic        wk_lock,
+  input  logic        wk_confirmed,
   input  logic [23:0] pb_symbol,
   input  logic        pb_start,
   input  logic        pb_valid,
   input  logic        pb_lock,
+  input  logic        pb_confirmed,
   input  logic        pb_seeded,
   input  logic        pb_carrier_lock,
   output logic        wk_write_valid,
@@ -147,38 +149,14 @@ module frame_selector (
   // Branch qualification
   // ==========================================================================
 
-  logic [6:0] wk_idle;
-  logic [6:0] pb_idle;
   logic       pb_qualified;
   logic       wk_lock_d;
   logic       mismatch_event;
 
-  // Cycles since the last working symbol, held at 64
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wk_idle <= 7'd64;
-    end else if (wk_valid) begin
-      wk_idle <= 7'd0;
-    end else if (!wk_idle[6]) begin
-      wk_idle <= wk_idle + 7'd1;
-    end
-  end
-
-  // Cycles since the last protection symbol, held at 64. A demodulator
-  // that holds (PB_ENABLE low after a clk_axi reset, say) sends no symbol
-  // and no falling lock flag, so silence alone must end its service.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pb_idle <= 7'd64;
-    end else if (pb_valid) begin
-      pb_idle <= 7'd0;
-    end else if (!pb_idle[6]) begin
-      pb_idle <= pb_idle + 7'd1;
-    end
-  end
-
-  // The correlators and the seed status clear one cycle after a switch,
-  // so the switch pulse itself keeps the stale lock out of these registers
+  // Service needs confirmed marks, so a branch whose count may have slipped
+  // stays out until its correlator finds the unique word again. The
+  // correlators and the seed status clear one cycle after a switch, so the
+  // switch pulse itself keeps the stale lock out of these registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wk_in_service      <= 1'b0;
@@ -187,8 +165,8 @@ module frame_selector (
       event_wk_lock_lost <= 1'b0;
       mismatch_event     <= 1'b0;
     end else begin
-      wk_in_service      <= wk_lock && (wk_valid || !wk_idle[6]) && !switch_new_channel;
-      pb_qualified       <= pb_seeded && pb_carrier_lock && pb_lock && (pb_valid || !pb_idle[6]) && !switch_accept;
+      wk_in_service      <= wk_lock && wk_confirmed && !switch_new_channel;
+      pb_qualified       <= pb_seeded && pb_carrier_lock && pb_lock && pb_confirmed && !switch_accept;
       wk_lock_d          <= wk_lock;
       event_wk_lock_lost <= wk_lock_d && !wk_lock;
       mismatch_event     <= wk_valid && wk_lock && (wk_frame != wk_start);

@@ -21,6 +21,7 @@ module uw_correlator #(
   output logic                  out_start,
   output logic                  out_valid,
   output logic                  frame_lock,
+  output logic                  marks_confirmed,
   output logic [1:0]            rotation
 );
 
@@ -241,11 +242,27 @@ module uw_correlator #(
   logic        held_hit;
   logic [1:0]  lowest_hit;
   logic        lose_lock;
+  logic [5:0]  idle_cycles;
+  logic        gap_reached;
 
   assign count_next  = symbol_count + 16'd1;
   assign at_word_end = count_next >= frame_len_q;
   assign held_hit    = hit_4[held_rotation];
   assign lose_lock   = at_word_end && !held_hit && misses == 2'd3;
+  assign gap_reached = !valid_4 && idle_cycles == 6'd63;
+
+  // Cycles without a symbol, held at 63. The 64th such cycle ends the
+  // confirmation, because a demodulator that holds sends no symbol and no
+  // falling lock flag, and a source that pauses may drop symbols.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_cycles <= 6'd0;
+    end else if (valid_4) begin
+      idle_cycles <= 6'd0;
+    end else if (idle_cycles != 6'd63) begin
+      idle_cycles <= idle_cycles + 6'd1;
+    end
+  end
 
   always_comb begin
     if (hit_4[0]) begin
@@ -261,21 +278,23 @@ module uw_correlator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= SEARCH;
-      held_rotation <= 2'd0;
-      symbol_count  <= 16'd0;
-      misses        <= 2'd0;
-      start_pending <= 1'b0;
-      frame_lock    <= 1'b0;
-      rotation      <= 2'd0;
+      state           <= SEARCH;
+      held_rotation   <= 2'd0;
+      symbol_count    <= 16'd0;
+      misses          <= 2'd0;
+      start_pending   <= 1'b0;
+      frame_lock      <= 1'b0;
+      marks_confirmed <= 1'b0;
+      rotation        <= 2'd0;
     end else if (flush) begin
-      state         <= SEARCH;
-      held_rotation <= 2'd0;
-      symbol_count  <= 16'd0;
-      misses        <= 2'd0;
-      start_pending <= 1'b0;
-      frame_lock    <= 1'b0;
-      rotation      <= 2'd0;
+      state           <= SEARCH;
+      held_rotation   <= 2'd0;
+      symbol_count    <= 16'd0;
+      misses          <= 2'd0;
+      start_pending   <= 1'b0;
+      frame_lock      <= 1'b0;
+      marks_confirmed <= 1'b0;
+      rotation        <= 2'd0;
     end else if (valid_4) begin
       case (state)
         SEARCH: begin
@@ -290,12 +309,13 @@ module uw_correlator #(
           if (!at_word_end) begin
             symbol_count <= count_next;
           end else if (held_hit) begin
-            state         <= LOCK;
-            symbol_count  <= 16'd0;
-            misses        <= 2'd0;
-            start_pending <= 1'b1;
-            frame_lock    <= 1'b1;
-            rotation      <= held_rotation;
+            state           <= LOCK;
+            symbol_count    <= 16'd0;
+            misses          <= 2'd0;
+            start_pending   <= 1'b1;
+            frame_lock      <= 1'b1;
+            marks_confirmed <= 1'b1;
+            rotation        <= held_rotation;
           end else begin
             state         <= SEARCH;
             held_rotation <= 2'd0;
@@ -307,20 +327,26 @@ module uw_correlator #(
             symbol_count  <= count_next;
             start_pending <= 1'b0;
           end else if (lose_lock) begin
-            state         <= SEARCH;
-            held_rotation <= 2'd0;
-            symbol_count  <= 16'd0;
-            misses        <= 2'd0;
-            start_pending <= 1'b0;
-            frame_lock    <= 1'b0;
-            rotation      <= 2'd0;
+            state           <= SEARCH;
+            held_rotation   <= 2'd0;
+            symbol_count    <= 16'd0;
+            misses          <= 2'd0;
+            start_pending   <= 1'b0;
+            frame_lock      <= 1'b0;
+            marks_confirmed <= 1'b0;
+            rotation        <= 2'd0;
           end else begin
-            symbol_count  <= 16'd0;
-            misses        <= held_hit ? 2'd0 : misses + 2'd1;
-            start_pending <= 1'b1;
+            // Only a hit marks a frame start, so a count that may have
+            // slipped marks nothing and its marks lose confirmation
+            symbol_count    <= 16'd0;
+            misses          <= held_hit ? 2'd0 : misses + 2'd1;
+            start_pending   <= held_hit;
+            marks_confirmed <= held_hit;
           end
         end
       endcase
+    end else if (gap_reached) begin
+      marks_confirmed <= 1'b0;
     end
   end
 

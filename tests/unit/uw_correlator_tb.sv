@@ -22,6 +22,7 @@ module uw_correlator_tb;
   logic        out_start;
   logic        out_valid;
   logic        frame_lock;
+  logic        marks_confirmed;
   logic [1:0]  rotation;
 
   always #(PERIOD / 2.0) clk = ~clk;
@@ -30,23 +31,24 @@ module uw_correlator_tb;
   uw_correlator #(
     .SIDE_WIDTH (16)
   ) dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (1'b0),
-    .in_symbol    (in_symbol),
-    .in_side      (in_side),
-    .in_valid     (in_valid),
-    .in_ready     (in_ready),
-    .frame_len    (16'(FRAME)),
-    .uw_pattern   (WORD),
-    .uw_threshold (6'd60),
-    .flush        (flush),
-    .out_symbol   (out_symbol),
-    .out_side     (out_side),
-    .out_start    (out_start),
-    .out_valid    (out_valid),
-    .frame_lock   (frame_lock),
-    .rotation     (rotation)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .in_symbol       (in_symbol),
+    .in_side         (in_side),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .frame_len       (16'(FRAME)),
+    .uw_pattern      (WORD),
+    .uw_threshold    (6'd60),
+    .flush           (flush),
+    .out_symbol      (out_symbol),
+    .out_side        (out_side),
+    .out_start       (out_start),
+    .out_valid       (out_valid),
+    .frame_lock      (frame_lock),
+    .marks_confirmed (marks_confirmed),
+    .rotation        (rotation)
   );
 
   // ==========================================================================
@@ -119,7 +121,8 @@ module uw_correlator_tb;
   int   starts_seen = 0;
   logic lock_before = 1'b0;
 
-  // A symbol is corrected when the lock was already there as it passed
+  // A symbol is corrected when the lock was already there as it passed, and
+  // a frame start follows only a unique word that was found
   always @(posedge clk) begin
     lock_before <= frame_lock;
     if (out_valid && frame_lock && lock_before && !flush) begin
@@ -127,7 +130,7 @@ module uw_correlator_tb;
         $display("ERROR position %0d: output %h, sent %h", out_side, out_symbol, sent[out_side]);
         errors++;
       end
-      if (out_start != (out_side % FRAME == 0)) begin
+      if (out_start != (out_side % FRAME == 0 && !spoiled(int'(out_side) - 1))) begin
         $display("ERROR position %0d: start %b", out_side, out_start);
         errors++;
       end
@@ -181,15 +184,48 @@ module uw_correlator_tb;
     end
     check(starts_seen == 4 * 2, $sformatf("frame starts %0d", starts_seen));
 
-    // Three missed words keep lock and the frame starts, the fourth loses it
+    check(marks_confirmed, "marks confirmed in lock");
+
+    // A pause of 63 cycles keeps the confirmation, one of 64 ends it until
+    // the next unique word is found
+    send_symbols(FRAME - 8 - position % FRAME, 0);
+    send_symbols(1, 62);
+    send_symbols(1, 0);
+    repeat (8) @(negedge clk);
+    check(marks_confirmed, "confirmation kept over 63 cycles without a symbol");
+    send_symbols(1, 63);
+    send_symbols(1, 0);
+    repeat (8) @(negedge clk);
+    check(frame_lock && !marks_confirmed, "confirmation lost after 64 cycles without a symbol");
+    send_symbols(FRAME - 1 - position % FRAME, 0);
+    repeat (8) @(negedge clk);
+    check(!marks_confirmed, "no confirmation before the next unique word");
+    send_symbols(1, 0);
+    repeat (8) @(negedge clk);
+    check(marks_confirmed, "confirmed again by the next unique word");
+
+    // A missed word marks no frame start and ends the confirmation until
+    // the next word is found
+    spoil_from  = position / FRAME + 1;
+    spoil_count = 1;
+    send_symbols((spoil_from + 1) * FRAME - position, 0);
+    repeat (8) @(negedge clk);
+    check(frame_lock && !marks_confirmed, "lock kept and confirmation lost after one miss");
+    send_symbols(FRAME, 0);
+    repeat (8) @(negedge clk);
+    check(frame_lock && marks_confirmed, "confirmed again after a hit");
+    spoil_from = -1;
+
+    // Three missed words keep lock with no frame starts, the fourth loses it
+    send_symbols(2 * FRAME, 0);
     spoil_from  = position / FRAME + 1;
     spoil_count = 4;
     send_symbols((spoil_from + 3) * FRAME - position, 0);
     repeat (8) @(negedge clk);
-    check(frame_lock, "lock kept after three misses");
+    check(frame_lock && !marks_confirmed, "lock kept after three misses, marks not confirmed");
     send_symbols(FRAME, 0);
     repeat (8) @(negedge clk);
-    check(!frame_lock, "lock lost after four misses");
+    check(!frame_lock && !marks_confirmed, "lock lost after four misses");
     check(rotation == 2'd0, "rotation cleared with the lock");
     spoil_from = -1;
 
@@ -213,7 +249,7 @@ module uw_correlator_tb;
     @(negedge clk);
     flush = 1'b0;
     @(negedge clk);
-    check(!frame_lock && rotation == 2'd0, "flush clears lock and rotation");
+    check(!frame_lock && !marks_confirmed && rotation == 2'd0, "flush clears lock, confirmation and rotation");
 
     check(locked_symbols > 1000, $sformatf("locked symbols %0d", locked_symbols));
     if (errors == 0) begin
