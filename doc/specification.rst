@@ -359,12 +359,14 @@ wins.
 The correlator has three states. In search, a hit records its rotation and
 moves to verify. In verify, a hit with the same rotation exactly FRAME_LEN
 symbols later gives frame lock, and anything else returns to search. In
-lock, the correlator checks the unique word at each expected position and
-marks the first symbol after it as a frame start, whether or not it hit.
-Four consecutive misses lose lock. Symbols are corrected by the resolved
-rotation only in lock. The working correlator also counts, in
-COUNT_WK_FRAME_MISMATCH, each symbol in lock for which ``wk_frame`` differs
-from its own frame start mark.
+lock, the correlator checks the unique word at each expected position. A hit
+marks the first symbol after it as a frame start. A miss marks no frame
+start, and four consecutive misses lose lock. The marks are confirmed from
+frame lock and from each hit, until a miss, and they lose confirmation when
+no symbol has arrived for 64 clk_core cycles, until the next hit. Symbols
+are corrected by the resolved rotation only in lock. The working correlator
+also counts, in COUNT_WK_FRAME_MISMATCH, each symbol in lock for which
+``wk_frame`` differs from its own frame start mark.
 
 In verify only the position FRAME_LEN symbols after the first hit is
 checked, and hits in between are ignored. The unique word that gives frame
@@ -377,14 +379,15 @@ carries a frame start.
 7.1 Branch service
 ==================
 
-The working branch is in service while its correlator is in lock and a
-working symbol has arrived within the last 64 clk_core cycles. The
-protection branch is in service once it is qualified (the FIFO words carry
-the current seed tag with the seeded and carrier lock flags, and its
-correlator is in lock) and aligned. It leaves service on a switch, on a
-clk_pb reset, when the carrier lock flag falls, when its correlator loses
-lock, and when no protection symbol has arrived within the last 64 clk_core
-cycles (a demodulator that holds sends nothing).
+The working branch is in service while its correlator is in lock with
+confirmed marks. The protection branch is in service once it is qualified
+(the FIFO words carry the current seed tag with the seeded and carrier lock
+flags, and its correlator is in lock with confirmed marks) and aligned. It
+leaves service on a switch, on a clk_pb reset, when the carrier lock flag
+falls, when its correlator loses lock, and when its marks lose confirmation
+(section 6), which a demodulator that holds also causes. A branch whose
+symbol count may have slipped therefore returns only after a hit at an
+expected position, or after it has lost lock and locked again.
 
 7.2 Buffers
 ===========

@@ -7,7 +7,10 @@ Bit-accurate, from the specification and the interface specification:
 
 * the soft-symbol format, the slicer and the symbol error metric (3.1),
 * the unique word, the four rotations, search, verify and lock, frame-start
-  marks and the wk_frame mismatch count of each correlator (3.2, 6),
+  marks, their confirmation and the wk_frame mismatch count of each
+  correlator (3.2, 6),
+* branch service, which needs a correlator in lock with confirmed marks
+  (7.1),
 * the alignment word and the frame metric sums (3.3, 7.5),
 * the order of the output stream: one symbol per working symbol, with no
   loss or repeat while fec_ready keeps its rule, frames paired by their
@@ -127,6 +130,7 @@ def uw_symbol(k, pattern=UW_PATTERN, mod_order=0):
 # -----------------------------------------------------------------------------
 
 SEARCH, VERIFY, LOCK = 0, 1, 2
+PAUSE_CYCLES = 64
 
 
 class Correlator:
@@ -135,6 +139,9 @@ class Correlator:
     step() gives the symbol as written to the alignment buffer, the value it
     would have with the state before the symbol (they differ only on the
     symbol that gains or loses lock), the frame-start mark and the metric.
+    Only a hit at an expected position marks a frame start. The marks are
+    confirmed from frame lock and from each hit, until a miss or until
+    pause() reports 64 clk_core cycles or more without a symbol.
     """
 
     def __init__(self, frame_len, mod_order, pattern=UW_PATTERN,
@@ -155,6 +162,7 @@ class Correlator:
         self.check_at = None
         self.start_at = None
         self.misses = 0
+        self.confirmed = False
         self.index = -1
         self.mismatches = 0
         self.lock_gained = []
@@ -195,21 +203,22 @@ class Correlator:
                 if counts[self.rotation] >= self.threshold:
                     self.state = LOCK
                     self.misses = 0
+                    self.confirmed = True
                     self.start_at = n + 1
                     self.check_at = n + self.frame_len
                     self.lock_gained.append(n)
                 else:
                     self.state = SEARCH
         elif n == self.check_at:
-            if counts[self.rotation] >= self.threshold:
-                self.misses = 0
-            else:
-                self.misses += 1
+            hit = counts[self.rotation] >= self.threshold
+            self.misses = 0 if hit else self.misses + 1
+            self.confirmed = hit
             if self.misses == 4:
                 self.state = SEARCH
                 self.lock_lost.append(n)
             else:
-                self.start_at = n + 1
+                if hit:
+                    self.start_at = n + 1
                 self.check_at = n + self.frame_len
 
         if self.state == LOCK:
@@ -227,6 +236,19 @@ class Correlator:
 
         metric = symbol_metric(out[0], out[1], self.mod_order)
         return pack(*out), pack(*other), frame_start, metric
+
+    def pause(self, cycles):
+        """No symbol for this many clk_core cycles before the next one."""
+        if cycles >= PAUSE_CYCLES:
+            self.confirmed = False
+
+
+def in_service(correlator, seeded=True, carrier_lock=True):
+    """Whether a branch may be in service (working) or qualified
+    (protection). For the protection branch, seeded and carrier_lock say
+    that its words carry the current seed tag with those flags."""
+    return (correlator.state == LOCK and correlator.confirmed and seeded
+            and carrier_lock)
 
 
 def correlate(words, frame_len, mod_order, wk_frames=None, **options):
