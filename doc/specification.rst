@@ -415,7 +415,10 @@ before a new alignment is made. The other branch's read pointer follows its
 write pointer.
 
 With both in service the branches are paired. A pair is read when both
-buffers hold an unread word.
+buffers hold an unread word: one pair for each word that the later branch
+writes, and surplus pairs only while the output FIFO, counting the reads in
+flight, holds fewer than eight words. Surplus delay therefore drains no
+faster than the output FIFO takes it, whether one branch is read or a pair.
 
 7.4 Alignment
 =============

@@ -214,6 +214,8 @@ module frame_selector (
   logic [1:0]  owed_next;
   logic        single_read;
   logic        pair_read;
+  logic        pace_write;
+  logic        pace_read;
   logic        seek_wk_now;
   logic        seek_pb_now;
   logic [10:0] seek_address_now;
@@ -241,6 +243,7 @@ module frame_selector (
   logic        single_pb_next;
   logic        single_ready;
   logic        single_write;
+  logic        later_write;
   logic        hold_active;
   logic [10:0] hold_address;
   logic        hold_block;
@@ -282,6 +285,12 @@ module frame_selector (
   assign hold_block   = hold_active && carrier_read_address == hold_address;
   assign fifo_room    = ({1'b0, fifo_level} + {4'd0, in_flight}) < 7'd8;
 
+  // Pair reads: one for each word that the later branch writes, and
+  // surplus pairs on the same FIFO rule
+  assign later_write = align_pb_led ? wk_write_valid : pb_write_valid;
+  assign pace_write  = paired ? later_write : single_write;
+  assign pace_read   = single_read || pair_read;
+
   always_comb begin
     carrying_next          = carrying;
     carrier_pb_next        = carrier_pb;
@@ -314,7 +323,7 @@ module frame_selector (
       end
     end else if (paired) begin
       if (wk_ok && pb_ok) begin
-        pair_read = wk_read_ready && pb_read_ready;
+        pair_read = wk_read_ready && pb_read_ready && (owed != 2'd0 || fifo_room);
       end else begin
         paired_next     = 1'b0;
         carrier_pb_next = !wk_ok;
@@ -395,16 +404,17 @@ module frame_selector (
     end
   end
 
-  // Paced reads owed to the single branch, held at three so that a long
-  // hold turns into surplus that only drains while the FIFO has room
+  // Paced reads owed to the single branch, or to the later branch while
+  // paired, held at three so that a long hold turns into surplus that only
+  // drains while the FIFO has room
   assign single_pb_next = carrying_next && carrier_pb_next;
 
   always_comb begin
-    if (paired_next || single_pb_next != single_pb) begin
+    if (paired_next != paired || single_pb_next != single_pb) begin
       owed_next = 2'd0;
-    end else if (single_write && !single_read && owed != 2'd3) begin
+    end else if (pace_write && !pace_read && owed != 2'd3) begin
       owed_next = owed + 2'd1;
-    end else if (!single_write && single_read && owed != 2'd0) begin
+    end else if (!pace_write && pace_read && owed != 2'd0) begin
       owed_next = owed - 2'd1;
     end else begin
       owed_next = owed;

@@ -389,6 +389,48 @@ module frame_selector_tb;
     pb_carrier_lock = level;
   endtask
 
+  // Decoder stalls of 48 cycles in every 128
+  task automatic stall_decoder();
+    forever begin
+      @(negedge clk);
+      fec_ready = 1'b0;
+      wait_cycles(48);
+      fec_ready = 1'b1;
+      wait_cycles(79);
+    end
+  endtask
+
+  // Reset with a new frame length and lead. The carrying branch runs for a
+  // frame first, and the working branch joins late when the protection
+  // branch carries.
+  task automatic restart(input int length, input int new_lead, input bit pb_carries);
+    @(negedge clk);
+    rst_n           = 1'b0;
+    wk_lock         = 1'b0;
+    wk_on           = !pb_carries;
+    pb_lock         = 1'b0;
+    pb_seeded       = 1'b0;
+    pb_carrier_lock = 1'b0;
+    starts_expected = 1'b0;
+    choice_checked  = 1'b1;
+    first_source    = pb_carries;
+    frame_len       = 16'(length);
+    frame_size      = length;
+    lead            = new_lead;
+    wait_cycles(4);
+    rst_n  = 1'b1;
+    resync = 1'b1;
+    if (pb_carries) begin
+      set_pb_qualified(1'b1);
+      wait_frames(1.5);
+      wk_on = 1'b1;
+      wait_cycles(2);
+    end
+    wk_lock = 1'b1;
+    wait_frames(1.2);
+    starts_expected = 1'b1;
+  endtask
+
   // Buffer fill in words, from the pointers
   function automatic int fill(input bit from_pb);
     return from_pb ? int'(u_buffer_pb.word_count) : int'(u_buffer_wk.word_count);
@@ -561,6 +603,29 @@ module frame_selector_tb;
     check(count_fec_overflow === 16'd0, $sformatf("no overflow at the largest delay, %0d", count_fec_overflow));
     check(frames_checked >= mark + 4, "frames checked at the largest delay");
 
+    // Surplus pairs wait for room in the output FIFO. The protection branch
+    // is qualified after its own frame start, so the working frame start
+    // leads a try that lapses, and the working buffer holds about 150
+    // words when the two align 71 symbols apart.
+    restart(300, 70, 1'b0);
+    fork
+      stall_decoder();
+      begin
+        for (int attempt = 0; attempt < 4; attempt++) begin
+          while (wk_position % frame_size != 250 + 5 * attempt) @(negedge clk);
+          set_pb_qualified(1'b1);
+          wait_frames(5);
+          check(paired && align_offset === 11'd71 && align_pb_led,
+                $sformatf("try %0d: offset %0d led %b", attempt, align_offset, align_pb_led));
+          set_pb_qualified(1'b0);
+          wait_frames(3);
+        end
+      end
+    join_any
+    disable fork;
+    fec_ready = 1'b1;
+    check(count_fec_overflow === 16'd0, $sformatf("no overflow as surplus pairs drain, %0d", count_fec_overflow));
+
     if (errors == 0) begin
       $display("PASS frame_selector_tb (%0d frames checked, %0d ties, %0d symbols)", frames_checked, ties_checked, taken);
       $finish;
@@ -570,7 +635,7 @@ module frame_selector_tb;
   end
 
   initial begin
-    #5ms;
+    #10ms;
     $fatal(1, "FAIL frame_selector_tb: watchdog");
   end
 
