@@ -65,7 +65,7 @@ module align_buffer (
         word_count   <= 12'd0;
       end else if (seek_q) begin
         read_pointer <= seek_address_q;
-        word_count   <= {1'b0, write_pointer_next - seek_address_q};
+        word_count   <= {write_pointer_next == seek_address_q, write_pointer_next - seek_address_q};
       end else begin
         read_pointer <= read_pointer + {10'd0, do_read || overwrite};
         word_count   <= word_count + {11'd0, write_valid && !overwrite} - {11'd0, do_read};
@@ -74,7 +74,9 @@ module align_buffer (
   end
 
   // A seek takes effect one cycle late. The selector neither reads nor
-  // flushes this buffer in that cycle, and the address is absolute.
+  // flushes this buffer in that cycle, and the address is absolute. The
+  // address is always a word already written, so equal pointers at the seek
+  // mean 2,048 unread words, not none.
   always_ff @(posedge clk) begin
     seek_address_q <= seek_address;
   end

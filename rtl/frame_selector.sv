@@ -232,6 +232,7 @@ module frame_selector (
   logic [10:0] other_write_address;
   logic [10:0] carrier_read_address;
   logic        other_full;
+  logic        other_write;
   logic        leader_is_carrier;
   logic        leader_write;
   logic        follower_start;
@@ -264,6 +265,7 @@ module frame_selector (
   assign other_write_address   = carrier_pb ? wk_write_address : pb_write_address;
   assign carrier_read_address  = carrier_pb ? pb_read_address : wk_read_address;
   assign other_full            = carrier_pb ? wk_full : pb_full;
+  assign other_write           = carrier_pb ? wk_write_valid : pb_write_valid;
 
   // The first frame start of either branch is the candidate leader. The
   // offset counts the leader's words from its frame start, inclusive.
@@ -348,8 +350,8 @@ module frame_selector (
         waiting_next         = 1'b0;
         candidate_valid_next = 1'b0;
       end else if (waiting) begin
-        if (other_full) begin
-          // The joining buffer filled before pairing, so try again
+        if (other_full && other_write) begin
+          // The joining buffer overwrites its frame start, so try again
           waiting_next = 1'b0;
         end else if (hold_block) begin
           waiting_next = 1'b0;

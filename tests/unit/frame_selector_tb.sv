@@ -626,6 +626,29 @@ module frame_selector_tb;
     fec_ready = 1'b1;
     check(count_fec_overflow === 16'd0, $sformatf("no overflow as surplus pairs drain, %0d", count_fec_overflow));
 
+    // Largest offset: each branch joins the other 2,047 symbols ahead, with
+    // decoder stalls
+    for (int order = 0; order < 2; order++) begin
+      restart(8200, order == 0 ? 2046 : -2047, order == 1);
+      mark = pb_losses;
+      fork
+        stall_decoder();
+        begin
+          if (order == 0) begin
+            set_pb_qualified(1'b1);
+          end
+          wait_frames(2.5);
+          check(paired && align_offset === 11'd2047 && align_pb_led == (order == 0),
+                $sformatf("offset %0d led %b", align_offset, align_pb_led));
+          wait_frames(4);
+        end
+      join_any
+      disable fork;
+      fec_ready = 1'b1;
+      check(paired && pb_in_service && pb_losses == mark, "paired for four frames at offset 2,047");
+      check(count_fec_overflow === 16'd0, $sformatf("no overflow at offset 2,047, %0d", count_fec_overflow));
+    end
+
     if (errors == 0) begin
       $display("PASS frame_selector_tb (%0d frames checked, %0d ties, %0d symbols)", frames_checked, ties_checked, taken);
       $finish;
