@@ -420,6 +420,10 @@ writes, and surplus pairs only while the output FIFO, counting the reads in
 flight, holds fewer than eight words. Surplus delay therefore drains no
 faster than the output FIFO takes it, whether one branch is read or a pair.
 
+A buffer is full at 2,048 unread words, and a write into a full buffer
+overwrites its oldest unread word. A full buffer is read whenever its branch
+or its pair can be read, whatever the output FIFO level.
+
 7.4 Alignment
 =============
 

@@ -244,7 +244,10 @@ module frame_selector (
   logic        single_pb_next;
   logic        single_ready;
   logic        single_write;
+  logic        single_full;
+  logic        single_paced;
   logic        later_write;
+  logic        pair_paced;
   logic        hold_active;
   logic [10:0] hold_address;
   logic        hold_block;
@@ -282,6 +285,7 @@ module frame_selector (
   assign single_pb    = carrying && carrier_pb;
   assign single_ready = single_pb ? pb_read_ready : wk_read_ready;
   assign single_write = single_pb ? pb_write_valid : wk_write_valid;
+  assign single_full  = single_pb ? pb_full : wk_full;
   assign hold_active  = waiting || leader_is_carrier;
   assign hold_address = waiting ? carrier_start : candidate_address;
   assign hold_block   = hold_active && carrier_read_address == hold_address;
@@ -292,6 +296,12 @@ module frame_selector (
   assign later_write = align_pb_led ? wk_write_valid : pb_write_valid;
   assign pace_write  = paired ? later_write : single_write;
   assign pace_read   = single_read || pair_read;
+
+  // A full buffer is read whatever the FIFO level, because its next write
+  // would drop the oldest unread word. At an offset of 2,047 the leader's
+  // buffer can be full for a cycle in every symbol.
+  assign single_paced = owed != 2'd0 || fifo_room || single_full;
+  assign pair_paced   = owed != 2'd0 || fifo_room || wk_full || pb_full;
 
   always_comb begin
     carrying_next          = carrying;
@@ -314,7 +324,7 @@ module frame_selector (
 
     if (!carrying) begin
       // No branch in service, the working symbols pass
-      single_read = wk_read_ready && (owed != 2'd0 || fifo_room);
+      single_read = wk_read_ready && single_paced;
       if (wk_ok) begin
         carrying_next   = 1'b1;
         carrier_pb_next = 1'b0;
@@ -325,7 +335,7 @@ module frame_selector (
       end
     end else if (paired) begin
       if (wk_ok && pb_ok) begin
-        pair_read = wk_read_ready && pb_read_ready && (owed != 2'd0 || fifo_room);
+        pair_read = wk_read_ready && pb_read_ready && pair_paced;
       end else begin
         paired_next     = 1'b0;
         carrier_pb_next = !wk_ok;
@@ -344,7 +354,7 @@ module frame_selector (
         pb_service_next = 1'b0;
       end
     end else begin
-      single_read = single_ready && !hold_block && (owed != 2'd0 || fifo_room);
+      single_read = single_ready && !hold_block && single_paced;
 
       if (!other_ok) begin
         waiting_next         = 1'b0;

@@ -191,6 +191,7 @@ module frame_selector_tb;
   // A symbol carries its stream position in I and Q[11:8], and a chosen
   // error e in Q[6:0]; at 256-QAM the Q axis then adds exactly e.
   int frame_size = 1024;
+  int pb_parity = 1;
   int wk_position = 20000;
   int lead = 0;
   bit wk_on = 1'b0;
@@ -245,7 +246,7 @@ module frame_selector_tb;
       wk_valid    <= wk_on;
       wk_position <= wk_position + 1;
     end
-    if (pb_on && cycle % 2 == 1) begin
+    if (pb_on && cycle % 2 == pb_parity) begin
       pb_position = wk_position + lead;
       if (pb_slip && pb_position % frame_size == 0) begin
         lead++;
@@ -648,6 +649,23 @@ module frame_selector_tb;
       check(paired && pb_in_service && pb_losses == mark, "paired for four frames at offset 2,047");
       check(count_fec_overflow === 16'd0, $sformatf("no overflow at offset 2,047, %0d", count_fec_overflow));
     end
+
+    // The protection branch writes in the same cycle as the working branch,
+    // 2,047 symbols ahead, and the decoder stalls as pairing begins. Its
+    // full buffer must be read ahead of the FIFO rule.
+    pb_parity = 0;
+    restart(8200, 2047, 1'b0);
+    mark = pb_losses;
+    set_pb_qualified(1'b1);
+    while (!(dut.candidate_valid && dut.candidate_pb)) @(negedge clk);
+    while (wk_position % frame_size != frame_size - 16) @(negedge clk);
+    fec_ready = 1'b0;
+    wait_cycles(48);
+    fec_ready = 1'b1;
+    wait_frames(1.5);
+    check(paired && align_offset === 11'd2047 && align_pb_led && pb_losses == mark,
+          $sformatf("paired through a stall at offset 2,047: offset %0d, %0d losses", align_offset, pb_losses - mark));
+    check(count_fec_overflow === 16'd0, $sformatf("no overflow through the stall, %0d", count_fec_overflow));
 
     if (errors == 0) begin
       $display("PASS frame_selector_tb (%0d frames checked, %0d ties, %0d symbols)", frames_checked, ties_checked, taken);
