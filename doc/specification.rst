@@ -428,7 +428,11 @@ or its pair can be read, whatever the output FIFO level.
 =============
 
 When the second branch becomes qualified, the next frame start written in
-each branch is taken. The branch whose frame start comes first leads. The
+each branch is taken. A branch in lock that has received a symbol within the
+last 64 clk_core cycles, and is qualified but for its marks' confirmation,
+offers its frame starts as well. A start is marked only where the unique word
+was found, so the start that confirms a branch's marks can make the
+alignment. The branch whose frame start comes first leads. The
 offset is the number of symbols that the leader writes from its frame start
 until the other branch's frame start. The alignment is made when the offset
 is at most 2,047 and less than FRAME_LEN/2. Otherwise it is abandoned and
@@ -437,7 +441,8 @@ tried again from the next frame starts.
 The branch that carries the output keeps its read order, so no symbol is
 lost or repeated. The joining branch's read pointer is set to its own frame
 start. Pairing begins when the carrying branch's read pointer reaches its
-frame start. A pair whose two frame start flags differ ends the alignment,
+frame start, if the joining branch's marks are then confirmed. Otherwise the
+alignment is abandoned. A pair whose two frame start flags differ ends the alignment,
 and the protection branch leaves service.
 
 7.5 Selection

@@ -131,6 +131,8 @@ module core_domain #(
   logic        wk_symbol_valid;
   logic        wk_confirmed;
   logic        pb_confirmed;
+  logic        wk_receiving;
+  logic        pb_receiving;
 
   uw_correlator #(
     .SIDE_WIDTH (1)
@@ -152,6 +154,7 @@ module core_domain #(
     .out_valid       (wk_symbol_valid),
     .frame_lock      (wk_frame_lock),
     .marks_confirmed (wk_confirmed),
+    .receiving       (wk_receiving),
     .rotation        (wk_rotation)
   );
 
@@ -176,6 +179,7 @@ module core_domain #(
     .out_valid       (pb_symbol_valid),
     .frame_lock      (pb_frame_lock),
     .marks_confirmed (pb_confirmed),
+    .receiving       (pb_receiving),
     .rotation        (pb_rotation)
   );
 
@@ -267,11 +271,13 @@ module core_domain #(
     .wk_valid            (wk_symbol_valid),
     .wk_lock             (wk_frame_lock),
     .wk_confirmed        (wk_confirmed),
+    .wk_receiving        (wk_receiving),
     .pb_symbol           (pb_symbol),
     .pb_start            (pb_symbol_start),
     .pb_valid            (pb_symbol_valid),
     .pb_lock             (pb_frame_lock),
     .pb_confirmed        (pb_confirmed),
+    .pb_receiving        (pb_receiving),
     .pb_seeded           (pb_seeded),
     .pb_carrier_lock     (pb_carrier_lock),
     .wk_write_valid      (wk_write_valid),

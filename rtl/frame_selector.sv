@@ -21,11 +21,13 @@ module frame_selector (
   input  logic        wk_valid,
   input  logic        wk_lock,
   input  logic        wk_confirmed,
+  input  logic        wk_receiving,
   input  logic [23:0] pb_symbol,
   input  logic        pb_start,
   input  logic        pb_valid,
   input  logic        pb_lock,
   input  logic        pb_confirmed,
+  input  logic        pb_receiving,
   input  logic        pb_seeded,
   input  logic        pb_carrier_lock,
   output logic        wk_write_valid,
@@ -150,23 +152,32 @@ module frame_selector (
   // ==========================================================================
 
   logic       pb_qualified;
+  logic       wk_framed;
+  logic       pb_framed;
   logic       wk_lock_d;
   logic       mismatch_event;
 
   // Service needs confirmed marks, so a branch whose count may have slipped
-  // stays out until its correlator finds the unique word again. The
+  // stays out until its correlator finds the unique word again. A branch in
+  // lock that is receiving symbols still offers its frame starts to an
+  // alignment while it waits, because a start is marked only where the word
+  // was found. The
   // correlators and the seed status clear one cycle after a switch, so the
   // switch pulse itself keeps the stale lock out of these registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wk_in_service      <= 1'b0;
       pb_qualified       <= 1'b0;
+      wk_framed          <= 1'b0;
+      pb_framed          <= 1'b0;
       wk_lock_d          <= 1'b0;
       event_wk_lock_lost <= 1'b0;
       mismatch_event     <= 1'b0;
     end else begin
       wk_in_service      <= wk_lock && wk_confirmed && !switch_new_channel;
       pb_qualified       <= pb_seeded && pb_carrier_lock && pb_lock && pb_confirmed && !switch_accept;
+      wk_framed          <= wk_lock && wk_receiving && !switch_new_channel;
+      pb_framed          <= pb_seeded && pb_carrier_lock && pb_lock && pb_receiving && !switch_accept;
       wk_lock_d          <= wk_lock;
       event_wk_lock_lost <= wk_lock_d && !wk_lock;
       mismatch_event     <= wk_valid && wk_lock && (wk_frame != wk_start);
@@ -226,6 +237,9 @@ module frame_selector (
   logic        pb_write_start;
   logic        carrier_ok;
   logic        other_ok;
+  logic        wk_framed_ok;
+  logic        pb_framed_ok;
+  logic        other_framed_ok;
   logic        carrier_start_now;
   logic        other_start_now;
   logic [10:0] carrier_write_address;
@@ -257,11 +271,14 @@ module frame_selector (
 
   assign wk_ok          = wk_in_service && !switch_new_channel;
   assign pb_ok          = pb_qualified && !switch_accept && !start_mismatch;
+  assign wk_framed_ok   = wk_framed && !switch_new_channel;
+  assign pb_framed_ok   = pb_framed && !switch_accept && !start_mismatch;
   assign wk_write_start = wk_write_valid && wk_write_word[7];
   assign pb_write_start = pb_write_valid && pb_write_word[7];
 
   assign carrier_ok            = carrier_pb ? pb_ok : wk_ok;
   assign other_ok              = carrier_pb ? wk_ok : pb_ok;
+  assign other_framed_ok       = carrier_pb ? wk_framed_ok : pb_framed_ok;
   assign carrier_start_now     = carrier_pb ? pb_write_start : wk_write_start;
   assign other_start_now       = carrier_pb ? wk_write_start : pb_write_start;
   assign carrier_write_address = carrier_pb ? pb_write_address : wk_write_address;
@@ -356,7 +373,7 @@ module frame_selector (
     end else begin
       single_read = single_ready && !hold_block && single_paced;
 
-      if (!other_ok) begin
+      if (!other_framed_ok) begin
         waiting_next         = 1'b0;
         candidate_valid_next = 1'b0;
       end else if (waiting) begin
@@ -364,10 +381,12 @@ module frame_selector (
           // The joining buffer overwrites its frame start, so try again
           waiting_next = 1'b0;
         end else if (hold_block) begin
+          // A joining branch that has missed a word since its frame start
+          // is not paired, and the next frames try again
           waiting_next = 1'b0;
-          paired_next  = 1'b1;
+          paired_next  = other_ok;
           if (!carrier_pb) begin
-            pb_service_next = 1'b1;
+            pb_service_next = other_ok;
           end
         end
       end else if (!candidate_valid) begin

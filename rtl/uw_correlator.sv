@@ -22,6 +22,7 @@ module uw_correlator #(
   output logic                  out_valid,
   output logic                  frame_lock,
   output logic                  marks_confirmed,
+  output logic                  receiving,
   output logic [1:0]            rotation
 );
 
@@ -257,10 +258,14 @@ module uw_correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_cycles <= 6'd0;
+      receiving   <= 1'b0;
     end else if (valid_4) begin
       idle_cycles <= 6'd0;
+      receiving   <= 1'b1;
     end else if (idle_cycles != 6'd63) begin
       idle_cycles <= idle_cycles + 6'd1;
+    end else begin
+      receiving <= 1'b0;
     end
   end
 

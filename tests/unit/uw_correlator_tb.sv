@@ -23,6 +23,7 @@ module uw_correlator_tb;
   logic        out_valid;
   logic        frame_lock;
   logic        marks_confirmed;
+  logic        receiving;
   logic [1:0]  rotation;
 
   always #(PERIOD / 2.0) clk = ~clk;
@@ -48,6 +49,7 @@ module uw_correlator_tb;
     .out_valid       (out_valid),
     .frame_lock      (frame_lock),
     .marks_confirmed (marks_confirmed),
+    .receiving       (receiving),
     .rotation        (rotation)
   );
 
@@ -203,6 +205,17 @@ module uw_correlator_tb;
     send_symbols(1, 0);
     repeat (8) @(negedge clk);
     check(marks_confirmed, "confirmed again by the next unique word");
+
+    // Receiving ends at the 64th cycle without a symbol and returns with
+    // the next symbol
+    check(receiving, "receiving while symbols arrive");
+    repeat (56) @(negedge clk);
+    check(receiving, "still receiving 56 cycles after the last symbol");
+    repeat (16) @(negedge clk);
+    check(!receiving, "not receiving 72 cycles after the last symbol");
+    send_symbols(1, 0);
+    repeat (8) @(negedge clk);
+    check(receiving, "receiving again after a symbol");
 
     // A missed word marks no frame start and ends the confirmation until
     // the next word is found
