@@ -41,6 +41,19 @@ for name in $names; do
     sources="$sources $rtl/$name.sv"
 done
 release_sources="$release_sources $models"
+
+# Each sed script in EDITS carries a function change into the release form,
+# so that the check proves the rest unchanged. A script that changes no
+# release file stops the check.
+for edit in ${EDITS:-}; do
+    before=$(cat $work/release/*.sv | sha256sum)
+    sed -i -f "$edit" $work/release/*.sv
+    if [ "$(cat $work/release/*.sv | sha256sum)" = "$before" ]; then
+        echo "rtl_equiv.sh: $edit changes no release file"
+        exit 1
+    fi
+    echo "rtl_equiv.sh: release form edited by $edit"
+done
 sources="$sources $models"
 
 # A macro that a model stands for loses its Liberty view, which would

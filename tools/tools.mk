@@ -68,6 +68,6 @@ endef
 RTL_EQUIV_SH := tools/rtl_equiv.sh
 
 define rtl_equiv_run
-	THREADS=$(THREADS) EQUIV_WALL=$(RTL_EQUIV_WALL) MACRO_LIBS="$(MACRO_LIBS)" MODELS="$(5)" HELD="$(6)" \
+	THREADS=$(THREADS) EQUIV_WALL=$(RTL_EQUIV_WALL) MACRO_LIBS="$(MACRO_LIBS)" MODELS="$(5)" HELD="$(6)" EDITS="$(7)" \
 	    sh $(RTL_EQUIV_SH) $(1) $(2) $(RTL_EQUIV_RELEASE) $(RTL_EQUIV_RTL) "$(3)" $(4)
 endef
