@@ -213,6 +213,15 @@ module async_fifo_tb;
   // Sequence
   // --------------------------------------------------------------------------
 
+  // A joint reset clears both pointers, so neither side starts from an
+  // unknown position when its hold ends
+  task automatic check_cleared(string when);
+    if (dut.write_binary !== '0 || dut.write_gray !== '0)
+      fail($sformatf("write pointer %b not cleared in %s", dut.write_binary, when));
+    if (dut.read_binary !== '0 || dut.read_gray !== '0)
+      fail($sformatf("read pointer %b not cleared in %s", dut.read_binary, when));
+  endtask
+
   task automatic traffic(real length);
     #(length);
   endtask
@@ -231,6 +240,7 @@ module async_fifo_tb;
 
     // Both in reset, then running
     #(RESET_LENGTH);
+    check_cleared("the first reset");
     write_pin_n = 1'b1;
     read_pin_n  = 1'b1;
     traffic(1000.0);
@@ -258,6 +268,7 @@ module async_fifo_tb;
           #($urandom_range(9000) * 0.001);
           read_pin_n = 1'b0;
           #(RESET_LENGTH);
+          check_cleared($sformatf("joint reset round %0d", round));
           write_pin_n = 1'b1;
           #($urandom_range(9000) * 0.001);
           read_pin_n = 1'b1;
