@@ -57,9 +57,10 @@ $(foreach unit,sram_512x32 sram_256x32 align_buffer shadow_manager, \
 rtl_equiv_held_seed_loader := core_in_reset
 
 # The alignment buffer counts 2,048 unread words after a seek onto equal
-# pointers. The boxed check carries that rule into the release form, so it
-# still proves the held-write gate and the rest of the buffer.
-rtl_equiv_edits_align_buffer_boxed := tests/equiv/align_buffer_count.sed
+# pointers. Its checks carry that rule into the release form, so they judge
+# the held-write gate, the wrappers and the rest of the buffer as before.
+$(foreach check,align_buffer align_buffer_boxed align_buffer_model, \
+    $(eval rtl_equiv_edits_$(check) := tests/equiv/align_buffer_count.sed))
 
 rtl_equiv_top_of = $(or $(rtl_equiv_top_$(1)),$(1))
 
