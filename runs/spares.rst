@@ -310,8 +310,9 @@ they go with the next change of the spare stage, whose input the script
 is. ``signoff run --release`` on the same build ended in SIGNOFF PASS, 31 checks passed, record 16 of 16.
 
 The layout picture with the groups marked by domain is ``doc/spares.png``
-(``make spare-picture``, ``flow/spare_picture.py``), drawn from run N's
-final DEF.
+(``make spare-picture``, ``flow/spare_picture.py``). It is now drawn from
+the final DEF of release 2.2's run O (``runs/defects.rst``), where the
+same stage placed 181 groups.
 
 .. image:: ../doc/spares.png
    :width: 900
