@@ -212,7 +212,8 @@ change came after fcc2b5f, at ea27709, and touches no layout input.
 ``make handoff`` and ``make check-handoff`` passed on the same build (the
 check took 201 s, every view within 0.030 ns of flat timing, worst -0.007 ns
 at fec_valid setup), as did ``make check-floorplan`` (55.10% at the
-floorplan).
+floorplan). ``signoff run --release`` on the same build ended in SIGNOFF
+PASS, 31 checks passed, record 16 of 16.
 
 6. Not checked and weak points
 ******************************
