@@ -359,14 +359,18 @@ wins.
 The correlator has three states. In search, a hit records its rotation and
 moves to verify. In verify, a hit with the same rotation exactly FRAME_LEN
 symbols later gives frame lock, and anything else returns to search. In
-lock, the correlator checks the unique word at each expected position. A hit
-marks the first symbol after it as a frame start. A miss marks no frame
-start, and four consecutive misses lose lock. The marks are confirmed from
-frame lock and from each hit, until a miss, and they lose confirmation when
-no symbol has arrived for 64 clk_core cycles, until the next hit. Symbols
-are corrected by the resolved rotation only in lock. The working correlator
-also counts, in COUNT_WK_FRAME_MISMATCH, each symbol in lock for which
-``wk_frame`` differs from its own frame start mark.
+lock, the correlator checks the unique word at each expected position and
+marks the first symbol after each expected position as a frame start, hit or
+miss, so a frame keeps its start through a missed word. Four consecutive
+misses lose lock. The marks are confirmed from frame lock and from each hit,
+until a miss, and they lose confirmation when no symbol has arrived for 64
+clk_core cycles, until the next hit. A miss cannot be told from a slip of
+the symbol count when it happens. A miss therefore costs the branch's own
+output nothing, while marks that are not confirmed make no alignment, begin
+no pairing and give no paired frame (section 7). Symbols are corrected by
+the resolved rotation only in lock. The working correlator also counts, in
+COUNT_WK_FRAME_MISMATCH, each symbol in lock for which ``wk_frame`` differs
+from its own frame start mark.
 
 In verify only the position FRAME_LEN symbols after the first hit is
 checked, and hits in between are ignored. The unique word that gives frame
@@ -379,15 +383,21 @@ carries a frame start.
 7.1 Branch service
 ==================
 
-The working branch is in service while its correlator is in lock with
-confirmed marks. The protection branch is in service once it is qualified
-(the FIFO words carry the current seed tag with the seeded and carrier lock
-flags, and its correlator is in lock with confirmed marks) and aligned. It
-leaves service on a switch, on a clk_pb reset, when the carrier lock flag
-falls, when its correlator loses lock, and when its marks lose confirmation
-(section 6), which a demodulator that holds also causes. A branch whose
-symbol count may have slipped therefore returns only after a hit at an
-expected position, or after it has lost lock and locked again.
+A branch enters service with confirmed marks. The working branch enters
+service when its correlator is in lock with confirmed marks. The protection
+branch is qualified when the FIFO words carry the current seed tag with the
+seeded and carrier lock flags and its correlator is in lock with confirmed
+marks, and it enters service once it is qualified and aligned, or when it
+takes the output with no branch in service (section 7.5). A branch in
+service stays in service through missed unique words while its correlator
+keeps lock and its symbols keep coming. It leaves service on a switch, on a
+clk_pb reset, when the carrier lock flag falls, when its correlator loses
+lock, and when no symbol has arrived for 64 clk_core cycles, which a
+demodulator that holds also causes. It returns as it entered, with
+confirmed marks, so a branch whose symbol count may have slipped in a gap
+returns only after a hit at an expected position, or after it has lost lock
+and locked again. While the branch that carries the output stays in
+service, no other branch takes the output from it.
 
 7.2 Buffers
 ===========
@@ -428,29 +438,46 @@ or its pair can be read, whatever the output FIFO level.
 =============
 
 When the second branch becomes qualified, the next frame start written in
-each branch is taken. A branch in lock that has received a symbol within the
-last 64 clk_core cycles, and is qualified but for its marks' confirmation,
-offers its frame starts as well. A start is marked only where the unique word
-was found, so the start that confirms a branch's marks can make the
-alignment. The branch whose frame start comes first leads. The
-offset is the number of symbols that the leader writes from its frame start
-until the other branch's frame start. The alignment is made when the offset
-is at most 2,047 and less than FRAME_LEN/2. Otherwise it is abandoned and
-tried again from the next frame starts.
+each branch is taken. Only a start marked while its branch's marks are
+confirmed is taken, so no branch is aligned on marks that may have slipped.
+A branch in lock that has received a symbol within the last 64 clk_core
+cycles, and is qualified but for its marks' confirmation, takes part as
+well, so the start that follows the hit that confirms its marks can make
+the alignment. The branch whose frame start comes first leads. The offset
+is the number of symbols that the leader writes from its frame start until
+the other branch's frame start. The alignment is made when the offset is at
+most 2,047 and less than FRAME_LEN/2. Otherwise it is abandoned and tried
+again from the next frame starts.
 
 The branch that carries the output keeps its read order, so no symbol is
 lost or repeated. The joining branch's read pointer is set to its own frame
 start. Pairing begins when the carrying branch's read pointer reaches its
-frame start, if the joining branch's marks are then confirmed. Otherwise the
-alignment is abandoned. A pair whose two frame start flags differ ends the alignment,
+frame start, if the joining branch is then qualified and both branches'
+marks are then confirmed. Otherwise the alignment is abandoned. A pair ends
+when either branch leaves service, and the other branch carries on from its
+read pointer. A pair whose two frame start flags differ ends the alignment,
 and the protection branch leaves service.
+
+A paired branch whose marks lose confirmation at a missed word stays paired
+and in service, and its buffer is read in step with the other, but it gives
+no frame until a hit confirms its marks again (section 7.5). A hit at the
+next expected position shows that its count has not moved since the last
+one. A branch whose count slipped misses the words that follow and leaves
+the pair when it loses lock, so only the frame in which a source dropped
+symbols can come from it out of step.
 
 7.5 Selection
 =============
 
 The selector sums the symbol metrics of each branch over every paired frame.
 At the start of paired frame ``k`` it compares the sums over frame ``k-1``,
-the last frame complete in both branches. It takes frame ``k`` from the
+the last frame complete in both branches. A branch gives frame ``k`` only
+if its marks are confirmed at the start of frame ``k``, that is, if the
+unique word that ends its frame ``k-1`` was found. When only one branch's
+marks are confirmed, that branch takes frame ``k`` whatever the sums,
+SELECT_MARGIN and CONTROL.FORCE_EN. When neither's are, the branch that
+carried frame ``k-1`` keeps frame ``k``. With both confirmed, the rules below
+hold. It takes frame ``k`` from the
 other branch only when that branch's sum is lower than the sum of the
 branch that carried frame ``k-1`` by more than SELECT_MARGIN. Otherwise the
 carrying branch keeps frame ``k``. This rule holds from release 1.2, which
@@ -460,7 +487,7 @@ which the lower sum takes the frame and a tie keeps the carrying branch.
 The margin keeps two branches of equal quality from changing branch at
 nearly every frame. The first paired frame comes from the branch that carried the
 output before. CONTROL.FORCE_EN with CONTROL.FORCE_PB forces the choice
-while the forced branch is in service. With one branch in service its frames
+while the forced branch is in service with confirmed marks. With one branch in service its frames
 are taken. With none in service the working symbols pass without frame
 starts. When a branch enters service with none in service, the output goes
 on from that branch's read position, and only the words from its first
