@@ -157,13 +157,13 @@ module frame_selector (
   logic       wk_lock_d;
   logic       mismatch_event;
 
-  // Service needs confirmed marks, so a branch whose count may have slipped
-  // stays out until its correlator finds the unique word again. A branch in
-  // lock that is receiving symbols still offers its frame starts to an
-  // alignment while it waits, because a start is marked only where the word
-  // was found. The
-  // correlators and the seed status clear one cycle after a switch, so the
-  // switch pulse itself keeps the stale lock out of these registers.
+  // A branch enters service with confirmed marks and keeps it through
+  // missed words while in lock and receiving, so a gap, which may hide a
+  // slip, keeps it out until its next hit. A branch in lock that is
+  // receiving symbols takes part in an alignment while it waits for that
+  // hit. The correlators and the seed status clear one cycle after a
+  // switch, so the switch pulse itself keeps the stale lock out of these
+  // registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wk_in_service      <= 1'b0;
@@ -174,8 +174,9 @@ module frame_selector (
       event_wk_lock_lost <= 1'b0;
       mismatch_event     <= 1'b0;
     end else begin
-      wk_in_service      <= wk_lock && wk_confirmed && !switch_new_channel;
-      pb_qualified       <= pb_seeded && pb_carrier_lock && pb_lock && pb_confirmed && !switch_accept;
+      wk_in_service      <= wk_lock && wk_receiving && (wk_confirmed || wk_in_service) && !switch_new_channel;
+      pb_qualified       <= pb_seeded && pb_carrier_lock && pb_lock && pb_receiving && (pb_confirmed || pb_qualified)
+                            && !switch_accept;
       wk_framed          <= wk_lock && wk_receiving && !switch_new_channel;
       pb_framed          <= pb_seeded && pb_carrier_lock && pb_lock && pb_receiving && !switch_accept;
       wk_lock_d          <= wk_lock;
@@ -235,6 +236,7 @@ module frame_selector (
   logic        pb_ok;
   logic        wk_write_start;
   logic        pb_write_start;
+  logic        both_confirmed;
   logic        carrier_ok;
   logic        other_ok;
   logic        wk_framed_ok;
@@ -273,8 +275,12 @@ module frame_selector (
   assign pb_ok          = pb_qualified && !switch_accept && !start_mismatch;
   assign wk_framed_ok   = wk_framed && !switch_new_channel;
   assign pb_framed_ok   = pb_framed && !switch_accept && !start_mismatch;
-  assign wk_write_start = wk_write_valid && wk_write_word[7];
-  assign pb_write_start = pb_write_valid && pb_write_word[7];
+  // Only starts written with confirmed marks take part in an alignment.
+  // The confirmation changes at the symbol before a start and then holds
+  // for the rest of the frame, well past the slicer's two cycles.
+  assign wk_write_start = wk_write_valid && wk_write_word[7] && wk_confirmed;
+  assign pb_write_start = pb_write_valid && pb_write_word[7] && pb_confirmed;
+  assign both_confirmed = wk_confirmed && pb_confirmed;
 
   assign carrier_ok            = carrier_pb ? pb_ok : wk_ok;
   assign other_ok              = carrier_pb ? wk_ok : pb_ok;
@@ -381,12 +387,12 @@ module frame_selector (
           // The joining buffer overwrites its frame start, so try again
           waiting_next = 1'b0;
         end else if (hold_block) begin
-          // A joining branch that has missed a word since its frame start
-          // is not paired, and the next frames try again
+          // A branch that has missed a word since its frame start is not
+          // paired, and the next frames try again
           waiting_next = 1'b0;
-          paired_next  = other_ok;
+          paired_next  = other_ok && both_confirmed;
           if (!carrier_pb) begin
-            pb_service_next = other_ok;
+            pb_service_next = other_ok && both_confirmed;
           end
         end
       end else if (!candidate_valid) begin
@@ -557,6 +563,8 @@ module frame_selector (
   logic        choice_carrier_pb;
   logic        choice_pb_in_service;
   logic        choice_wk_in_service;
+  logic        choice_wk_confirmed;
+  logic        choice_pb_confirmed;
   logic        pb_sum_lower;
   logic        wk_sum_lower;
   logic [24:0] choice_wk_word;
@@ -574,6 +582,8 @@ module frame_selector (
       choice_carrier_pb    <= 1'b0;
       choice_pb_in_service <= 1'b0;
       choice_wk_in_service <= 1'b0;
+      choice_wk_confirmed  <= 1'b0;
+      choice_pb_confirmed  <= 1'b0;
       pb_sum_lower         <= 1'b0;
       wk_sum_lower         <= 1'b0;
     end else begin
@@ -587,6 +597,8 @@ module frame_selector (
       choice_carrier_pb    <= carrier_pb;
       choice_pb_in_service <= pb_in_service;
       choice_wk_in_service <= wk_in_service;
+      choice_wk_confirmed  <= wk_confirmed;
+      choice_pb_confirmed  <= pb_confirmed;
       pb_sum_lower         <= sum_difference > margin;
       wk_sum_lower         <= sum_difference + margin < 0;
     end
@@ -606,14 +618,20 @@ module frame_selector (
 
   // Frame k goes to the other branch when its sum over frame k-1 is lower
   // by more than the margin, otherwise the branch that carried frame k-1
-  // keeps it, and the first paired frame stays where it was
+  // keeps it, and the first paired frame stays where it was. A branch
+  // whose marks lost confirmation at the word before frame k may have
+  // slipped, so the other branch takes the frame whatever the sums say.
   assign forced = force_en_q && (force_pb_q ? choice_pb_in_service : choice_wk_in_service);
 
   always_comb begin
-    if (forced) begin
+    if (choice_wk_confirmed != choice_pb_confirmed) begin
+      choice_pb = choice_pb_confirmed;
+    end else if (forced && choice_wk_confirmed) begin
       choice_pb = force_pb_q;
     end else if (!choice_sums_valid) begin
       choice_pb = choice_carrier_pb;
+    end else if (!choice_wk_confirmed) begin
+      choice_pb = frame_choice_pb;
     end else if (pb_sum_lower) begin
       choice_pb = 1'b1;
     end else if (wk_sum_lower) begin

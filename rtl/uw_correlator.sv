@@ -341,11 +341,12 @@ module uw_correlator #(
             marks_confirmed <= 1'b0;
             rotation        <= 2'd0;
           end else begin
-            // Only a hit marks a frame start, so a count that may have
-            // slipped marks nothing and its marks lose confirmation
+            // A miss still marks the frame start, because noise is far more
+            // likely than a slip, but the marks lose confirmation until the
+            // next hit
             symbol_count    <= 16'd0;
             misses          <= held_hit ? 2'd0 : misses + 2'd1;
-            start_pending   <= held_hit;
+            start_pending   <= 1'b1;
             marks_confirmed <= held_hit;
           end
         end
