@@ -19,6 +19,15 @@ cases-long: $(CASES_SOURCES)
 	python3 tests/make_cases.py --out $(CASES_LONG_DIR) --long $(CASES_SYMBOLS)
 
 # ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+.PHONY: model-check
+
+model-check:
+	python3 tests/model_check.py
+
+# ----------------------------------------------------------------------------
 # Clock offset runs at full length
 # ----------------------------------------------------------------------------
 
