@@ -6,17 +6,19 @@
 Bit-accurate, from the specification and the interface specification:
 
 * the soft-symbol format, the slicer and the symbol error metric (3.1),
-* the unique word, the four rotations, search, verify and lock, frame-start
-  marks, their confirmation and the wk_frame mismatch count of each
-  correlator (3.2, 6),
-* branch service, which needs a correlator in lock with confirmed marks
-  (7.1),
+* the unique word, the four rotations, search, verify and lock, a frame
+  start after every expected position in lock, hit or miss, the marks'
+  confirmation and the wk_frame mismatch count of each correlator (3.2, 6),
+* branch service, which a branch enters with confirmed marks and keeps
+  through missed words while its correlator keeps lock and its symbols keep
+  coming (7.1),
 * the alignment word and the frame metric sums (3.3, 7.5),
 * the order of the output stream: one symbol per working symbol, with no
   loss or repeat while fec_ready keeps its rule, frames paired by their
-  starts, frame k taken on the sums over frame k-1, where the other branch
-  must be lower by more than SELECT_MARGIN and a tie keeps the carrying
-  branch (7.3 to 7.6),
+  starts, and paired frame k given only by a branch whose marks are
+  confirmed at its start, else taken on the sums over frame k-1, where the
+  other branch must be lower by more than SELECT_MARGIN and a tie keeps the
+  carrying branch (7.3 to 7.6),
 * the record, bank, valid-bit and switch rules of the shadow state manager,
   the switch outcomes and the seed stream (3.4, 3.5, 5),
 * the protection demodulator, cycle by cycle from a restart: soft symbols,
@@ -139,9 +141,16 @@ class Correlator:
     step() gives the symbol as written to the alignment buffer, the value it
     would have with the state before the symbol (they differ only on the
     symbol that gains or loses lock), the frame-start mark and the metric.
-    Only a hit at an expected position marks a frame start. The marks are
-    confirmed from frame lock and from each hit, until a miss or until
-    pause() reports 64 clk_core cycles or more without a symbol.
+    In lock the symbol after every expected position is marked, whether the
+    unique word there was found or missed.
+
+    The marks are confirmed from frame lock and from each hit, until a miss
+    or until pause() reports 64 clk_core cycles or more without a symbol.
+    marks lists every frame start as (symbol index, confirmed), with the
+    confirmation as it stands at that symbol. held is set at frame lock and
+    at each hit and cleared by such a pause and by loss of lock, so a branch
+    holds its service through missed words but returns after a gap only
+    with confirmed marks.
     """
 
     def __init__(self, frame_len, mod_order, pattern=UW_PATTERN,
@@ -163,6 +172,8 @@ class Correlator:
         self.start_at = None
         self.misses = 0
         self.confirmed = False
+        self.held = False
+        self.marks = []
         self.index = -1
         self.mismatches = 0
         self.lock_gained = []
@@ -192,6 +203,8 @@ class Correlator:
         rotation_before = self.rotation
 
         frame_start = self.state == LOCK and n == self.start_at
+        if frame_start:
+            self.marks.append((n, self.confirmed))
 
         if self.state == SEARCH:
             if hits:
@@ -204,6 +217,7 @@ class Correlator:
                     self.state = LOCK
                     self.misses = 0
                     self.confirmed = True
+                    self.held = True
                     self.start_at = n + 1
                     self.check_at = n + self.frame_len
                     self.lock_gained.append(n)
@@ -215,10 +229,11 @@ class Correlator:
             self.confirmed = hit
             if self.misses == 4:
                 self.state = SEARCH
+                self.held = False
                 self.lock_lost.append(n)
             else:
-                if hit:
-                    self.start_at = n + 1
+                self.held = self.held or hit
+                self.start_at = n + 1
                 self.check_at = n + self.frame_len
 
         if self.state == LOCK:
@@ -241,13 +256,23 @@ class Correlator:
         """No symbol for this many clk_core cycles before the next one."""
         if cycles >= PAUSE_CYCLES:
             self.confirmed = False
+            self.held = False
 
 
-def in_service(correlator, seeded=True, carrier_lock=True):
-    """Whether a branch may be in service (working) or qualified
+def qualified(correlator, seeded=True, carrier_lock=True):
+    """Whether a branch may enter service (working) or is qualified
     (protection). For the protection branch, seeded and carrier_lock say
     that its words carry the current seed tag with those flags."""
     return (correlator.state == LOCK and correlator.confirmed and seeded
+            and carrier_lock)
+
+
+def in_service(correlator, seeded=True, carrier_lock=True):
+    """Whether a branch may be in service as far as its correlator and
+    flags go, the protection branch also needing its alignment. A branch
+    that left service on a switch, a reset or a fall of carrier lock enters
+    again only when qualified()."""
+    return (correlator.state == LOCK and correlator.held and seeded
             and carrier_lock)
 
 
@@ -281,14 +306,21 @@ def frame_sums(rows):
 # -----------------------------------------------------------------------------
 
 def select_frames(frames, wk_sums, pb_sums, first_paired, carrier=0,
-                  force=None, select_margin=0):
+                  force=None, select_margin=0, wk_unconfirmed=(),
+                  pb_unconfirmed=()):
     """Branch of every paired frame, 0 working and 1 protection.
 
     frames lists the frame numbers in order. wk_sums and pb_sums map a frame
     number to its metric sum, or to None where the sum is not known well
-    enough to decide. A choice that rests on an unknown sum is None. The
-    branch that carried frame k-1 keeps frame k unless the other branch's
-    sum is lower by more than select_margin (the SELECT_MARGIN register).
+    enough to decide. A choice that rests on an unknown sum is None.
+
+    wk_unconfirmed and pb_unconfirmed hold the frames at whose start that
+    branch's marks are not confirmed, because the unique word ending the
+    frame before was missed. When only one branch is confirmed it takes the
+    frame whatever the sums, margin and force, and when neither is the
+    branch that carried frame k-1 keeps frame k. Otherwise that branch keeps
+    frame k unless the other branch's sum is lower by more than
+    select_margin (the SELECT_MARGIN register).
     """
     choices = {}
     previous = carrier
@@ -297,7 +329,13 @@ def select_frames(frames, wk_sums, pb_sums, first_paired, carrier=0,
             choices[frame] = carrier
             previous = carrier
             continue
-        if force is not None:
+        wk_confirmed = frame not in wk_unconfirmed
+        pb_confirmed = frame not in pb_unconfirmed
+        if wk_confirmed != pb_confirmed:
+            choice = 0 if wk_confirmed else 1
+        elif not wk_confirmed:
+            choice = previous
+        elif force is not None:
             choice = force
         elif frame == first_paired:
             choice = previous
