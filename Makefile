@@ -152,6 +152,7 @@ bench:
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) demod-exact
+	$(MAKE) model-check
 	$(MAKE) rtl-equiv RTL_EQUIV_LISTED=pass
 	$(MAKE) synth
 	$(MAKE) $(FLOW_CI_TARGETS) route final
@@ -200,5 +201,6 @@ signoff:
 	$(MAKE) rtl-equiv || status=1; \
 	$(MAKE) rtl-equiv-models || status=1; \
 	$(MAKE) demod-exact || status=1; \
+	$(MAKE) model-check || status=1; \
 	python3 scripts/flow_gate.py || status=1; \
 	exit $$status
