@@ -37,6 +37,7 @@ unit_modules_core_domain       := clock_gate core_domain shadow_manager snapshot
                                   sram_512x32 sram_256x32
 unit_modules_alignment         := $(unit_modules_core_domain)
 unit_modules_slip              := $(unit_modules_core_domain)
+unit_modules_miss              := $(unit_modules_core_domain)
 unit_modules_protection_demod  := $(unit_demod_modules)
 unit_modules_carrier_recovery  := clock_gate carrier_recovery sine_table
 unit_modules_sram              := clock_gate sram_512x32 sram_256x32
@@ -71,6 +72,15 @@ UNIT_RUNS += slip_gap_pb slip_gap_wk slip_drop slip_miss
 $(foreach test,gap_pb gap_wk drop miss, \
     $(eval unit_bench_slip_$(test) := slip) \
     $(eval unit_args_slip_$(test)  := +test=$(test)))
+
+# A missed unique word of the working branch alone, of the protection branch
+# carrying alone, of the carrying branch before pairing with the protection
+# branch behind and ahead, and of either paired branch
+miss_tests := alone_wk alone_pb before_pair_lag before_pair_lead paired_pb paired_wk
+UNIT_RUNS += $(addprefix miss_,$(miss_tests))
+$(foreach test,$(miss_tests), \
+    $(eval unit_bench_miss_$(test) := miss) \
+    $(eval unit_args_miss_$(test)  := +test=$(test)))
 
 # SRAM wrappers, alignment buffer and seed loader
 # A _scan run holds scan_en high, which opens every clock gate of the unit.
