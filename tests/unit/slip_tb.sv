@@ -426,6 +426,19 @@ module slip_tb;
     end
   end
 
+  // Both branches stay in service and paired
+  bit keep_pair = 1'b0;
+  bit pair_broken = 1'b0;
+  string keep_why = "";
+
+  always @(negedge clk) begin
+    if (keep_pair && !(paired && wk_in_service && pb_in_service) && !pair_broken) begin
+      fail($sformatf("pair ended %s (working in service %b, protection in service %b, paired %b)",
+                     keep_why, wk_in_service, pb_in_service, paired));
+      pair_broken = 1'b1;
+    end
+  end
+
   int wk_lock_falls = 0;
   int pb_lock_falls = 0;
   bit wk_lock_before = 1'b0;
@@ -597,18 +610,16 @@ module slip_tb;
     mark_damaged(first, length);
 
     // The working source now sends length positions further on
-    align_after = align_value(lead - length);
-
-    // The word expected at the old count is missed, so the branch leaves
-    wait_sent(1'b0, (frame + 1) * frame_size + length - 1);
-    wait_cycles(40);
-    check(!wk_in_service && !paired, "working branch still in service after its count slipped and a word was missed");
+    align_after    = align_value(lead - length);
     forbid_wk_from = first + length;
-    hold_why       = "on marks that slipped";
-    hold_wk        = 1'b1;
+
+    // Words expected at the old count are missed until lock is lost. The
+    // branch may stay in service and paired until then, but gives no frame.
+    wait_sent(1'b0, (frame + 1) * frame_size + length - 1);
     wait_lock_loss(1'b0, 7, "of the working correlator after the slip");
-    hold_wk      = 1'b0;
     forbid_wk_to = wk_sent;
+    wait_cycles(40);
+    check(!wk_in_service && !paired, "working branch still in service or paired 40 cycles after it lost lock");
 
     align_true = align_after;
     wait_lock(1'b0, 3, "of the working correlator from search");
@@ -618,8 +629,9 @@ module slip_tb;
           $sformatf("frame %0d, with the slip, does not come from the working branch", frame));
   endtask
 
-  // One word missed by noise: the count holds, the branch leaves service at
-  // the miss and returns after its next hit without losing lock
+  // One word missed by noise: the count holds, and the branch stays in
+  // service and paired without losing lock, but the frame after the miss
+  // comes from the other branch
   task automatic miss_test(input bit from_pb);
     int frame;
     int falls;
@@ -632,25 +644,19 @@ module slip_tb;
     end else begin
       miss_frame_wk = frame;
     end
-    wait_sent(from_pb, (frame + 1) * frame_size - 1);
-    wait_cycles(40);
-    check(!(from_pb ? pb_in_service : wk_in_service) && !paired,
-          $sformatf("%s branch still in service after it missed the word of frame %0d", name, frame));
-    hold_why = "before the hit that follows its miss";
-    if (from_pb) begin
-      hold_pb = 1'b1;
-    end else begin
-      hold_wk = 1'b1;
-    end
+    keep_why    = $sformatf("after the %s branch missed the word of frame %0d", name, frame);
+    pair_broken = 1'b0;
+    keep_pair   = 1'b1;
     wait_sent(from_pb, (frame + 2) * frame_size - 1);
-    hold_pb = 1'b0;
-    hold_wk = 1'b0;
     wait_paired(3.5, $sformatf("after the next hit of the %s branch", name));
     check((from_pb ? pb_lock_falls : wk_lock_falls) == falls,
           $sformatf("%s branch lost lock on one missed word", name));
     wait_frames(3);
+    keep_pair = 1'b0;
     check(frame_source.exists(frame) && frame_source[frame] == 1,
           $sformatf("frame %0d, with the missed word, does not come from the protection branch", frame));
+    check(frame_source.exists(frame + 1) && frame_source[frame + 1] == !from_pb,
+          $sformatf("frame %0d, after the %s branch missed, does not come from the other branch", frame + 1, name));
   endtask
 
   initial begin
