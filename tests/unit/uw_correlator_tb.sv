@@ -124,7 +124,8 @@ module uw_correlator_tb;
   logic lock_before = 1'b0;
 
   // A symbol is corrected when the lock was already there as it passed, and
-  // a frame start follows only a unique word that was found
+  // in lock every expected position carries a frame start, whether its
+  // unique word was found or missed
   always @(posedge clk) begin
     lock_before <= frame_lock;
     if (out_valid && frame_lock && lock_before && !flush) begin
@@ -132,7 +133,7 @@ module uw_correlator_tb;
         $display("ERROR position %0d: output %h, sent %h", out_side, out_symbol, sent[out_side]);
         errors++;
       end
-      if (out_start != (out_side % FRAME == 0 && !spoiled(int'(out_side) - 1))) begin
+      if (out_start != (out_side % FRAME == 0)) begin
         $display("ERROR position %0d: start %b", out_side, out_start);
         errors++;
       end
@@ -217,7 +218,7 @@ module uw_correlator_tb;
     repeat (8) @(negedge clk);
     check(receiving, "receiving again after a symbol");
 
-    // A missed word marks no frame start and ends the confirmation until
+    // A missed word keeps its frame start and ends the confirmation until
     // the next word is found
     spoil_from  = position / FRAME + 1;
     spoil_count = 1;
@@ -229,7 +230,8 @@ module uw_correlator_tb;
     check(frame_lock && marks_confirmed, "confirmed again after a hit");
     spoil_from = -1;
 
-    // Three missed words keep lock with no frame starts, the fourth loses it
+    // Three missed words keep lock and their frame starts, the fourth loses
+    // lock and marks no start
     send_symbols(2 * FRAME, 0);
     spoil_from  = position / FRAME + 1;
     spoil_count = 4;
