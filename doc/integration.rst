@@ -56,23 +56,23 @@ The LEF closes met5 on the straps only. The chip may route met5 across the
 block in the 50.15 um between two straps, and must keep the kit's met5
 spacing to the straps themselves.
 
-The block's own static drop in sign-off run O was 0.12% (2.11 mV) on
+The block's own static drop in sign-off run P was 0.12% (2.11 mV) on
 vssd1 and 0.06% (1.04 mV) on vccd1, against a limit of 3%. The drops of
 the two levels add, so the chip's grid must hold its own drop at the strap
 ends within what the chip's budget leaves above that figure.
 
-The block's power in run O, the release run of release 2.2 at commit
-fcc2b5f, was 222.8 mW at tt in func, on the bench's workload at the
+The block's power in run P, the release run of release 2.3 at commit
+fc2aea9, was 225.0 mW at tt in func, on the bench's workload at the
 signed-off period. Its parts are listed below.
 
 ==========================================  ==========
 Part                                        mW
 ==========================================  ==========
-Clock network (trees and gates)             38.1
-Registers                                   41.2
-Logic                                       58.6
+Clock network (trees and gates)             38.6
+Registers                                   41.6
+Logic                                       59.9
 SRAM macros                                 84.9
-Total                                       222.8
+Total                                       225.0
 ==========================================  ==========
 
 The SRAM figure is an estimate. 5.9 mW of it is the power that the kit's
@@ -112,23 +112,23 @@ The port budgets of section 6 count from the clock at the block's
 registers. The chip balances the clock of each register that talks to a
 pin to the block's insertion delay, which is given as the early and late
 arrival at the register that the budgets name. The delays of each mode and
-corner are listed below (figures from run O, the release run of release
-2.2 at commit fcc2b5f).
+corner are listed below (figures from run P, the release run of release
+2.3 at commit fc2aea9).
 
 =======  ==========  =============  =============  =============
 Mode     Clock       ss (ns)        tt (ns)        ff (ns)
 =======  ==========  =============  =============  =============
-func     clk_core    3.592, 3.970   1.954, 2.159   1.298, 1.434
-func     clk_axi     3.574, 3.950   1.937, 2.141   1.285, 1.420
-func     clk_pb      3.379, 3.735   1.840, 2.034   1.222, 1.351
-shift    scan_clk    3.451, 3.815   1.877, 2.075   1.246, 1.377
-capture  clk_core    3.592, 3.970   1.954, 2.159   1.298, 1.434
-capture  clk_pb      3.379, 3.735   1.840, 2.034   1.222, 1.351
-capture  scan_clk    3.617, 3.998   1.963, 2.170   1.301, 1.438
+func     clk_core    3.505, 3.874   1.912, 2.114   1.269, 1.403
+func     clk_axi     3.511, 3.880   1.869, 2.066   1.226, 1.355
+func     clk_pb      3.352, 3.705   1.827, 2.019   1.213, 1.341
+shift    scan_clk    3.401, 3.759   1.851, 2.046   1.227, 1.356
+capture  clk_core    3.505, 3.874   1.912, 2.114   1.269, 1.403
+capture  clk_pb      3.352, 3.705   1.827, 2.019   1.213, 1.341
+capture  scan_clk    3.558, 3.933   1.897, 2.097   1.244, 1.375
 =======  ==========  =============  =============  =============
 
 In shift the functional clocks reach only the capture sequencers, at
-0.22 to 0.24 ns behind the pin at ss, and no port is timed on them.
+0.20 to 0.23 ns behind the pin at ss, and no port is timed on them.
 
 3.2 clk_axi and clk_core
 ========================
@@ -141,21 +141,21 @@ pins adds to the skew of the block's own paths between the two clocks, and
 the Liberty views do not see it, because those paths lie inside the block.
 
 The worst slack between the two clocks in func is listed below (figures
-from run O, the release run of release 2.2 at commit fcc2b5f, written by
+from run P, the release run of release 2.3 at commit fc2aea9, written by
 ``make pair-slack``: the router's timer with sign-off's parasitics, one
 corner a session).
 
 =========  ==========================  ==========================
 Corner     clk_axi to clk_core (ns)    clk_core to clk_axi (ns)
 =========  ==========================  ==========================
-ss         setup 6.850, hold 0.771     setup 3.263, hold 0.777
-tt         setup 7.878, hold 0.342     setup 5.762, hold 0.335
-ff         setup 8.286, hold 0.199     setup 6.824, hold 0.166
+ss         setup 6.710, hold 0.795     setup 3.045, hold 0.683
+tt         setup 7.808, hold 0.339     setup 5.631, hold 0.345
+ff         setup 8.254, hold 0.188     setup 6.718, hold 0.190
 =========  ==========================  ==========================
 
 A late clk_axi edge eats the clk_core to clk_axi hold slack, and an early
 one the clk_axi to clk_core hold slack. The rising edge of clk_axi must
-therefore reach its pin within 0.16 ns of the clk_core edge at every
+therefore reach its pin within 0.18 ns of the clk_core edge at every
 corner, with the chip's own skew and uncertainty counted in.
 
 4. Resets
@@ -209,16 +209,16 @@ rise at least one clk_core cycle before scan_en does, because with test_mode
 low the registers take their functional clocks, and a clk_core edge while
 scan_en is high shifts every clk_core chain once. The register behind
 wk_ready is kept out of the chains, so wk_ready stays high through such a
-shift. The chains are listed below (figures from run O, the release run
-of release 2.2 at commit fcc2b5f). They hold the spare flops of their
+shift. The chains are listed below (figures from run P, the release run
+of release 2.3 at commit fc2aea9). They hold the spare flops of their
 domain (section 9).
 
 =======  =========  ==============
 Chain    Domain     Flops
 =======  =========  ==============
-0 to 4   clk_pb     1901 each
-5, 6     clk_core   1999, 2000
-7        clk_axi    560
+0 to 4   clk_pb     1904 or 1905
+5, 6     clk_core   2001, 2002
+7        clk_axi    566
 =======  =========  ==============
 
 A capture starts when scan_en falls. Each clock controller synchronizes the
@@ -375,16 +375,17 @@ shares part of its clock path with that register. Flat timing takes back
 the early-to-late spread of the shared part, and a view cannot, since it
 has no clock network. The view is therefore pessimistic at the outputs by
 up to the late less early arrival of the clock (section 3.1), which is
-up to 0.381 ns at ss, 0.207 ns at tt and 0.137 ns at ff (figures from
-run O, the release run of release 2.2 at commit fcc2b5f). The check
+up to 0.375 ns at ss, 0.202 ns at tt and 0.134 ns at ff (figures from
+run P, the release run of release 2.3 at commit fc2aea9). The check
 compares the view with flat timing read without that credit, and checks
 the credit against the spread apart.
 
 What is left comes from reading the view's tables between their index
 points and from the pin capacitance that stands for each input's net. It
-was at most 0.008 ns at ss (fec_valid setup in shift), 0.006 ns at tt
-and 0.002 ns at ff, at any pin, mode and corner (figures from run O, the
-release run of release 2.2 at commit fcc2b5f).
+was at most 0.008 ns at ss (setup of scan_out[5] in shift and of four
+s_axi_rdata bits in capture), 0.006 ns at tt and 0.002 ns at ff, at any
+pin, mode and corner (figures from run P, the release run of release 2.3
+at commit fc2aea9).
 The tolerance is 0.03 ns, the worst such figure of the views of the
 layout at commit 9283661 (0.023 ns, snap_data[5] setup) rounded up to the
 next 10 ps. It is below 1% of the tightest budget (3.6 ns), so a view that
@@ -399,19 +400,19 @@ but not judged.
 ===========
 
 The results of the check on the final views are listed below (figures from
-run O, the release run of release 2.2 at commit fcc2b5f).
+run P, the release run of release 2.3 at commit fc2aea9).
 
 ==========  =============================================  ===================================
 Check       Result                                         Runtime in run D
 ==========  =============================================  ===================================
 Layout      pass, 258 pins, 25 met5 straps                 4 s
 Pin order   pass, 256 signal pins                          with layout
-Files       pass, 119,396 cells, 125,105 nets each SPEF    6 s
+Files       pass, 121,173 cells, 126,473 nets each SPEF    6 s
 Test top    pass, 9 sessions each in router and timer,     with Liberty
             256 pins routed with no violation
 Liberty     pass, worst -0.008 ns, within 0.03 ns          about 70 s for all sessions
 Flat top    pass, internal slack equal in all 9 sessions   with Liberty
-Spare map   pass, 181 groups, 3,077 cells                  under 1 s in run N
+Spare map   pass, 193 groups, 3,281 cells                  under 1 s in run N
 ==========  =============================================  ===================================
 
 ``make handoff`` and ``make check-handoff`` took 3 min 53 s together at
@@ -436,7 +437,7 @@ dropped-arc     setup arc of fec_ready taken out of func at ss            Libert
 fast-arc        clock-to-output of fec_valid 0.1 ns early in func at ss   Liberty, fec_valid outside 0.03 ns
 netlist         one net of the netlist renamed                            Files, netlist hash
 unmatched-pin   a budget in func.sdc names wk_vaild                       Test top, unmatched port and open pin wk_valid
-moved-spare     the map's first spare cell one site east                  Spare map, spare_clk_pb_000_and0 at 40.94 um
+moved-spare     the map's first spare cell one site east                  Spare map, spare_clk_pb_000_and0 at 80.04 um
 ==============  ========================================================  ==================================================
 
 9. Spare cells
@@ -468,25 +469,25 @@ tie         sky130_fd_sc_hd__conb_1          1      the group's own tie cell, LO
                                                     ``spare_<domain>_<nnn>_lo`` and ``_hi``
 ==========  ===============================  =====  =================================================
 
-The groups by region and domain are listed below (run O). The control
+The groups by region and domain are listed below (run P). The control
 region is the west 300 um of the core, and the handshake box the settings
 handshake's placement region.
 
 ==============  =======  ========  =======  =====
 Region          clk_pb   clk_core  clk_axi  Total
 ==============  =======  ========  =======  =====
-Control         4        17        17       38
-Handshake box   5        0         1        6
-Rest            76       59        2        137
-Total           85       76        20       181
+Control         5        19        18       42
+Handshake box   2        4         2        8
+Rest            86       54        3        143
+Total           93       77        23       193
 ==============  =======  ========  =======  =====
 
 Every standard cell outside the macro gaps and the strips between a macro
 and the core's edge lies within 150 um (Manhattan) of a group, every
 register within 250 um of a spare flop of its own clock domain, and every
-spare flop within 842.5 um of a leaf of its domain's reset tree, the
-distance from the block's farthest register to such a leaf (run O:
-139.8 um, 236.2 um and 817.5 um at worst).
+spare flop within 968.8 um of a leaf of its domain's reset tree, the
+distance from the block's farthest register to such a leaf (run P:
+139.8 um, 240.0 um and 942.2 um at worst).
 
 The spare flops are clocked in every mode like the registers of their
 domain, and they shift in its chain, so a capture or shift pattern sees
