@@ -65,6 +65,7 @@ e83fd46, runs P2 and K   detailed route   +0.264      0.000      +0.138 ff   0  
 236593c, run M           detailed route   +0.362      0.000      +0.144 ff   0           0         0        n/a
 3de66e8, run N, 2.1      detailed route   +0.231      0.000      +0.141 ff   0           0         0        n/a
 fcc2b5f, run O, 2.2      detailed route   +0.364      0.000      +0.146 ff   0           0         0        n/a
+21ee9c9, run P, 2.3      detailed route   +0.169      0.000      +0.134 ff   0           0         0        n/a
 =======================  ===============  ==========  =========  ==========  ==========  ========  =======  ==========
 
 For run I, the release run of release 1.1, the area is the standard-cell
@@ -94,7 +95,7 @@ Record                     Decision
 ``closure.rst``            function fixes, layout classes, reset trees, run D,
                            int9 to int23 and runs E to G
 ``release.rst``            release 1.1: run I, the hand-off and the release run
-``signoff.csv``            figures of sign-off run O (rubythroat_bsc) and run J
+``signoff.csv``            figures of sign-off run P (rubythroat_bsc) and run J
                            (rubythroat_bsc-eco1), written by ``signoff run --record``
 ``eco1.rst``               ECO 1 on the routed release: patch, leaves, chains, timing,
                            four trials and release 1.2's run J
@@ -106,4 +107,6 @@ Record                     Decision
                            trials T1 to T5, run M and the release run N
 ``defects.rst``            release 2.2: five defects of release 2.1, their repairs,
                            the unit runs against release 2.1 and the release run O
+``missed_word.rst``        release 2.3: the missed unique word, its repair, the unit
+                           runs against release 2.2 and the release run P
 =========================  =====================================================

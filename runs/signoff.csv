@@ -1,18 +1,18 @@
 name,figure,value
 rubythroat_bsc,bench_cycles_per_symbol,2
-rubythroat_bsc,cell_area_um2,1.19596e+06
+rubythroat_bsc,cell_area_um2,1.21292e+06
 rubythroat_bsc,core_area_um2,6.87038e+06
 rubythroat_bsc,die_area_um2,6.93741e+06
-rubythroat_bsc,excepted_endpoints,13554
+rubythroat_bsc,excepted_endpoints,13518
 rubythroat_bsc,exceptions,47
-rubythroat_bsc,hold_slack_ns,0.118968
+rubythroat_bsc,hold_slack_ns,0.060047
 rubythroat_bsc,max_delays_ns,8.928
 rubythroat_bsc,period_ns,8.928
-rubythroat_bsc,power_mw,222.846
-rubythroat_bsc,setup_slack_ns,0.517223
-rubythroat_bsc,synth_cells,91826
-rubythroat_bsc,timed_endpoints,97846
-rubythroat_bsc,wire_length_um,5.8461e+06
+rubythroat_bsc,power_mw,224.985
+rubythroat_bsc,setup_slack_ns,0.421473
+rubythroat_bsc,synth_cells,91130
+rubythroat_bsc,timed_endpoints,97932
+rubythroat_bsc,wire_length_um,6.02372e+06
 rubythroat_bsc-eco1,bench_cycles_per_symbol,2
 rubythroat_bsc-eco1,cell_area_um2,1.22925e+06
 rubythroat_bsc-eco1,core_area_um2,6.87038e+06

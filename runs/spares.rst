@@ -311,8 +311,8 @@ is. ``signoff run --release`` on the same build ended in SIGNOFF PASS, 31 checks
 
 The layout picture with the groups marked by domain is ``doc/spares.png``
 (``make spare-picture``, ``flow/spare_picture.py``). It is now drawn from
-the final DEF of release 2.2's run O (``runs/defects.rst``), where the
-same stage placed 181 groups.
+the final DEF of release 2.3's run P (``runs/missed_word.rst``), where the
+same stage placed 193 groups.
 
 .. image:: ../doc/spares.png
    :width: 900
