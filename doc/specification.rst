@@ -383,21 +383,22 @@ carries a frame start.
 7.1 Branch service
 ==================
 
-A branch enters service with confirmed marks. The working branch enters
-service when its correlator is in lock with confirmed marks. The protection
-branch is qualified when the FIFO words carry the current seed tag with the
-seeded and carrier lock flags and its correlator is in lock with confirmed
-marks, and it enters service once it is qualified and aligned, or when it
-takes the output with no branch in service (section 7.5). A branch in
-service stays in service through missed unique words while its correlator
-keeps lock and its symbols keep coming. It leaves service on a switch, on a
-clk_pb reset, when the carrier lock flag falls, when its correlator loses
-lock, and when no symbol has arrived for 64 clk_core cycles, which a
-demodulator that holds also causes. It returns as it entered, with
-confirmed marks, so a branch whose symbol count may have slipped in a gap
-returns only after a hit at an expected position, or after it has lost lock
-and locked again. While the branch that carries the output stays in
-service, no other branch takes the output from it.
+The working branch enters service when its correlator is in lock with
+confirmed marks. The protection branch is qualified when the FIFO words
+carry the current seed tag with the seeded and carrier lock flags and its
+correlator is in lock with confirmed marks, and it enters service once it
+is qualified and aligned, or when it takes the output with no branch in
+service (section 7.5). A branch in service stays in service, and the
+protection branch stays qualified, through missed unique words while its
+correlator keeps lock and its symbols keep coming. A branch leaves service
+on a switch, when its correlator loses lock, and when no symbol has arrived
+for 64 clk_core cycles, which a demodulator that holds also causes. The
+protection branch also leaves on a clk_pb reset and when the carrier lock
+flag falls. A branch returns to service as it entered, with confirmed
+marks, so a branch whose symbol count may have slipped in a gap returns
+only after a hit at an expected position, or after it has lost lock and
+locked again. While the branch that carries the output stays in service,
+no other branch takes the output from it.
 
 7.2 Buffers
 ===========
