@@ -240,7 +240,8 @@ alignment_offset_2047 and alignment_offset_2046.
 ``make handoff`` and ``make check-handoff`` passed on the same build (the
 check took 117 s, every view within 0.030 ns of flat timing, worst
 -0.008 ns at s_axi_rdata[2] setup in capture), as did ``make check-floorplan`` (55.04% at the
-floorplan, against 55%).
+floorplan, against 55%). ``signoff run --release`` on the same build
+ended in SIGNOFF PASS, 31 checks passed, record 16 of 16.
 
 6. Not checked and weak points
 ******************************
